@@ -1,0 +1,540 @@
+.. ===========================================================================
+.. specification.rst : Harlanbrook-HFE block specification
+.. ===========================================================================
+
+=================================
+Harlanbrook-HFE block specification
+=================================
+
+1. Design
+=========
+
+Harlanbrook-HFE is the sparse-feature hashing and admission front end of a
+recommendation training accelerator. Every core cycle it can take one
+256-bit AXI4-Stream beat of four 64-bit field IDs, form four keys from them,
+count each key in a four-row count-min sketch with sliding-window decay, and
+return for each key an embedding row index, its count and its age. Keys that
+have been seen often enough are admitted to a hashed row of their feature's
+table. The others share one row per feature.
+
+The block is built in ASAP7 at 1.125 GHz. It is a top level (``hfe_top``)
+holding four copies of one hardened count-table bank partition
+(``hfe_bank``, instances ``u_bank0`` to ``u_bank3``), 24 SRAM macros in all.
+The accelerator carries eight of these blocks, one per embedding shard.
+
+The main figures are given in the table below.
+
+=====================================  ======================================
+Figure                                 Value
+=====================================  ======================================
+Core clock ``clk``                     1.125 GHz (888.9 ps)
+Configuration clock ``cfg_clk``        562.5 MHz, ``clk`` divided by 2
+Scan shift clock ``scan_clk``          200 MHz on port ``clk``
+Peak rate                              4 keys per cycle
+Sustained rate, uniform random keys    at least 3.5 keys per cycle
+Latency, no bank conflicts             17 cycles (limit 20)
+Banks                                  4, each 4 sketch rows of 128 words
+Counters                               8 bits, 7 to a word, saturating at 255
+Age                                    cycles since last access, below 32,768
+Memories                               24 ``fakeregfile_128x64`` (1R1W)
+Test                                   full scan, 8 chains, MBIST by a TAP
+=====================================  ======================================
+
+2. Function
+===========
+
+2.1 Order of keys
+-----------------
+
+Every accepted beat makes exactly four keys, one per lane. Each key is sent
+to one of the four banks. Each bank applies its keys to its sketch in beat
+order, and within a beat in lane order. This order, together with the
+configuration and the cycle in which each beat was accepted, defines every
+result, so a reference model can predict each result exactly.
+
+2.2 Acceptance time
+-------------------
+
+A core cycle counter ``C`` (24 bits, wrapping) is 0 in the first cycle in which
+``s_axis_tready`` is high after a core reset or a memory BIST run, and counts
+every core cycle from then on. The timestamp ``T`` of a beat is the value of
+``C`` in the cycle in which the beat is accepted
+(``s_axis_tvalid`` and ``s_axis_tready`` both high). All four keys of a beat
+carry the same ``T``. In the text below, ``T`` is taken unwrapped (the true
+number of cycles since ``C`` was 0); the hardware holds it modulo 2\ :sup:`24`,
+which gives the same results as explained in section 2.7.
+
+2.3 Cross builder
+-----------------
+
+The four fields of a beat are ``F[i] = s_axis_tdata[64*i+63 : 64*i]``. Lane
+``l`` is configured by ``LANE_CTRL[l]`` (fields ``first``, ``second``,
+``pair`` and ``feature``) and a 64-bit salt ``LANE_SALT[l]``. Its key is
+
+.. code-block:: text
+
+   k = (pair ? F[first] ^ rotl64(F[second], 32) : F[first]) ^ LANE_SALT[l]
+
+and its feature number is ``LANE_CTRL[l].feature`` (4 bits).
+
+2.4 Key hash and bank
+---------------------
+
+Each key is mixed by one 64-bit hash over two pipeline stages. All arithmetic
+is modulo 2\ :sup:`64`.
+
+.. code-block:: text
+
+   C0 = 0x9E3779B97F4A7C15
+   C1 = 0xC2B2AE3D27D4EB4F
+   t1 = k ^ C0
+   t2 = t1 + rotl64(t1, 25)
+   t3 = t2 ^ (t2 >> 31)
+   t4 = (t3 ^ C1) + rotl64(t3, 47)
+   h  = t4 ^ (t4 >> 29) ^ (t4 << 11)
+
+The key goes to bank ``h[1:0]``. Every slice used below is taken from ``h``.
+
+2.5 Row hashes
+--------------
+
+Each bank has five 16-bit seeds: ``ROW_SEED[0]`` to ``ROW_SEED[3]`` for the
+sketch rows and ``ROW_SEED[4]`` for the timestamp table. The row hashes work
+on a 16-bit fold of ``h``.
+
+.. code-block:: text
+
+   fold = h[15:0] ^ h[31:16] ^ h[47:32] ^ h[63:48]
+   x    = fold ^ ROW_SEED[r]                     (r = 0 to 4)
+   p    = x * 0x9E37                             (32-bit product)
+   g    = p[31:16] ^ p[15:0]
+
+For sketch row ``r`` (0 to 3) the key uses word ``g[6:0]`` and counter
+``(g[15:7] * 7) >> 9``, which lies in 0 to 6. For the timestamp table
+(``r`` = 4) it uses word ``g[6:0]`` and slot ``g[8:7]``.
+
+The seeds in use are loaded from the registers when a core reset or a memory
+BIST run ends, because a seed change would move keys to other words while the
+sketch holds counts placed by the old seeds.
+
+2.6 Sketch word and decay
+-------------------------
+
+A sketch word holds seven 8-bit counters and an 8-bit epoch.
+
+============  ==========================================
+Bits          Field
+============  ==========================================
+8*j+7 : 8*j   counter ``j`` (j = 0 to 6)
+63 : 56       epoch of the last write
+============  ==========================================
+
+The epoch of a key is ``e = T >> epoch_shift``, where ``epoch_shift`` is the
+active epoch shift (7 to 16, section 2.9). Every counter decays by halving once
+at each epoch boundary. When a key reaches a word whose last write had epoch
+``e_w`` (both unwrapped), each counter ``c`` of the word becomes
+
+.. code-block:: text
+
+   d = e - e_w
+   c = (d >= 8) ? 0 : c >> d
+
+then the key's counter becomes ``min(c + 1, 255)``, and the word is written back
+with epoch ``e``. A word that has never been written since the last core reset
+or BIST run reads as seven zero counters. The key's count in this row is the
+new value of its counter, so the first access of a word returns 1.
+
+2.7 Expiry flags
+----------------
+
+The word's epoch field holds ``e`` modulo 256, which gives the true difference
+only while it is below 256 epochs. Each bank therefore keeps two flags in
+flip-flops for every sketch word (``cur`` and ``prev``, 4 rows x 128 words)
+and for every timestamp entry (128 words x 4 slots). Time is cut into windows:
+
+======================  ===========================  ====================
+Table                   Window                       Tick
+======================  ===========================  ====================
+Sketch rows             ``2^(epoch_shift + 6)``      epoch tick
+                        cycles (64 epochs)
+Timestamp table         32,768 cycles                stamp tick
+======================  ===========================  ====================
+
+A tick is issued in each cycle in which ``C`` is a non-zero multiple of the
+window. On a tick every ``prev`` flag of that table takes its ``cur`` flag and
+every ``cur`` flag is cleared. A write sets the written item's ``cur`` flag. A
+core reset or a BIST run clears every flag.
+
+A word or entry whose two flags are both clear is expired. It was written
+last before the previous window began, more than one window ago, so a sketch
+word is at least 64 epochs old (fully decayed) and a timestamp entry at least
+32,768 cycles old. A word or entry with a flag set was written less than two
+windows ago, so its modulo difference (8-bit epoch, 16-bit stamp) is exact. The
+decay of section 2.6 is then computed from the stored epoch for a live word and
+is a clear for an expired one, which equals the rule on unwrapped time. No
+result depends on when anything other than a key touched a word: there is no
+scrub and no clear sweep.
+
+Ticks travel to the banks in order with the keys. Every tick reaches every
+bank after all keys accepted before the tick's cycle and before all keys
+accepted in that cycle or later, and is applied in the bank's read-modify-write
+stage ahead of the key that follows it. Ticks of one kind that meet at one
+point are counted up to two, since two ticks clear every flag. A tick never
+uses a queue entry or a macro port. The flags therefore stay correct through
+idle time, a full-rate stream and back-pressure of any length.
+
+2.8 Timestamp table and age
+---------------------------
+
+The timestamp table word holds four 16-bit entries, slot ``i`` in bits
+``16*i+15 : 16*i``. Each entry holds ``T[15:0]`` of the last key that used it.
+Only the key's slot is written (``wmask_in``). The age returned for a key is
+
+.. code-block:: text
+
+   age = (entry live and T - T_last < 32768) ? T - T_last : 0xFFFF
+
+where ``T_last`` is the timestamp of the last key that used the same entry.
+An entry never written since the last core reset or BIST run, or expired,
+gives 0xFFFF. The age is therefore exact below 32,768 cycles and 0xFFFF from
+there on. Note that keys of one bank share the 512 entries by hash, as they
+share sketch words.
+
+2.9 Minimum, admission and row index
+------------------------------------
+
+The key's count is the minimum of its four row counts. Feature ``f`` has a
+threshold ``THRESHOLD[f]`` (8 bits), a table size ``SIZE[f]`` (24 bits), a base
+row ``BASE[f]`` (40 bits) and a shared row ``SHARED[f]`` (40 bits).
+
+.. code-block:: text
+
+   hashed = (BASE[f] + ((h[63:40] * SIZE[f]) >> 24)) mod 2^40
+   row    = (count > THRESHOLD[f]) ? hashed : SHARED[f]
+
+The result word of a key is ``{age[15:0], count[7:0], row[39:0]}``.
+
+The active epoch shift is loaded from ``EPOCH_SHIFT`` when a core reset or a
+BIST run ends. While the configuration domain is itself in reset at that
+moment, the default of 7 is loaded.
+
+3. Architecture
+===============
+
+3.1 Pipeline and latency
+------------------------
+
+The pipeline and its share of the 20-cycle latency cap are given below, from
+the input handshake (cycle 0) to ``m_axis_tvalid`` of the same beat, with no
+bank conflict and the output ready.
+
+===================  ======  ======  ==============================================
+Stage                Level   Cycles  Work
+===================  ======  ======  ==============================================
+Input slice          top     1       two-entry register slice, ``s_axis_tready`` from a flop
+Cross builder        top     1       per lane: field or pair, XOR lane salt
+Hash unit            top     2       the mix of section 2.4
+Dispatcher           top     1       whole-beat credit and tag check, request register
+Request queue        bank    1       four enqueue ports, one dequeue, ``REQ_QUEUE_DEPTH`` entries
+Row hash             bank    2       five seeded hashes on the fold
+Read-modify-write    bank    1       read data, forward, flags, decay, increment, write
+Minimum, admission   bank    1       minimum of four counts, age, threshold compare
+Row index            bank    2       multiply, base or shared row
+Result FIFO          bank    1       output register, ``res_ready`` back-pressure
+Lane merge           top     1       per-lane queue, four write ports, eight entries
+Reorder buffer       top     2       write by tag, read the head beat when complete
+Output stage         top     1       output register and skid entries
+Total                        17      three cycles spare
+===================  ======  ======  ==============================================
+
+The row-index multiply may start as early as the row hash stage, because it
+needs only ``h`` and the feature. The stage boundaries above fix the latency,
+not where each gate sits.
+
+3.2 Request bus and credits
+---------------------------
+
+The dispatcher sends a beat only when every bank has credits for all of the
+beat's keys that go to it and a reorder tag is free, so each bank sees its
+keys in order with no reordering logic. Each bank has its own request bus of
+four lane slots and a tick field.
+
+================  =====  ================================================
+Field             Bits   Meaning
+================  =====  ================================================
+valid             1      the lane's key goes to this bank
+hash              64     ``h``
+tag               7      reorder-buffer index of the beat
+feature           4      feature number
+time              24     ``T`` modulo 2\ :sup:`24`
+================  =====  ================================================
+
+The four slots make 400 bits. ``req_ticks`` (4 bits, epoch tick count in bits
+1:0 and stamp tick count in bits 3:2) rides with every request, with or
+without keys, and applies ahead of the request's keys.
+
+The credit loop is three cycles. The credit check runs in the dispatch cycle,
+the request register loads at its end, the queue entry is written one cycle
+later and can leave in the next, and the bank's registered dequeue pulses
+(``req_dequeue``) are added into the top's credit count in the cycle after the
+dequeue. Each bank starts with ``REQ_QUEUE_DEPTH`` credits. A beat whose keys
+reach four different banks needs one credit from each.
+
+The bank dequeues one key per cycle when it holds one and has room for its
+result: the bank counts keys between the queue and the result FIFO's output,
+and dequeues only while that count is below 8, the FIFO's depth. With
+``res_ready`` high the count stays at 7, so a bank keeps one key per cycle.
+
+3.3 Read-modify-write and forwarding
+------------------------------------
+
+Each sketch row and the timestamp table has its own 1R1W macro. The read
+address is presented at the end of the second row-hash cycle, the data
+arrives in the read-modify-write cycle, and the new word is written at its end.
+The macro reads old data when a read and a write meet on one address at the
+same edge, so the key one cycle behind a key of the same word reads a stale
+word. It takes the pending write data instead (the one-cycle forward). A key
+two cycles behind reads the new word from the macro. The timestamp table
+forwards the pending stamp only when both word and slot match, because a write
+to another slot of the same word leaves the key's own slot unchanged.
+
+The sketch forward is the critical path of the bank: macro clock to output
+(218 ps typical, taken as 240 ps with the 10% derate of a typical-only view),
+forward mux, decay, increment and merge, into the write-data pin with its
+50 ps setup. About 530 ps of logic remain at SS after uncertainty. The decay
+amount is taken from a parallel epoch compare, the counter select from
+registered indices, and the flags from flip-flops read in parallel.
+
+3.4 Result side
+---------------
+
+Each bank returns at most one result per cycle (data 64 bits, tag 7, lane 2,
+valid) and holds it while ``res_ready`` is low. ``res_ready`` is registered in
+the top and is common to the four banks. It is high in a cycle when every lane
+merge queue held at most four entries after the previous edge, so the four
+results that can arrive for one lane always fit. Each lane queue holds eight
+entries and writes one result per cycle into its lane's reorder macro at the
+result's tag, setting that tag's present bit for the lane. The reorder control
+reads the head tag from all four macros when its four present bits are set and
+the output stage has room, clears them, returns the tag to the dispatcher and
+moves to the next tag. The output stage holds up to three beats, counting the
+one being read, so the output runs at one beat per cycle while
+``m_axis_tready`` is high.
+
+3.5 Request queue depth
+-----------------------
+
+``REQ_QUEUE_DEPTH`` (4 to 16) is the number of entries in each bank's request
+queue and its starting credits. It is set from the project's cycle-level
+queueing model (section 8) and the bank's cell count. Its default value in the
+RTL is the only one built; no parameter override is used.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+``clk`` enters on the north edge. ``cfg_clk`` is the output of a divide-by-2
+flip-flop behind a clock mux that selects ``clk`` when ``test_mode`` is 1. The
+generated clock is defined on the mux output. Only the top holds ``cfg_clk``
+registers (the AXI4-Lite slave and the register file). The banks have one clock
+pin and see only ``clk``. Paths between ``clk`` and ``cfg_clk`` are synchronous
+and timed, with no exceptions.
+
+``s_axil_aclken`` is high in the core cycle that ends at a rising ``cfg_clk``
+edge. It is the divided clock's phase at the boundary, and the AXI4-Lite
+master transfers on the ``clk`` edges where it is high. It comes from a
+dedicated flip-flop beside its pin, computed one cycle early with the reset
+term folded in, because its 710 ps output budget leaves about 150 ps.
+
+Every transfer from ``clk`` to ``cfg_clk`` is launched in the core cycle after
+a ``cfg_clk`` edge and held for two core cycles, so it is captured a full core
+cycle after it changes. This also keeps a zero-delay simulation free of the
+race in which the divided clock rises a delta after its launching edge.
+
+4.2 Resets
+----------
+
+Both resets are asynchronous at their pins, active low, and synchronized on
+``clk`` by two-stage synchronizers. Every register has a synchronous reset or
+none, so every register can be a scan flop. The table below gives what each
+reset does alone.
+
+===============  =============  =====================================================
+Reset            Domain         Alone it does
+===============  =============  =====================================================
+``rst_n``        core           flushes every pipeline, queue, credit, tag and reorder
+                                state, clears every expiry flag (so the sketches and
+                                timestamp tables read as empty), returns the TAP to
+                                Test-Logic-Reset and every BIST controller to idle,
+                                loads the active epoch shift and seeds at its end,
+                                and keeps configuration and ``cfg_clk`` running
+``cfg_rst_n``    configuration  returns every configuration register (top and banks)
+                                to its default, resets the AXI4-Lite slave and the
+                                register port, and keeps the core running
+===============  =============  =====================================================
+
+The divider is held at 0 only while both synchronized resets are asserted
+(power-on), which also sets its state for a four-state simulation. The
+configuration domain's internal reset stays asserted for four core cycles after
+the divider restarts, so at least two ``cfg_clk`` edges see it.
+``s_axil_aclken`` stays low while the configuration domain is in reset.
+``s_axis_tready`` stays low while the core domain is in reset or under memory
+BIST. ``m_axis_tvalid`` is low in reset.
+
+The register port between the top and the banks (``reg_``) is reset only by
+the configuration reset at both ends. It answers every access during a core
+reset and a BIST run, so an AXI4-Lite access that is in flight when ``rst_n``
+is asserted always completes.
+
+A configuration register that changes results (lane control and salt,
+thresholds, sizes, bases, shared rows) takes effect at a key that is not
+defined when it is written while the block is not idle, and so does
+``cfg_rst_n`` alone during traffic. The epoch shift and the row seeds take
+effect only when a core reset or BIST run ends, so neither a write nor
+``cfg_rst_n`` alone can change the meaning of counts already stored.
+
+4.3 Minimum reset lengths
+-------------------------
+
+The clock must run during a reset. The minimum lengths are set by the
+two-stage synchronizers, the one-cycle reset register in front of each bank and
+the four-cycle stretch of the configuration reset.
+
+==============================  ===========================================
+Reset                           Minimum low time at the pin
+==============================  ===========================================
+``rst_n`` alone                 4 core cycles
+``cfg_rst_n`` alone             4 core cycles
+both together (power-on)        4 core cycles
+==============================  ===========================================
+
+After ``rst_n`` rises, ``s_axis_tready`` rises within 6 core cycles. After
+``cfg_rst_n`` rises, ``s_axil_aclken`` resumes within 10 core cycles.
+
+4.4 Modes
+---------
+
+======  ===========  =========  ====================================================
+Mode    test_mode    scan_en    Use
+======  ===========  =========  ====================================================
+func    0            0          normal operation, ``clk`` and ``cfg_clk``
+shift   1            1          scan shift at 200 MHz (``scan_clk`` on port ``clk``)
+======  ===========  =========  ====================================================
+
+In mode ``shift`` the clock mux selects ``clk``, every register of both
+domains is on a chain, and every clock gate passes the clock through its test
+enable, which ``scan_en`` drives.
+
+5. Memories
+===========
+
+Every macro is the kit's two-clock 1R1W ``fakeregfile_128x64`` (8.36 x 33.6 um,
+pins on the left edge in M4, typical-only Liberty). ``rclk`` and ``wclk`` both
+take ``clk``. Each sits behind ``hfe_sram_128x64``, which holds the macro and the
+BIST input mux and nothing else. Enables and the write mask are active high.
+A read and a write of one address at one edge return the old word.
+
+===========  =======  =============================
+Level        Macros   Use
+===========  =======  =============================
+hfe_bank     4        sketch rows 0 to 3
+hfe_bank     1        timestamp table
+hfe_top      4        reorder buffer, one per lane
+===========  =======  =============================
+
+6. Configuration and statistics
+===============================
+
+The AXI4-Lite slave and the top register file run on ``cfg_clk``. Bank
+registers live in the banks on ``clk`` and are reached over the ``reg_`` port,
+driven from a bridge in the top. Statistics counters run on ``clk`` where the
+events are. The register map and the rules for concurrent accesses are in the
+interface specification. Registers that change results are written only while
+``STATUS.idle`` reads 1 (nothing accepted and not yet returned).
+
+7. Floorplan, clocking and power
+================================
+
+7.1 Floorplan
+-------------
+
+The top is a rectangle of about 1.5:1 with its origin at the lower-left
+corner. The four banks form a 2 x 2 array in the south-west, all in orientation
+R0, with 12 um channels between them that carry routes only (placement
+blockage). The top logic is an L-shaped region: a north band over the array and
+an east strip over the full height.
+
+================  ==========================================  ==============================
+Region            Contents                                    Pins
+================  ==========================================  ==============================
+North band, west  input slice, cross builder, hash unit       ``s_axis_`` on the west edge
+North band, mid   dispatcher, register file, TAP, clocks      ``s_axil_``, ``clk``, resets,
+                  and resets                                  test ports on the north edge
+East strip        lane merge, reorder control, 4 reorder      ``m_axis_`` on the east edge
+                  macros stacked with pins facing west,
+                  output stage
+Bank array        ``u_bank0`` (NW), ``u_bank1`` (NE),         bank pins on each bank's
+                  ``u_bank2`` (SW), ``u_bank3`` (SE)          north edge
+================  ==========================================  ==============================
+
+Banks route to M6 and the top to M7. The top reaches the lower banks' pins
+over the upper banks on M7. M8 and M9 carry only power.
+
+In a bank, the request pins, result pins and register port lie on the north
+edge, and the five macros stand on the south edge, paired pin edge to pin edge
+(one MY, one R0) around a channel that holds those rows' forwarding and merge
+logic, with the timestamp macro alone. The request queue and result FIFO sit
+under the north edge. A bank starts at 53% utilization (cells and macros over
+the core) and is about 1.5:1.
+
+7.2 Clocking
+------------
+
+The clock insertion delay is at most 595 ps to any core-clock flip-flop or
+macro pin and 714 ps through the divider, with at most 100 ps of skew over all
+core-clock sinks, flat. The bank's own tree takes at most 300 ps from its clock
+pin and the top's path to each bank's clock pin at most 295 ps.
+
+7.3 Power grid
+--------------
+
+Supply enters at a 50 um area array of bumps, alternating VDD and VSS, with its
+origin at the top's lower-left corner. M9 (vertical) and M8 (horizontal) straps
+run in VDD and VSS pairs along every bump column and row. Each bump feeds its
+own rail's strap at points under its footprint. M7 straps drop to the banks'
+M6 straps and the top's M5 and M6. Banks have M1 rails and M5 and M6 straps,
+with the M6 straps as their power pins.
+
+The requirement of 3% per rail at 1.25 times the workload's power equals 2.4%
+at its power, because a static solve is linear in current. The specification
+shares it as 1.8% at the top and 0.6% in a bank.
+
+8. Throughput model
+===================
+
+The project's cycle-level queueing model follows the RTL's credit loop, bank
+queue, bank result credit, ``res_ready`` rule, lane queues and reorder output
+cycle for cycle. Its figures for each ``REQ_QUEUE_DEPTH`` are recorded with the
+runs, and the depth is set from them.
+
+9. Test
+=======
+
+Full scan with clock gating. There are eight top chains (``scan_in[7:0]``,
+``scan_out[7:0]``). Each bank has eight chains on its own scan ports, declared
+in its RTL, and top chain ``k`` runs through the top's segment ``k`` and then
+bank chain ``k`` of ``u_bank0`` to ``u_bank3``. No chain ends on a
+synchronizer's first stage.
+
+The TAP (``tck``, ``tms``, ``tdi``, ``tdo``) is sampled on ``clk`` through
+two-stage synchronizers. TCK must stay at or below 1/16 of the core clock, with
+each phase at least 8 core cycles. TMS and TDI must be stable from 4 core
+cycles before a rising TCK until 4 core cycles after it. TDO changes at most
+4 core cycles after a falling TCK at the pin, so it is stable at the next rising
+TCK.
+
+One March C- controller in each bank and one at the top test all 24 macros in
+parallel. A run holds the core domain as a core reset does. A core reset aborts
+a run, and the status then reads not done.
