@@ -1,0 +1,184 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their covering tests
+.. ===========================================================================
+
+==============================
+Harlanbrook-HFE design review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed from the requirements and the plan alone, in ordinary
+operation, at limits, errors and mode changes, and against the budgets. Each
+finding below was shown with a concrete case. The table gives the failing case,
+its severity, the fix taken or the reason for none, and the test or run that
+covers it. Test names are bench runs (``test=NAME``) of the top-level
+testbench. Later findings, including those against the architecture changes
+made in the specification, follow in section 3.
+
+2. Findings on the plan
+=======================
+
+The findings of the first review of the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R1
+     - high
+     - A two-cycle credit loop was assumed. The dispatch, request register,
+       queue write, dequeue and registered credit make three cycles, which
+       gives 3.39 keys per cycle at a queue depth of 8 and 3.53 at 10.
+     - The queueing model follows the RTL's three-cycle loop cycle for cycle,
+       and ``REQ_QUEUE_DEPTH`` is chosen from it.
+     - Queueing model per depth (runs, queue model record); ``test=workload``
+       prints ``keys_per_cycle``.
+   * - R2
+     - medium-high
+     - Four-entry lane queues overflow in bursts of four results for one lane
+       and block the banks, capping the rate near 3.6.
+     - Lane queues hold eight entries, and ``res_ready`` admits four results
+       per lane.
+     - Queueing model with four and eight entries; ``test=workload``.
+   * - R3
+     - high
+     - Full-width multiply-shift row hashes map to about 48,800 cells a bank,
+       twice its planned size.
+     - Row hashes on a 16-bit fold with a constant multiply, row index from a
+       24-bit slice times a 24-bit size.
+     - First synthesis of ``hfe_bank`` (runs), held by the ``cells`` ceiling.
+   * - R4
+     - high
+     - The configuration reset was released on the same core edge as the
+       first ``cfg_clk`` edge, so a zero-delay simulation left the AXI4-Lite
+       outputs unknown.
+     - Divider held at 0 during power-on, configuration reset stretched four
+       core cycles after the divider restarts, core-to-configuration
+       transfers launched after a ``cfg_clk`` edge and held two cycles.
+     - Four-state reset simulation; ``test=reset_both`` with ``cfg_rst_n``
+       released 0 to 3 cycles before ``rst_n``.
+   * - R5
+     - high
+     - The TAP and BIST controllers had no reset and no interlock, so BIST
+       could own the macros at power-on, and a run in mid-traffic overwrote
+       words that keys in flight read.
+     - A core reset returns the TAP to Test-Logic-Reset and BIST to idle. A
+       run holds the core domain as a reset does. A core reset aborts a run.
+     - ``test=mbist`` (run during traffic, core reset in mid-run); four-state
+       reset simulation.
+   * - R6
+     - medium
+     - The 8-bit word epoch aliases after 256 epochs, and an epoch shift above
+       16 wraps short at each timestamp wrap.
+     - Expiry flags in flip-flops with in-order window ticks (specification
+       section 2.7) in place of a scrub. ``epoch_shift`` limited to 7 to 16.
+     - ``test=hazards``: a pause of more than 256 epochs at ``epoch_shift`` 7,
+       the epoch wrap.
+   * - R7
+     - medium
+     - The 16-bit age wrapped every 65,536 cycles and the timestamp table was
+       not cleared, so first accesses gave random ages.
+     - Expiry flags on every entry, cleared by a core reset. Age 0xFFFF at
+       32,768 cycles or more and for a never-seen entry.
+     - ``test=hazards``: gaps of 32,767, 32,768 and 40,000 cycles, first
+       access after power-on and after a core reset.
+   * - R8
+     - medium
+     - The timestamp table had the same-edge read and write hazard with no
+       forwarding, so a key in consecutive cycles read an age from before its
+       previous access.
+     - One-cycle forward by word and slot, slot-only write through
+       ``wmask_in``.
+     - ``test=hazards``: one key in consecutive positions of a bank (age 1).
+   * - R9
+     - medium
+     - An oversampled TAP at TCK = clk/8 left about 0.8 ns for the TDO round
+       trip.
+     - TCK at most clk/16, TDO latency stated in core cycles (specification
+       section 9).
+     - ``test=mbist`` with a TAP driver at clk/16 on RTL and netlists.
+   * - R10
+     - medium
+     - ``s_axil_aclken`` has about 150 ps after its 710 ps budget, which an RVT
+       register and port buffer miss. An RVT bank tree does not fit 250 ps.
+     - A dedicated flip-flop at the pin, computed one cycle early. Low-Vt
+       flops and clock buffers where needed, bank tree share 300 ps.
+     - Placed timing at SS on ``s_axil_aclken`` (runs); insertion and skew
+       script at each level.
+   * - R11
+     - low
+     - A result-changing register written during traffic reaches each bank at
+       a cycle unrelated to beat order.
+     - Such registers are written only while ``STATUS.idle`` is 1, and the
+       interface specification states the outcome of any other write as free.
+     - ``test=config``: threshold written while idle, next beat checked.
+
+3. Later findings
+=================
+
+The cases below came from a second reading of the plan against the
+requirements. Each held for the plan, and each is answered by the
+specification's expiry flags, in-order ticks and reset rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R12
+     - high
+     - A scrub that used the current time could visit a word after a key had
+       been accepted but before its read-modify-write, clearing a count that
+       the key should have kept. A scrub that used request time stopped while
+       the bank was idle, so the epoch difference wrapped to 0 after 32,768
+       idle cycles.
+     - No scrub. Window ticks are generated at the input in cycle order and
+       travel with the keys, so the flags follow request order and keep
+       advancing while idle.
+     - ``test=hazards`` (pause over 256 epochs); ``test=backpressure``
+       (output stalled across an epoch tick with keys queued).
+   * - R13
+     - high
+     - With one key per cycle in every bank no idle slot exists, so forced
+       scrub slots lose one slot in 64 at ``epoch_shift`` 7, raise the latency
+       past 20 cycles and cut the peak rate to 3.94.
+     - Flags updated in parallel in flip-flops, with no macro port and no
+       queue entry, counted in the bank's cells.
+     - Conflict-free stream run over more than one epoch window, printing
+       ``peak_keys_per_cycle`` and ``conflict_free_latency_cycles``.
+   * - R14
+     - medium
+     - A new ``epoch_shift`` written while idle reinterprets every stored
+       epoch, so a count decays or survives depending on scrub timing.
+       ``cfg_rst_n`` alone did the same by restoring the default.
+     - The active shift and the row seeds load only when a core reset or BIST
+       run ends, and a core reset clears every flag.
+     - ``test=config``: write while idle, ``ACTIVE_EPOCH_SHIFT`` unchanged until
+       a core reset; ``test=reset_cfg``.
+   * - R15
+     - medium
+     - A core reset during a bank register read dropped the request in the
+       bank, and the AXI4-Lite slave waited for a reply that never came.
+     - Both ends of the ``reg_`` port are reset only by the configuration
+       reset, and the bank answers every access in two cycles in every state.
+     - ``test=reset_core``: bank statistic read in flight when ``rst_n`` is
+       asserted.
+   * - R16
+     - medium
+     - A 16-bit entry with an expired bit left a 15-bit stamp, which cannot
+       give the defined age for gaps between 16,384 and 65,535 cycles.
+     - The entry holds a 16-bit stamp and the flags live in flip-flops. Age
+       is exact below 32,768 cycles and 0xFFFF from there on, in the RTL and
+       the reference model alike.
+     - ``test=hazards``: gaps of 20,000, 32,767, 32,768 and 40,000 cycles.

@@ -1,0 +1,146 @@
+// ============================================================================
+// hfe_dispatcher.sv : bank credits, reorder tags and request registers
+// ============================================================================
+
+module hfe_dispatcher #(
+  parameter int CREDITS = 12
+) (
+  input  logic          clk,
+  input  logic          core_reset_n,
+  input  logic          hash_valid,
+  input  logic          hash_beat,
+  input  logic [255:0]  hash_values,
+  input  logic [15:0]   hash_features,
+  input  logic [23:0]   hash_time,
+  input  logic [3:0]    hash_ticks,
+  input  logic [3:0]    req_dequeue,
+  input  logic          tag_free,
+  output logic          advance,
+  output logic          dispatch_stall,
+  output logic [15:0]   req_valid,
+  output logic [1023:0] req_hash,
+  output logic [63:0]   req_feature,
+  output logic [95:0]   req_time,
+  output logic [27:0]   req_tag,
+  output logic [15:0]   req_ticks
+);
+
+  logic [3:0]  credits [4];
+  logic [3:0]  bank_ready;
+  logic [6:0]  next_tag;
+  logic [7:0]  tags_in_flight;
+  logic        tag_available;
+  logic        beat_ready;
+  logic        dispatched;
+  logic        fire;
+
+  // credit check
+  // Each bank's key count is taken as thresholds (at least 1, 2, 3 or 4
+  // keys) against decoded credit levels, which is shallower than an add and
+  // compare. req_dequeue arrives late from the bank partitions, so both
+  // outcomes are formed and the pulse only selects.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_credit
+    logic [3:0] lane_hit;
+    logic [4:1] at_least;
+    logic [4:1] credit_at_least;
+    logic [2:0] need;
+    logic       enough_now;
+    logic       enough_after_dequeue;
+    logic [3:0] kept;
+    logic [3:0] spent;
+
+    always_comb begin
+      for (int lane = 0; lane < 4; lane++)
+        lane_hit[lane] = hash_beat & (hash_values[64*lane +: 2] == 2'(bank));
+      for (int level = 1; level <= 4; level++)
+        credit_at_least[level] = (credits[bank] >= 4'(level));
+    end
+
+    assign at_least[1] = |lane_hit;
+    assign at_least[2] = (lane_hit[0] & lane_hit[1]) | (lane_hit[0] & lane_hit[2])
+                       | (lane_hit[0] & lane_hit[3]) | (lane_hit[1] & lane_hit[2])
+                       | (lane_hit[1] & lane_hit[3]) | (lane_hit[2] & lane_hit[3]);
+    assign at_least[3] = (lane_hit[0] & lane_hit[1] & lane_hit[2]) | (lane_hit[0] & lane_hit[1] & lane_hit[3])
+                       | (lane_hit[0] & lane_hit[2] & lane_hit[3]) | (lane_hit[1] & lane_hit[2] & lane_hit[3]);
+    assign at_least[4] = &lane_hit;
+
+    assign enough_now = (!at_least[1] | credit_at_least[1]) & (!at_least[2] | credit_at_least[2])
+                      & (!at_least[3] | credit_at_least[3]) & (!at_least[4] | credit_at_least[4]);
+    assign enough_after_dequeue = (!at_least[2] | credit_at_least[1]) & (!at_least[3] | credit_at_least[2])
+                                & (!at_least[4] | credit_at_least[3]);
+    assign bank_ready[bank] = req_dequeue[bank] ? enough_after_dequeue : enough_now;
+
+    // next count with and without this beat, chosen late
+    assign need = {at_least[4],
+                   at_least[2] & !at_least[4],
+                   (at_least[1] & !at_least[2]) | (at_least[3] & !at_least[4])};
+
+    always_comb begin
+      if (req_dequeue[bank]) begin
+        kept  = credits[bank] + 4'd1;
+        spent = credits[bank] + 4'd1 - {1'b0, need};
+      end else begin
+        kept  = credits[bank];
+        spent = credits[bank] - {1'b0, need};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n)
+        credits[bank] <= 4'(CREDITS);
+      else if (dispatched)
+        credits[bank] <= spent;
+      else
+        credits[bank] <= kept;
+    end
+  end
+
+  // dispatch decision
+  // A tick bubble needs neither credits nor a tag.
+  assign tag_available  = !tags_in_flight[7];
+  assign beat_ready     = (&bank_ready) & tag_available;
+  assign dispatched     = hash_valid & hash_beat & beat_ready;
+  assign dispatch_stall = hash_valid & hash_beat & !beat_ready;
+  assign advance        = !dispatch_stall;
+  assign fire           = hash_valid & (!hash_beat | beat_ready);
+
+  // tags
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      next_tag       <= '0;
+      tags_in_flight <= '0;
+    end else begin
+      if (dispatched)
+        next_tag <= next_tag + 7'd1;
+      tags_in_flight <= tags_in_flight + {7'd0, dispatched} - {7'd0, tag_free};
+    end
+  end
+
+  // request valids and ticks
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      req_valid <= '0;
+      req_ticks <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int lane = 0; lane < 4; lane++)
+          req_valid[4*bank+lane] <= dispatched & (hash_values[64*lane +: 2] == 2'(bank));
+        if (fire)
+          req_ticks[4*bank +: 4] <= hash_ticks;
+        else
+          req_ticks[4*bank +: 4] <= 4'd0;
+      end
+    end
+  end
+
+  // request data, one copy per bank, loaded every cycle
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      req_hash[256*bank +: 256]  <= hash_values;
+      req_feature[16*bank +: 16] <= hash_features;
+      req_time[24*bank +: 24]    <= hash_time;
+      req_tag[7*bank +: 7]       <= next_tag;
+    end
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+// ============================================================================
+// hfe_reg_bridge.sv : configuration accesses to the core clock side
+// ============================================================================
+
+module hfe_reg_bridge (
+  input  logic         clk,
+  input  logic         register_port_reset_n,
+  input  logic         cfg_phase,
+  input  logic         request_toggle,
+  input  logic         request_write,
+  input  logic         request_local,
+  input  logic [3:0]   request_banks,
+  input  logic [7:0]   request_address,
+  input  logic [31:0]  request_wdata,
+  output logic         response_toggle,
+  output logic [31:0]  response_rdata,
+  output logic [5:0]   local_index,
+  input  logic [31:0]  local_rdata,
+  output logic [3:0]   reg_valid,
+  output logic         reg_write,
+  output logic [7:0]   reg_addr,
+  output logic [31:0]  reg_wdata,
+  input  logic [127:0] reg_rdata
+);
+
+  logic       seen_toggle;
+  logic       issue;
+  logic [2:0] stage;
+  logic       access_local;
+  logic [1:0] read_bank;
+  logic [31:0] selected_rdata;
+
+  // issue
+  // An access starts at the edge where cfg_clk rises, so the banks answer
+  // two cycles later in a core cycle that follows a cfg_clk edge, which is
+  // when a transfer register may load.
+  assign issue = (request_toggle != seen_toggle) & !cfg_phase;
+
+  always_ff @(posedge clk) begin
+    if (!register_port_reset_n) begin
+      seen_toggle <= 1'b0;
+      stage       <= '0;
+      reg_valid   <= '0;
+    end else begin
+      if (issue)
+        seen_toggle <= request_toggle;
+      stage <= {stage[1:0], issue};
+      if (issue & !request_local)
+        reg_valid <= request_banks;
+      else
+        reg_valid <= '0;
+    end
+  end
+
+  // access fields
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      reg_write    <= request_write;
+      reg_addr     <= request_address;
+      reg_wdata    <= request_wdata;
+      access_local <= request_local;
+      local_index  <= request_address[5:0];
+      if (request_banks[0])
+        read_bank <= 2'd0;
+      else if (request_banks[1])
+        read_bank <= 2'd1;
+      else if (request_banks[2])
+        read_bank <= 2'd2;
+      else
+        read_bank <= 2'd3;
+    end
+  end
+
+  assign selected_rdata = reg_rdata[32*read_bank +: 32];
+
+  // transfer registers to cfg_clk
+  always_ff @(posedge clk) begin
+    if (!register_port_reset_n) begin
+      response_toggle <= 1'b0;
+    end else if (stage[2]) begin
+      response_toggle <= seen_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      if (access_local)
+        response_rdata <= local_rdata;
+      else if (reg_write)
+        response_rdata <= '0;
+      else
+        response_rdata <= selected_rdata;
+    end
+  end
+
+endmodule
