@@ -73,8 +73,8 @@
       "+test=time",
       "+test=backpressure",
       "+test=config",
-      "+test=resets",
-      "+test=power_on",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=power_on +verilator+rand+reset+2 +verilator+seed+5",
       "+test=mbist",
       "+test=random +seed=1",
       "+test=random +seed=2"

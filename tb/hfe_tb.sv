@@ -135,7 +135,7 @@ module hfe_tb;
   endfunction
 
   // ==========================================================================
-  // Random numbers
+  // Bench services
   // ==========================================================================
 
   hfe_tb_random rng;
@@ -384,8 +384,6 @@ module hfe_tb;
   function automatic void track_config_reset();
     if (!smp_cfg_rst_n) begin
       if (cfg_low_run == 0) begin
-        if (bench_armed)
-          $display("cycle %0d: cfg_rst_n asserted, %0d beats in flight", cycle, expected_queue.size());
         previous_config = model.registers.copy();
         model.registers.set_defaults();
         foreach (expected_queue[index])
@@ -401,7 +399,6 @@ module hfe_tb;
         check(!smp_aclken, "s_axil_aclken is high during a configuration reset");
     end else begin
       if (cfg_low_run > 0) begin
-        $display("cycle %0d: cfg_rst_n released", cycle);
         cfg_release_count = 0;
         aclken_resumed    = 1'b0;
       end else if (cfg_release_count >= 0) begin
@@ -567,10 +564,6 @@ module hfe_tb;
 
   function automatic logic [63:0] key_in_bank(input int bank);
     return keys.in_bank(bank);
-  endfunction
-
-  function automatic logic [63:0] key_not_in_bank(input int bank);
-    return keys.not_in_bank(bank);
   endfunction
 
   function automatic logic [255:0] fields_of(input logic [63:0] key0, input logic [63:0] key1,
@@ -1141,15 +1134,24 @@ module hfe_tb;
   // ==========================================================================
 
   // TCK is clk/16: TMS and TDI change as TCK falls, TDO is taken just before it rises
+  // TDO may change only in the 4 cycles after TCK falls.
   task automatic tap_tick(input bit mode, input bit data_in, output bit data_out);
+    logic last;
     @(negedge clk);
-    tck = 1'b0;
-    tms = mode;
-    tdi = data_in;
-    repeat (8) @(negedge clk);
-    data_out = tdo;
-    tck      = 1'b1;
-    repeat (7) @(negedge clk);
+    tck  = 1'b0;
+    tms  = mode;
+    tdi  = data_in;
+    last = tdo;
+    for (int count = 1; count < 16; count++) begin
+      @(negedge clk);
+      if (tdo != last && count > 4)
+        fail($sformatf("TDO changed %0d cycles after TCK fell", count));
+      last = tdo;
+      if (count == 8) begin
+        data_out = tdo;
+        tck      = 1'b1;
+      end
+    end
   endtask
 
   task automatic tap_rest();
@@ -1280,6 +1282,7 @@ module hfe_tb;
       @(negedge clk);
     rate = 4.0 * real'(accepted_total - first_count) / real'(cycle - first_cycle);
     check_statistics();
+    check(rate >= 3.5, $sformatf("sustained rate %0.3f keys per cycle, below 3.5", rate));
     $display("FIGURE keys_per_cycle %0.3f", rate);
   endtask
 
@@ -1307,6 +1310,8 @@ module hfe_tb;
     wait_idle();
     check(core_time > 8192 + 200, "the conflict-free stream did not cross an epoch tick");
     check_statistics(1'b0, 1'b1);
+    check(rate >= 3.999, $sformatf("conflict-free rate %0.3f keys per cycle, below 4", rate));
+    check(latency_max <= 20, $sformatf("conflict-free latency %0d cycles, above 20", latency_max));
     $display("FIGURE peak_keys_per_cycle %0.3f", rate);
     $display("FIGURE conflict_free_latency_cycles %0d", latency_max);
   endtask
@@ -1323,7 +1328,7 @@ module hfe_tb;
     logic [63:0] key_e;
     logic [63:0] key_f;
     logic [63:0] key_s;
-    logic [63:0] keys [4];
+    logic [63:0] lane_keys [4];
     planned_beat_t plan;
     cycle_limit = 30000;
     power_on();
@@ -1388,15 +1393,15 @@ module hfe_tb;
     for (int index = 0; index < 400; index++) begin
       for (int lane = 0; lane < 4; lane++) begin
         case (random_below(6))
-          0:       keys[lane] = key_a;
-          1:       keys[lane] = key_b;
-          2:       keys[lane] = key_c;
-          3:       keys[lane] = key_d;
-          4:       keys[lane] = key_f;
-          default: keys[lane] = random64();
+          0:       lane_keys[lane] = key_a;
+          1:       lane_keys[lane] = key_b;
+          2:       lane_keys[lane] = key_c;
+          3:       lane_keys[lane] = key_d;
+          4:       lane_keys[lane] = key_f;
+          default: lane_keys[lane] = random64();
         endcase
       end
-      push(plan_of(fields_of(keys[0], keys[1], keys[2], keys[3])));
+      push(plan_of(fields_of(lane_keys[0], lane_keys[1], lane_keys[2], lane_keys[3])));
     end
     wait_sent();
     cycles(40);
@@ -1406,7 +1411,7 @@ module hfe_tb;
     for (int index = 0; index < 12; index++)
       push(plan_of(beat_all(key_e)));
     wait_sent();
-    foreach (keys[gap]) begin
+    for (int gap = 0; gap < 4; gap++) begin
       cycles(128 * (gap + 1));
       push(plan_of(beat_alone(key_e)));
       push(plan_of(beat_alone(word_partner(key_e, gap, 1'b0))));
@@ -1461,6 +1466,7 @@ module hfe_tb;
   task automatic test_time();
     logic [63:0]   chosen [$];
     logic [63:0]   key_p;
+    logic [63:0]   key_stall;
     planned_beat_t ordered [$];
     cycle_limit = 90000;
     rst_n     = 1'b0;
@@ -1482,7 +1488,7 @@ module hfe_tb;
     time_pair(chosen, 1100, 41100, 65535, "gap of 40000 cycles");
     time_pair(chosen, 1200, 66736, 65535, "gap of 65536 cycles");
     time_pair(chosen, 1300, 66837, 65535, "gap of 65537 cycles");
-    time_pair(chosen, 65530, 65545, 15, "gap across the 16-bit stamp wrap");
+    time_pair(chosen, 65500, 65600, 100, "gap across the 16-bit stamp wrap");
     time_pair(chosen, 32760, 32780, 20, "gap across a stamp tick");
     time_pair(chosen, 32767, 32768, 1, "key in the cycle of a stamp tick");
     time_pair(chosen, 40000, 72767, 32767, "gap of 32767 cycles over a stamp tick");
@@ -1493,6 +1499,12 @@ module hfe_tb;
     time_burst(chosen, 32640, 32896, 11, "8-bit epoch wrap, two epochs");
     time_burst(chosen, 7700, 8320, 2, "five epochs over an epoch tick");
     time_burst(chosen, 8100, 8192, 21, "key in the cycle of an epoch tick");
+
+    // The dispatcher is kept stalled over the stamp tick at 65536, which the pair
+    // from 1200 to 66736 needs to read as expired.
+    key_stall = key_apart(chosen);
+    for (int index = 0; index < 8; index++)
+      time_schedule.push_back(plan_of(beat_all(key_stall), 65528));
 
     // hand the beats to the driver in time order
     while (time_schedule.size() > 0) begin

@@ -322,12 +322,6 @@ package hfe_tb_model_pkg;
       output_stalls = 0;
     endfunction
 
-    function logic [1:0] bank_of_key(input logic [63:0] key);
-      logic [63:0] hash;
-      hash = key_hash(key);
-      return hash[1:0];
-    endfunction
-
     // one accepted beat at unwrapped time stamp, keys applied in lane order
     function void apply_beat(input logic [255:0] fields, input longint stamp,
                              output key_result_t [3:0] results);
