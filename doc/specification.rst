@@ -162,9 +162,10 @@ Timestamp table         32,768 cycles                stamp tick
 
 A tick is issued in each cycle in which ``C`` reaches a multiple of the window
 by counting. The 0 that ``C`` starts at after a reset gives no tick, and a wrap
-of ``C`` to 0 gives one, because every window divides 2\ :sup:`24`. On a tick every ``prev`` flag of that table takes its
-``cur`` flag and every ``cur`` flag is cleared. A write sets the written item's ``cur`` flag. A
-core reset or a BIST run clears every flag.
+of ``C`` to 0 gives one, because every window divides 2\ :sup:`24`. On a tick
+every ``prev`` flag of that table takes its ``cur`` flag and every ``cur`` flag
+is cleared. A write sets the written item's ``cur`` flag. A core reset or a
+BIST run clears every flag.
 
 A word or entry whose two flags are both clear is expired. It was written
 last before the previous window began, more than one window ago, so a sketch

@@ -53,8 +53,16 @@ module hfe_bank #(
   // ==========================================================================
 
   logic flush;
+  logic flag_clear;
 
   assign flush = !rst_n || bist_run;
+
+  // The expiry flags clear from a registered copy of the hold. No key
+  // reaches them until four cycles after the hold ends, and the register
+  // keeps the reset ports off their fan-out of 2,048 flops.
+  always_ff @(posedge clk) begin
+    flag_clear <= flush;
+  end
 
   // Chains are stitched after synthesis.
   assign scan_out = 8'd0;
@@ -67,11 +75,12 @@ module hfe_bank #(
   logic              admitted_event;
   logic              forward_event;
   logic [4:0][15:0]  seed;
-  logic [7:0]        key_threshold;
-  logic [23:0]       key_size;
-  logic [3:0]        row_feature;
-  logic [39:0]       row_base;
-  logic [39:0]       row_shared;
+  logic [7:0]        threshold;
+  logic [23:0]       size;
+  logic [3:0]        base_feature;
+  logic [39:0]       base;
+  logic [3:0]        shared_feature;
+  logic [39:0]       shared;
 
   // ==========================================================================
   // Request queue
@@ -174,7 +183,6 @@ module hfe_bank #(
   logic             rmw_stamp_live;
   logic             rmw_forward;
   logic [15:0]      rmw_time;
-  logic [23:0]      rmw_slice;
   logic [3:0]       rmw_feature;
   logic [6:0]       rmw_tag;
   logic [1:0]       rmw_lane;
@@ -182,6 +190,7 @@ module hfe_bank #(
   hfe_bank_rmw u_rmw (
     .clk                (clk),
     .flush              (flush),
+    .flag_clear         (flag_clear),
     .in_valid           (hash_valid),
     .in_ticks           (hash_ticks),
     .in_word            (hash_word),
@@ -189,7 +198,6 @@ module hfe_bank #(
     .in_slot            (hash_slot),
     .in_epoch           (hash_epoch),
     .in_time            (hash_time),
-    .in_slice           (hash_slice),
     .in_feature         (hash_feature),
     .in_tag             (hash_tag),
     .in_lane            (hash_lane),
@@ -208,7 +216,6 @@ module hfe_bank #(
     .out_stamp_live     (rmw_stamp_live),
     .out_forward        (rmw_forward),
     .out_time           (rmw_time),
-    .out_slice          (rmw_slice),
     .out_feature        (rmw_feature),
     .out_tag            (rmw_tag),
     .out_lane           (rmw_lane)
@@ -335,25 +342,19 @@ module hfe_bank #(
   logic [7:0]  min_count;
   logic [15:0] min_age;
   logic        min_admitted;
-  logic [23:0] min_slice;
-  logic [23:0] min_size;
-  logic [3:0]  min_feature;
   logic [6:0]  min_tag;
   logic [1:0]  min_lane;
 
   hfe_bank_min u_min (
     .clk            (clk),
     .flush          (flush),
-    .threshold      (key_threshold),
-    .size           (key_size),
+    .threshold      (threshold),
     .in_valid       (rmw_valid),
     .in_count       (rmw_count),
     .in_stamp       (rmw_stamp),
     .in_stamp_live  (rmw_stamp_live),
     .in_forward     (rmw_forward),
     .in_time        (rmw_time),
-    .in_slice       (rmw_slice),
-    .in_feature     (rmw_feature),
     .in_tag         (rmw_tag),
     .in_lane        (rmw_lane),
     .key_event      (key_event),
@@ -363,9 +364,6 @@ module hfe_bank #(
     .out_count      (min_count),
     .out_age        (min_age),
     .out_admitted   (min_admitted),
-    .out_slice      (min_slice),
-    .out_size       (min_size),
-    .out_feature    (min_feature),
     .out_tag        (min_tag),
     .out_lane       (min_lane)
   );
@@ -380,24 +378,25 @@ module hfe_bank #(
   logic [1:0]  index_lane;
 
   hfe_bank_row_index u_row_index (
-    .clk         (clk),
-    .flush       (flush),
-    .feature     (row_feature),
-    .base        (row_base),
-    .shared      (row_shared),
-    .in_valid    (min_valid),
-    .in_count    (min_count),
-    .in_age      (min_age),
-    .in_admitted (min_admitted),
-    .in_slice    (min_slice),
-    .in_size     (min_size),
-    .in_feature  (min_feature),
-    .in_tag      (min_tag),
-    .in_lane     (min_lane),
-    .out_valid   (index_valid),
-    .out_data    (index_data),
-    .out_tag     (index_tag),
-    .out_lane    (index_lane)
+    .clk            (clk),
+    .flush          (flush),
+    .in_slice       (hash_slice),
+    .in_feature     (hash_feature),
+    .in_size        (size),
+    .base_feature   (base_feature),
+    .base           (base),
+    .shared_feature (shared_feature),
+    .shared         (shared),
+    .key_valid      (min_valid),
+    .key_count      (min_count),
+    .key_age        (min_age),
+    .key_admitted   (min_admitted),
+    .key_tag        (min_tag),
+    .key_lane       (min_lane),
+    .out_valid      (index_valid),
+    .out_data       (index_data),
+    .out_tag        (index_tag),
+    .out_lane       (index_lane)
   );
 
   hfe_bank_result_fifo #(
@@ -423,26 +422,28 @@ module hfe_bank #(
   // ==========================================================================
 
   hfe_bank_regs u_regs (
-    .clk            (clk),
-    .cfg_rst_n      (cfg_rst_n),
-    .flush          (flush),
-    .scan_en        (scan_en),
-    .reg_valid      (reg_valid),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_rvalid     (reg_rvalid),
-    .reg_rdata      (reg_rdata),
-    .key_event      (key_event),
-    .admitted_event (admitted_event),
-    .forward_event  (forward_event),
-    .seed           (seed),
-    .key_feature    (rmw_feature),
-    .key_threshold  (key_threshold),
-    .key_size       (key_size),
-    .row_feature    (row_feature),
-    .row_base       (row_base),
-    .row_shared     (row_shared)
+    .clk               (clk),
+    .cfg_rst_n         (cfg_rst_n),
+    .flush             (flush),
+    .scan_en           (scan_en),
+    .reg_valid         (reg_valid),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_rvalid        (reg_rvalid),
+    .reg_rdata         (reg_rdata),
+    .key_event         (key_event),
+    .admitted_event    (admitted_event),
+    .forward_event     (forward_event),
+    .seed              (seed),
+    .threshold_feature (rmw_feature),
+    .threshold_value   (threshold),
+    .size_feature      (hash_feature),
+    .size_value        (size),
+    .base_feature      (base_feature),
+    .base_value        (base),
+    .shared_feature    (shared_feature),
+    .shared_value      (shared)
   );
 
 endmodule

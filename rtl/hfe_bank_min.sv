@@ -6,7 +6,6 @@ module hfe_bank_min (
   input  logic              clk,
   input  logic              flush,
   input  logic [7:0]        threshold,
-  input  logic [23:0]       size,
 
   // Keys from the read-modify-write stage
   input  logic              in_valid,
@@ -15,8 +14,6 @@ module hfe_bank_min (
   input  logic              in_stamp_live,
   input  logic              in_forward,
   input  logic [15:0]       in_time,
-  input  logic [23:0]       in_slice,
-  input  logic [3:0]        in_feature,
   input  logic [6:0]        in_tag,
   input  logic [1:0]        in_lane,
 
@@ -30,9 +27,6 @@ module hfe_bank_min (
   output logic [7:0]        out_count,
   output logic [15:0]       out_age,
   output logic              out_admitted,
-  output logic [23:0]       out_slice,
-  output logic [23:0]       out_size,
-  output logic [3:0]        out_feature,
   output logic [6:0]        out_tag,
   output logic [1:0]        out_lane
 );
@@ -71,9 +65,6 @@ module hfe_bank_min (
     out_count    <= count;
     out_age      <= age;
     out_admitted <= admitted;
-    out_slice    <= in_slice;
-    out_size     <= size;
-    out_feature  <= in_feature;
     out_tag      <= in_tag;
     out_lane     <= in_lane;
   end

@@ -23,12 +23,14 @@ module hfe_bank_regs (
 
   // Values in use
   output logic [4:0][15:0]  seed,
-  input  logic [3:0]        key_feature,
-  output logic [7:0]        key_threshold,
-  output logic [23:0]       key_size,
-  input  logic [3:0]        row_feature,
-  output logic [39:0]       row_base,
-  output logic [39:0]       row_shared
+  input  logic [3:0]        threshold_feature,
+  output logic [7:0]        threshold_value,
+  input  logic [3:0]        size_feature,
+  output logic [23:0]       size_value,
+  input  logic [3:0]        base_feature,
+  output logic [39:0]       base_value,
+  input  logic [3:0]        shared_feature,
+  output logic [39:0]       shared_value
 );
 
   // Word addresses
@@ -69,6 +71,9 @@ module hfe_bank_regs (
   logic [31:0]       keys;
   logic [31:0]       admitted;
   logic [31:0]       forwards;
+  logic              counted_key;
+  logic              counted_admitted;
+  logic              counted_forward;
 
   // Access register
   always_ff @(posedge clk) begin
@@ -189,21 +194,29 @@ module hfe_bank_regs (
   // Lookups for the datapath
   // The table selects sit here so that they absorb the inverted flop
   // outputs instead of leaving an inverter on every table bit.
-  assign key_threshold = threshold[key_feature];
-  assign key_size      = size[key_feature];
-  assign row_base      = {base_high[row_feature], base_low[row_feature]};
-  assign row_shared    = {shared_high[row_feature], shared_low[row_feature]};
+  assign threshold_value = threshold[threshold_feature];
+  assign size_value      = size[size_feature];
+  assign base_value      = {base_high[base_feature], base_low[base_feature]};
+  assign shared_value    = {shared_high[shared_feature], shared_low[shared_feature]};
 
   // Statistics
+  // Events are registered first, so the admission compare and the counter
+  // carry chains sit in separate cycles.
   always_ff @(posedge clk) begin
     if (flush) begin
-      keys     <= 32'd0;
-      admitted <= 32'd0;
-      forwards <= 32'd0;
+      counted_key      <= 1'b0;
+      counted_admitted <= 1'b0;
+      counted_forward  <= 1'b0;
+      keys             <= 32'd0;
+      admitted         <= 32'd0;
+      forwards         <= 32'd0;
     end else begin
-      keys     <= keys + 32'(key_event);
-      admitted <= admitted + 32'(admitted_event);
-      forwards <= forwards + 32'(forward_event);
+      counted_key      <= key_event;
+      counted_admitted <= admitted_event;
+      counted_forward  <= forward_event;
+      keys             <= keys + 32'(counted_key);
+      admitted         <= admitted + 32'(counted_admitted);
+      forwards         <= forwards + 32'(counted_forward);
     end
   end
 

@@ -5,6 +5,7 @@
 module hfe_bank_rmw (
   input  logic                  clk,
   input  logic                  flush,
+  input  logic                  flag_clear,
 
   // Keys from the second row-hash cycle
   input  logic                  in_valid,
@@ -14,7 +15,6 @@ module hfe_bank_rmw (
   input  logic [1:0]            in_slot,
   input  logic [7:0]            in_epoch,
   input  logic [15:0]           in_time,
-  input  logic [23:0]           in_slice,
   input  logic [3:0]            in_feature,
   input  logic [6:0]            in_tag,
   input  logic [1:0]            in_lane,
@@ -37,7 +37,6 @@ module hfe_bank_rmw (
   output logic                  out_stamp_live,
   output logic                  out_forward,
   output logic [15:0]           out_time,
-  output logic [23:0]           out_slice,
   output logic [3:0]            out_feature,
   output logic [6:0]            out_tag,
   output logic [1:0]            out_lane
@@ -50,7 +49,6 @@ module hfe_bank_rmw (
   logic [1:0]      stage_slot;
   logic [7:0]      stage_epoch;
   logic [15:0]     stage_time;
-  logic [23:0]     stage_slice;
   logic [3:0]      stage_feature;
   logic [6:0]      stage_tag;
   logic [1:0]      stage_lane;
@@ -92,7 +90,6 @@ module hfe_bank_rmw (
     stage_slot          <= in_slot;
     stage_epoch         <= in_epoch;
     stage_time          <= in_time;
-    stage_slice         <= in_slice;
     stage_feature       <= in_feature;
     stage_tag           <= in_tag;
     stage_lane          <= in_lane;
@@ -106,7 +103,7 @@ module hfe_bank_rmw (
   for (genvar r = 0; r < 4; r++) begin : g_row
     hfe_bank_sketch_row u_row (
       .clk           (clk),
-      .flush         (flush),
+      .flag_clear    (flag_clear),
       .key_valid     (stage_valid),
       .ticks         (stage_ticks[1:0]),
       .word          (stage_word[r]),
@@ -128,7 +125,7 @@ module hfe_bank_rmw (
   // into the output registers.
   hfe_bank_stamp u_stamp (
     .clk           (clk),
-    .flush         (flush),
+    .flag_clear    (flag_clear),
     .key_valid     (stage_valid),
     .ticks         (stage_ticks[3:2]),
     .word          (stage_word[4]),
@@ -161,7 +158,6 @@ module hfe_bank_rmw (
     out_stamp      <= stamp;
     out_stamp_live <= stamp_live;
     out_time       <= stage_time;
-    out_slice      <= stage_slice;
     out_feature    <= stage_feature;
     out_tag        <= stage_tag;
     out_lane       <= stage_lane;

@@ -4,7 +4,7 @@
 
 module hfe_bank_sketch_row (
   input  logic        clk,
-  input  logic        flush,
+  input  logic        flag_clear,
   input  logic        key_valid,
   input  logic [1:0]  ticks,
   input  logic [6:0]  word,
@@ -37,7 +37,7 @@ module hfe_bank_sketch_row (
     .ENTRIES (128)
   ) u_expiry (
     .clk   (clk),
-    .clear (flush),
+    .clear (flag_clear),
     .ticks (ticks),
     .write (key_valid),
     .index (word),

@@ -4,7 +4,7 @@
 
 module hfe_bank_stamp (
   input  logic        clk,
-  input  logic        flush,
+  input  logic        flag_clear,
   input  logic        key_valid,
   input  logic [1:0]  ticks,
   input  logic [6:0]  word,
@@ -26,7 +26,7 @@ module hfe_bank_stamp (
     .ENTRIES (512)
   ) u_expiry (
     .clk   (clk),
-    .clear (flush),
+    .clear (flag_clear),
     .ticks (ticks),
     .write (key_valid),
     .index ({word, slot}),

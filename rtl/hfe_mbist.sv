@@ -37,6 +37,8 @@ module hfe_mbist #(
   logic       read_background;
   logic       write_background;
 
+  // The cycle after the last read has neither running nor done set, so it
+  // is kept out of start to avoid a second run that clears the fail bits.
   assign start            = run && !running && !last_check && !done;
   assign last_operation   = running && element == LAST_ELEMENT && count == 7'd127;
   assign descending       = element == 3'd3 || element == 3'd4;
