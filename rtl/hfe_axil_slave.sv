@@ -3,6 +3,9 @@
 // ============================================================================
 
 module hfe_axil_slave (
+  input  logic        clk,
+  input  logic        cfg_phase,
+  input  logic        scan_en,
   input  logic        cfg_clk,
   input  logic        cfg_reset_n,
   input  logic [15:0] s_axil_awaddr,
@@ -58,6 +61,16 @@ module hfe_axil_slave (
     TARGET_BANK
   } target_t;
 
+  logic        capture_clk;
+  logic [15:0] in_awaddr;
+  logic        in_awvalid;
+  logic [31:0] in_wdata;
+  logic [3:0]  in_wstrb;
+  logic        in_wvalid;
+  logic        in_bready;
+  logic [15:0] in_araddr;
+  logic        in_arvalid;
+  logic        in_rready;
   state_t      state;
   logic [15:0] address;
   logic [31:0] wdata;
@@ -73,6 +86,34 @@ module hfe_axil_slave (
   logic [7:0]  bank_index;
   logic [3:0]  banks;
   logic        bank_mapped;
+
+  // ==========================================================================
+  // Input capture on the core clock
+  // ==========================================================================
+
+  // The inputs are registered on clk at the end of the core cycle after a
+  // cfg_clk edge, as every transfer into the configuration domain is. The
+  // master changes them only after cfg_clk edges, so the slave sees the same
+  // values, and a master that drives them at the clk edge itself cannot race
+  // the divided clock in a zero-delay simulation.
+  hfe_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (cfg_phase),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    in_awaddr  <= s_axil_awaddr;
+    in_awvalid <= s_axil_awvalid;
+    in_wdata   <= s_axil_wdata;
+    in_wstrb   <= s_axil_wstrb;
+    in_wvalid  <= s_axil_wvalid;
+    in_bready  <= s_axil_bready;
+    in_araddr  <= s_axil_araddr;
+    in_arvalid <= s_axil_arvalid;
+    in_rready  <= s_axil_rready;
+  end
 
   // ==========================================================================
   // Address decode
@@ -115,9 +156,9 @@ module hfe_axil_slave (
   // Transaction control: one at a time, a waiting write before a read
   // ==========================================================================
 
-  assign address_fire = s_axil_awvalid & s_axil_awready;
-  assign data_fire    = s_axil_wvalid & s_axil_wready;
-  assign read_fire    = s_axil_arvalid & s_axil_arready;
+  assign address_fire = in_awvalid & s_axil_awready;
+  assign data_fire    = in_wvalid & s_axil_wready;
+  assign read_fire    = in_arvalid & s_axil_arready;
 
   assign file_index = top_index;
   assign file_wdata = wdata;
@@ -138,14 +179,14 @@ module hfe_axil_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (s_axil_awvalid | s_axil_wvalid) begin
+          if (in_awvalid | in_wvalid) begin
             state          <= WRITE_COLLECT;
             s_axil_awready <= 1'b1;
             s_axil_wready  <= 1'b1;
             have_address   <= 1'b0;
             have_data      <= 1'b0;
             is_write       <= 1'b1;
-          end else if (s_axil_arvalid) begin
+          end else if (in_arvalid) begin
             state          <= READ_COLLECT;
             s_axil_arready <= 1'b1;
             is_write       <= 1'b0;
@@ -205,14 +246,14 @@ module hfe_axil_slave (
         end
 
         WRITE_RESPONSE: begin
-          if (s_axil_bready) begin
+          if (in_bready) begin
             s_axil_bvalid <= 1'b0;
             state         <= IDLE;
           end
         end
 
         READ_RESPONSE: begin
-          if (s_axil_rready) begin
+          if (in_rready) begin
             s_axil_rvalid <= 1'b0;
             state         <= IDLE;
           end
@@ -229,13 +270,13 @@ module hfe_axil_slave (
 
   always_ff @(posedge cfg_clk) begin
     if (address_fire)
-      address <= s_axil_awaddr;
+      address <= in_awaddr;
     else if (read_fire)
-      address <= s_axil_araddr;
+      address <= in_araddr;
 
     if (data_fire) begin
-      wdata        <= s_axil_wdata;
-      strobes_full <= (s_axil_wstrb == 4'hF);
+      wdata        <= in_wdata;
+      strobes_full <= (in_wstrb == 4'hF);
     end
   end
 

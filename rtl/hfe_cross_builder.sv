@@ -25,9 +25,9 @@ module hfe_cross_builder (
   output logic [3:0]   cross_ticks
 );
 
-  logic [63:0]  field [4];
-  logic [255:0] keys;
-  logic         data_clk;
+  logic [3:0][63:0] field;
+  logic [255:0]     keys;
+  logic             data_clk;
 
   for (genvar index = 0; index < 4; index++) begin : g_field
     assign field[index] = slice_fields[64*index +: 64];

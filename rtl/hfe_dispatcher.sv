@@ -25,14 +25,14 @@ module hfe_dispatcher #(
   output logic [15:0]   req_ticks
 );
 
-  logic [3:0]  credits [4];
-  logic [3:0]  bank_ready;
-  logic [6:0]  next_tag;
-  logic [7:0]  tags_in_flight;
-  logic        tag_available;
-  logic        beat_ready;
-  logic        dispatched;
-  logic        fire;
+  logic [3:0][3:0] credits;
+  logic [3:0]      bank_ready;
+  logic [6:0]      next_tag;
+  logic [7:0]      tags_in_flight;
+  logic            tag_available;
+  logic            beat_ready;
+  logic            dispatched;
+  logic            fire;
 
   // credit check
   // Each bank's key count is taken as thresholds (at least 1, 2, 3 or 4

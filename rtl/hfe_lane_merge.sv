@@ -19,57 +19,117 @@ module hfe_lane_merge (
   localparam int ENTRIES = 8;
   localparam int WIDTH   = 71;
 
-  logic [3:0]       taken;
-  logic [3:0]       lane_fits;
-  logic [WIDTH-1:0] result [4];
+  logic [3:0]            taken;
+  logic [3:0]            captured;
+  logic [3:0][WIDTH-1:0] captured_result;
+  logic [3:0][1:0]       captured_lane;
+  logic [3:0]            lane_fits;
 
-  // results taken this cycle
-  for (genvar bank = 0; bank < 4; bank++) begin : g_result
-    assign taken[bank]  = res_valid[bank] & res_ready;
-    assign result[bank] = {res_tag[7*bank +: 7], res_data[64*bank +: 64]};
+  // ==========================================================================
+  // Result capture
+  // ==========================================================================
+
+  // Results are registered as they arrive, with no logic in front, because
+  // the wire from the far bank takes most of the cycle. A result counts as
+  // part of its lane queue from here on.
+  assign taken = res_valid & {4{res_ready}};
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      captured <= '0;
+    else
+      captured <= taken;
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_capture
+    logic             capture_clk;
+    logic [WIDTH-1:0] result;
+    logic [1:0]       lane;
+
+    hfe_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (taken[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      result <= {res_tag[7*bank +: 7], res_data[64*bank +: 64]};
+      lane   <= res_lane[2*bank +: 2];
+    end
+
+    assign captured_result[bank] = result;
+    assign captured_lane[bank]   = lane;
   end
 
   // ==========================================================================
-  // One queue per lane: up to four writes in bank order, one read
+  // One queue per lane: captured results in bank order, one macro write
   // ==========================================================================
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [3:0]         writes;
-    logic [2:0]         position [4];
-    logic [2:0]         write_count;
-    logic [2:0]         write_pointer;
-    logic [ENTRIES-1:0] entry_load;
-    logic [WIDTH-1:0]   port_data [4];
-    logic [WIDTH-1:0]   entry [ENTRIES];
-    logic [ENTRIES-1:0] read_select;
-    logic [WIDTH-1:0]   head;
-    logic [3:0]         count;
-    logic [3:0]         count_next;
-    logic               read;
+    logic [3:0]                    hits;
+    logic [3:0]                    bypass;
+    logic [3:0]                    writes;
+    logic [3:0][2:0]               position;
+    logic [3:0][1:0]               port;
+    logic [2:0]                    write_count;
+    logic [2:0]                    hit_count;
+    logic [2:0]                    write_pointer;
+    logic [ENTRIES-1:0]            entry_load;
+    logic [3:0][WIDTH-1:0]         port_data;
+    logic [ENTRIES-1:0][WIDTH-1:0] entry;
+    logic [ENTRIES-1:0]            read_select;
+    logic [WIDTH-1:0]              head;
+    logic [3:0]                    count;
+    logic [3:0]                    held;
+    logic                          queue_read;
+    logic [3:0]                    arriving;
+    logic [4:1]                    arriving_at_least;
+    logic [4:0]                    held_at_most;
 
-    // writers for this lane and their positions, in bank order
+    // captured results of this lane
     always_comb begin
       for (int bank = 0; bank < 4; bank++)
-        writes[bank] = taken[bank] & (res_lane[2*bank +: 2] == 2'(lane));
+        hits[bank] = captured[bank] & (captured_lane[bank] == 2'(lane));
     end
 
-    assign position[0] = write_pointer;
-    assign position[1] = write_pointer + {2'b00, writes[0]};
-    assign position[2] = position[1] + {2'b00, writes[1]};
-    assign position[3] = position[2] + {2'b00, writes[2]};
-    assign write_count = position[3] + {2'b00, writes[3]} - write_pointer;
+    // empty-queue bypass
+    // With the queue empty, the first captured result in bank order goes
+    // straight to the macro, in the cycle in which it would have been the
+    // queue head. The lane's macro writes are the same as if every result
+    // had entered the queue at its arrival.
+    assign queue_read = (count != 4'd0);
+    assign bypass[0]  = !queue_read & hits[0];
+    assign bypass[1]  = !queue_read & hits[1] & !hits[0];
+    assign bypass[2]  = !queue_read & hits[2] & !hits[1] & !hits[0];
+    assign bypass[3]  = !queue_read & hits[3] & !hits[2] & !hits[1] & !hits[0];
+    assign writes     = hits & ~bypass;
+
+    // queue positions, in bank order
+    assign position[0]  = write_pointer;
+    assign position[1]  = write_pointer + {2'b00, writes[0]};
+    assign position[2]  = position[1] + {2'b00, writes[1]};
+    assign position[3]  = position[2] + {2'b00, writes[2]};
+    assign write_count  = position[3] + {2'b00, writes[3]} - write_pointer;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_port
+      assign port[bank] = position[bank][1:0];
+    end
 
     // write ports
     // The writes of one cycle take consecutive positions, so entries four
     // apart never load together and share one four-way port.
     always_comb begin
-      entry_load = '0;
-      for (int port = 0; port < 4; port++)
-        port_data[port] = '0;
-      for (int bank = 0; bank < 4; bank++) begin
-        if (writes[bank]) begin
-          entry_load[position[bank]] = 1'b1;
-          port_data[position[bank][1:0]] = port_data[position[bank][1:0]] | result[bank];
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        entry_load[slot] = 1'b0;
+        for (int bank = 0; bank < 4; bank++)
+          entry_load[slot] = entry_load[slot] | (writes[bank] & (position[bank] == 3'(slot)));
+      end
+      for (int index = 0; index < 4; index++) begin
+        port_data[index] = '0;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (writes[bank] && port[bank] == 2'(index))
+            port_data[index] = port_data[index] | captured_result[bank];
         end
       end
     end
@@ -93,40 +153,65 @@ module hfe_lane_merge (
       assign entry[slot] = stored;
     end
 
-    // head to the reorder macro, one-hot read pointer
+    // macro write: queue head, else the bypassed result
     always_comb begin
       head = '0;
       for (int slot = 0; slot < ENTRIES; slot++)
-        head = head | ({WIDTH{read_select[slot]}} & entry[slot]);
+        head = head | ({WIDTH{read_select[slot] & queue_read}} & entry[slot]);
+      for (int bank = 0; bank < 4; bank++)
+        head = head | ({WIDTH{bypass[bank]}} & captured_result[bank]);
     end
 
-    assign read                      = (count != 4'd0);
-    assign write_valid[lane]         = read;
+    assign write_valid[lane]         = queue_read | (hits != 4'd0);
     assign write_tag[7*lane +: 7]    = head[70:64];
     assign write_data[64*lane +: 64] = head[63:0];
 
-    // occupancy
-    assign count_next = count + {1'b0, write_count} - {3'b000, read};
-
+    // queue occupancy
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
         count         <= '0;
         write_pointer <= '0;
         read_select   <= ENTRIES'(1);
       end else begin
-        count         <= count_next;
+        count         <= count + {1'b0, write_count} - {3'b000, queue_read};
         write_pointer <= position[3] + {2'b00, writes[3]};
-        if (read)
+        if (queue_read)
           read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
     end
 
-    assign lane_fits[lane] = (count_next <= 4'd4);
+    // lane fill for res_ready
+    // The lane holds its queue and its captured results, less this cycle's
+    // macro write, all from registers. The results taken this cycle come on
+    // top as thresholds, so that only two gate levels follow the bank pins.
+    assign hit_count = {2'b00, hits[0]} + {2'b00, hits[1]} + {2'b00, hits[2]} + {2'b00, hits[3]};
+    assign held      = count + {1'b0, hit_count} - {3'b000, write_valid[lane]};
+
+    always_comb begin
+      for (int bank = 0; bank < 4; bank++)
+        arriving[bank] = taken[bank] & (res_lane[2*bank +: 2] == 2'(lane));
+      for (int level = 0; level <= 4; level++)
+        held_at_most[level] = (held <= 4'(level));
+    end
+
+    assign arriving_at_least[1] = |arriving;
+    assign arriving_at_least[2] = (arriving[0] & arriving[1]) | (arriving[0] & arriving[2])
+                                | (arriving[0] & arriving[3]) | (arriving[1] & arriving[2])
+                                | (arriving[1] & arriving[3]) | (arriving[2] & arriving[3]);
+    assign arriving_at_least[3] = (arriving[0] & arriving[1] & arriving[2]) | (arriving[0] & arriving[1] & arriving[3])
+                                | (arriving[0] & arriving[2] & arriving[3]) | (arriving[1] & arriving[2] & arriving[3]);
+    assign arriving_at_least[4] = &arriving;
+
+    assign lane_fits[lane] = held_at_most[4]
+                           & (!arriving_at_least[1] | held_at_most[3])
+                           & (!arriving_at_least[2] | held_at_most[2])
+                           & (!arriving_at_least[3] | held_at_most[1])
+                           & (!arriving_at_least[4] | held_at_most[0]);
   end
 
   // res_ready
-  // High when every lane queue holds at most four entries after this edge,
-  // so the four results that may arrive next cycle always fit.
+  // High when every lane holds at most four results after this edge, so the
+  // four results that may arrive next cycle always fit.
   always_ff @(posedge clk) begin
     if (!core_reset_n)
       res_ready <= 1'b1;

@@ -16,19 +16,19 @@ module hfe_output_stage (
   output logic         output_stall
 );
 
-  logic         read_returned;
-  logic [255:0] skid_data [2];
-  logic [1:0]   skid_valid;
-  logic         skid_write_index;
-  logic         skid_read_index;
-  logic [1:0]   skid_count;
-  logic [1:0]   occupied;
-  logic         port_free;
-  logic         load_port;
-  logic         push_skid;
-  logic         pop_skid;
-  logic [2:0]   port_source;
-  logic         port_clk;
+  logic              read_returned;
+  logic [1:0][255:0] skid_data;
+  logic [1:0]        skid_valid;
+  logic              skid_write_index;
+  logic              skid_read_index;
+  logic [1:0]        skid_count;
+  logic [1:0]        occupied;
+  logic              port_free;
+  logic              load_port;
+  logic              push_skid;
+  logic              pop_skid;
+  logic [2:0]        port_source;
+  logic              port_clk;
 
   // occupancy
   // Room counts the beat whose data is at the macro outputs, and not the

@@ -133,6 +133,9 @@ module hfe_top (
   logic [127:0] reg_rdata;
 
   hfe_axil_slave u_axil_slave (
+    .clk             (clk),
+    .cfg_phase       (cfg_phase),
+    .scan_en         (scan_en),
     .cfg_clk         (cfg_clk),
     .cfg_reset_n     (cfg_reset_n),
     .s_axil_awaddr   (s_axil_awaddr),
