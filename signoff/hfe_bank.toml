@@ -6,7 +6,7 @@ include = "signoff/hfe_bank.limits.toml"
 design  = "designs/hfe_bank.json"
 
 [files]
-synth = "build/hfe_bank/synth/1_synth.v"
+synth = "build/hfe_bank/synth.v"
 odb   = "build/hfe_bank/final.odb"
 gds   = "build/hfe_bank/final.gds"
 

@@ -1,0 +1,28 @@
+# ============================================================================
+# repair.tcl : electrical and setup repair after global placement
+# ============================================================================
+
+source $::env(HFE_ROOT)/flow/common/setup.tcl
+
+hfe_load_stage place_global ss
+hfe_read_sdc $::env(HFE_ROOT)/constraints/hfe_bank.func.sdc
+source $::env(HFE_ROOT)/flow/bank/ideal_clock.tcl
+
+estimate_parasitics -placement
+
+# The scan enable is a constant in this mode, and repair_design leaves a
+# constant net alone. It is released for the electrical repair, so that its
+# net of some 7,000 scan flops and clock gates gets a buffer tree.
+hfe_release_ports scan_en
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -repair_tns 100
+
+report_worst_slack -max
+report_tns
+
+# Cells added by the placer's and the resizer's repairs join the supply nets.
+global_connect
+
+hfe_save_stage repair
