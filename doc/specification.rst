@@ -499,7 +499,30 @@ macro pin and 714 ps through the divider, with at most 100 ps of skew over all
 core-clock sinks, flat. The bank's own tree takes at most 300 ps from its clock
 pin and the top's path to each bank's clock pin at most 295 ps.
 
-7.3 Power grid
+7.3 Bank port budgets
+---------------------
+
+The bank's port budgets follow from where the top's registers sit. The
+dispatcher's request registers are in the north band, up to about 300 um of M7
+from a lower bank's north pins. Buffered M7 takes about 35 to 40 ps per 100 um
+at SS, so the wire takes about 120 ps, and with the low-Vt launch (about 65 ps)
+and about 40 ps of skew the top uses about 225 ps. The result capture is in the
+east strip, up to about 350 um from the south-west bank's pins, which is about
+130 ps of wire and about 150 ps of capture logic, setup and skew. The budgets
+below leave margin over those figures.
+
+=========  ============================  ===================================
+Ports      Outside the bank              Left to the bank at SS
+=========  ============================  ===================================
+inputs     55% of the period (489 ps)    373 ps after uncertainty
+outputs    60% of the period (533 ps)    329 ps from clock to pin
+shift      40% of 5 ns, both ways        3 ns
+=========  ============================  ===================================
+
+Minimum delays are 0 both ways. Every port is driven by ``BUFx4_ASAP7_75t_R``
+and loaded with 6 fF.
+
+7.4 Power grid
 --------------
 
 Supply enters at a 50 um area array of bumps, alternating VDD and VSS, with its

@@ -23,6 +23,30 @@ name = "shift"
 sdc  = ["constraints/hfe_bank.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top's request registers sit in the north band, up to about 300 um of M7
+# from a lower bank's north pins, and its result capture sits in the east
+# strip, up to about 350 um away. The specification derives 55% of the period
+# outside for inputs and 60% for outputs from those distances.
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 55]
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 6
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 6
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -7,7 +7,7 @@ design   = "designs/hfe_top.json"
 patience = 4
 
 [files]
-synth = "build/hfe_top/synth/1_synth.v"
+synth = "build/hfe_top/synth.v"
 odb   = "build/hfe_top/final.odb"
 gds   = "build/hfe_top/final.gds"
 
