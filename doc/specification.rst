@@ -312,11 +312,14 @@ registered indices, and the flags from flip-flops read in parallel.
 
 Each bank returns at most one result per cycle (data 64 bits, tag 7, lane 2,
 valid) and holds it while ``res_ready`` is low. ``res_ready`` is registered in
-the top and is common to the four banks. It is high in a cycle when every lane
-merge queue held at most four entries after the previous edge, so the four
-results that can arrive for one lane always fit. Each lane queue holds eight
-entries and writes one result per cycle into its lane's reorder macro at the
-result's tag, setting that tag's present bit for the lane. The reorder control
+the top and is common to the four banks. Each lane queue holds eight entries
+and writes one result per cycle into its lane's reorder macro at the result's
+tag, in every cycle in which it holds one, setting that tag's present bit for
+the lane. ``res_ready`` is high in a cycle when every lane held at most five
+results after the previous edge, so the four results that can arrive for one
+lane fit beside the five less the one written. A limit of four, which ignores
+that write, holds the rate at 3.52 keys per cycle at every depth (queue model
+record). The reorder control
 reads the head tag from all four macros when its four present bits are set and
 the output stage has room, clears them, returns the tag to the dispatcher and
 moves to the next tag. The output stage holds up to three beats, counting the
@@ -328,8 +331,10 @@ one being read, so the output runs at one beat per cycle while
 
 ``REQ_QUEUE_DEPTH`` (4 to 16) is the number of entries in each bank's request
 queue and its starting credits. It is set from the project's cycle-level
-queueing model (section 8) and the bank's cell count. Its default value in the
-RTL is the only one built; no parameter override is used.
+queueing model (section 8) and the bank's cell count to 11, the depth nearest
+the planned 24,000 bank cells among those that reach 3.55 keys per cycle in the
+model (3.57 at 11, 3.53 at 10). Its default value in the RTL is the only one
+built; no parameter override is used.
 
 4. Clocks, resets and modes
 ===========================

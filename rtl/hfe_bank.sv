@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hfe_bank #(
-  parameter int REQ_QUEUE_DEPTH = 12
+  parameter int REQ_QUEUE_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

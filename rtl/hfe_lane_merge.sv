@@ -85,7 +85,7 @@ module hfe_lane_merge (
     logic                          queue_read;
     logic [3:0]                    arriving;
     logic [4:1]                    arriving_at_least;
-    logic [4:0]                    held_at_most;
+    logic [5:0]                    held_at_most;
 
     // captured results of this lane
     always_comb begin
@@ -190,7 +190,7 @@ module hfe_lane_merge (
     always_comb begin
       for (int bank = 0; bank < 4; bank++)
         arriving[bank] = taken[bank] & (res_lane[2*bank +: 2] == 2'(lane));
-      for (int level = 0; level <= 4; level++)
+      for (int level = 0; level <= 5; level++)
         held_at_most[level] = (held <= 4'(level));
     end
 
@@ -202,16 +202,17 @@ module hfe_lane_merge (
                                 | (arriving[0] & arriving[2] & arriving[3]) | (arriving[1] & arriving[2] & arriving[3]);
     assign arriving_at_least[4] = &arriving;
 
-    assign lane_fits[lane] = held_at_most[4]
-                           & (!arriving_at_least[1] | held_at_most[3])
-                           & (!arriving_at_least[2] | held_at_most[2])
-                           & (!arriving_at_least[3] | held_at_most[1])
-                           & (!arriving_at_least[4] | held_at_most[0]);
+    assign lane_fits[lane] = held_at_most[5]
+                           & (!arriving_at_least[1] | held_at_most[4])
+                           & (!arriving_at_least[2] | held_at_most[3])
+                           & (!arriving_at_least[3] | held_at_most[2])
+                           & (!arriving_at_least[4] | held_at_most[1]);
   end
 
   // res_ready
-  // High when every lane holds at most four results after this edge, so the
-  // four results that may arrive next cycle always fit.
+  // High when every lane holds at most five results after this edge. Each
+  // lane writes one result into its macro in every cycle in which it holds
+  // one, so the four results that may arrive next cycle always fit in eight.
   always_ff @(posedge clk) begin
     if (!core_reset_n)
       res_ready <= 1'b1;

@@ -44,7 +44,7 @@ module hfe_top (
 
   // Must equal the REQ_QUEUE_DEPTH default of hfe_bank, whose parameter is
   // never overridden. It sets the starting credits of every bank.
-  localparam int REQ_QUEUE_DEPTH = 12;
+  localparam int REQ_QUEUE_DEPTH = 11;
 
   // ==========================================================================
   // Clocks and resets
