@@ -1,0 +1,87 @@
+# ============================================================================
+# place.tcl : hfe_top placement, scan stitching, repair and timing
+# ============================================================================
+
+source $::env(HFE_ROOT)/flow/common/setup.tcl
+source $::env(HFE_ROOT)/flow/top/top_setup.tcl
+source $::env(HFE_ROOT)/flow/top/scan_stitch.tcl
+
+hfe_top_load_stage scan
+set block [ord::get_db_block]
+
+# Scan flops stay available for sizing; plain flops do not come back.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*}
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set density $::env(TOP_PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -skip_io -density $density -pad_left 1 -pad_right 1
+hfe_top_place_pins $block
+
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+hfe_save_stage place_global
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+hfe_top_stitch_chains $block $::env(TOP_SCAN_SLAB)
+
+# ----------------------------------------------------------------------------
+# Ports and repair
+# ----------------------------------------------------------------------------
+
+# Port buffering and design repair leave nets under case analysis alone, so
+# the mode pins are released while they run. scan_en then gets its input
+# buffer and a buffer tree to every scan flop and clock gate.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs
+
+# s_axil_aclken leaves a dedicated flop beside its pin, so that its 710 ps
+# budget on the core clock keeps about 150 ps inside the block. Its flop,
+# inverter and port buffer are SLVT.
+hfe_top_place_beside_pin $block s_axil_aclken SL
+
+# Results of the lower banks cross the whole die, and no cell can stand over
+# a bank or in a channel. Repeaters every TOP_MAX_WIRE um keep their slew in
+# bounds where the band and the east strip allow them.
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# A repeater put down over a bank has its nearest row up to half a bank away,
+# so the nets are repaired once more where legalization left them.
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 10
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+check_placement -verbose
+hfe_save_stage place
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_dir $::env(HFE_STAGE_DIR)/reports
+file mkdir $report_dir
+
+report_worst_slack -max > $report_dir/place_slack.txt
+report_worst_slack -min >> $report_dir/place_slack.txt
+report_tns >> $report_dir/place_slack.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $report_dir/place_setup.txt
+report_checks -path_delay min -group_path_count 10 > $report_dir/place_hold.txt
+report_checks -path_delay max -to [get_ports s_axil_aclken] \
+  -format full_clock_expanded > $report_dir/place_aclken.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/place_electrical.txt
+hfe_top_report_cells $block $report_dir/place_cells.txt

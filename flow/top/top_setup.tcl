@@ -1,0 +1,267 @@
+# ============================================================================
+# top_setup.tcl : bank views and geometry helpers for hfe_top stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Bank views
+# ----------------------------------------------------------------------------
+
+proc hfe_top_read_bank_lef {} {
+  read_lef $::env(HFE_TOP_BANK_LEF)
+}
+
+proc hfe_top_read_bank_lib {corner} {
+  read_liberty $::env(HFE_TOP_BANK_[string toupper $corner]_LIB)
+}
+
+# The kit's Liberty is read before the bank's, so that the session takes its
+# time and load units from the kit.
+proc hfe_top_load_stage {stage} {
+  hfe_read_libs ss
+  hfe_top_read_bank_lib ss
+  read_db [hfe_stage_path $stage]
+  hfe_set_rc
+  hfe_read_sdc $::env(HFE_ROOT)/constraints/hfe_top.func.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+proc hfe_top_dbu {microns} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {int(round($microns * $dbu))}]
+}
+
+proc hfe_top_snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc hfe_top_snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc hfe_top_find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name in the loaded LEFs"
+}
+
+proc hfe_top_find_block_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Removes the part of every row that lies over a box, keeping whole sites on
+# both sides.
+proc hfe_top_clear_rows {block box} {
+  lassign $box x1 y1 x2 y2
+  set box_x1 [hfe_top_dbu $x1]
+  set box_y1 [hfe_top_dbu $y1]
+  set box_x2 [hfe_top_dbu $x2]
+  set box_y2 [hfe_top_dbu $y2]
+
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= $box_x1 || [$row_box xMin] >= $box_x2} continue
+    if {[$row_box yMax] <= $box_y1 || [$row_box yMin] >= $box_y2} continue
+
+    set name       [$row getName]
+    set site       [$row getSite]
+    set orient     [$row getOrient]
+    set site_width [$site getWidth]
+    set row_x1     [$row_box xMin]
+    set row_x2     [$row_box xMax]
+    set row_y      [$row_box yMin]
+    odb::dbRow_destroy $row
+
+    set left_sites [expr {($box_x1 - $row_x1) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient \
+        HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$row_x1 + (($box_x2 - $row_x1 + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_x2 - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient \
+        HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+
+# Channel boxes in um, found from the placed banks: the vertical channel
+# between the west and east columns, then the horizontal one between the
+# lower and upper rows.
+proc hfe_top_channel_boxes {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set box [[$block findInst $name] getBBox]
+    set edges($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $edges(u_bank2) west_x1 lower_y1 west_x2 lower_y2
+  lassign $edges(u_bank1) east_x1 upper_y1 east_x2 upper_y2
+  set vertical [list $west_x2 $lower_y1 $east_x1 $upper_y2]
+  set horizontal [list $west_x1 $lower_y2 $east_x2 $upper_y1]
+  set boxes {}
+  foreach box [list $vertical $horizontal] {
+    set microns {}
+    foreach value $box {
+      lappend microns [expr {$value / double($dbu)}]
+    }
+    lappend boxes $microns
+  }
+  return $boxes
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Stream input on the west edge of the north band, results on the east edge,
+# and configuration, clock, resets and test on the centre of the north edge.
+proc hfe_top_place_pins {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_width  [expr {[$die xMax] / double($dbu)}]
+  set die_height [expr {[$die yMax] / double($dbu)}]
+  set array_top  [expr {[[[$block findInst u_bank0] getBBox] yMax] / double($dbu)}]
+
+  set band_low  [expr {$array_top + 2.0}]
+  set band_high [expr {$die_height - 2.0}]
+  set_io_pin_constraint -region left:${band_low}-${band_high} \
+    -pin_names {s_axis_tdata[*] s_axis_tvalid s_axis_tready}
+
+  set_io_pin_constraint -region right:* \
+    -pin_names {m_axis_tdata[*] m_axis_tvalid m_axis_tready}
+
+  set north_low  [expr {0.25 * $die_width}]
+  set north_high [expr {0.75 * $die_width}]
+  set_io_pin_constraint -region top:${north_low}-${north_high} -pin_names {
+    s_axil_* clk rst_n cfg_rst_n tck tms tdi tdo test_mode scan_en
+    scan_in[*] scan_out[*]
+  }
+
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 \
+    -min_distance 2 -min_distance_in_tracks
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Moves the flop behind an output port, and the buffers and inverters
+# between them, next to the pin, in the given Vt flavour. Detailed placement
+# then legalizes them where they stand.
+proc hfe_top_place_beside_pin {block port_name flavour} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port_name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [$block getDieArea]
+  set step [hfe_top_dbu 1.0]
+
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set inward_x 0
+  set inward_y 0
+  if {$pin_y >= [$die yMax] - $step} {
+    set inward_y -1
+  } elseif {$pin_y <= [$die yMin] + $step} {
+    set inward_y 1
+  } elseif {$pin_x <= [$die xMin] + $step} {
+    set inward_x 1
+  } else {
+    set inward_x -1
+  }
+
+  set net [$bterm getNet]
+  set distance 1
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "$port_name: no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set x [expr {$pin_x + $inward_x * $distance * $step - ($inward_x < 0 ? [[$inst getMaster] getWidth] : 0)}]
+    set y [expr {$pin_y + $inward_y * $distance * $step - ($inward_y < 0 ? [[$inst getMaster] getHeight] : 0)}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$flavour" fast_master
+    if {$fast_master ne $master} {
+      replace_cell [$inst getName] [get_lib_cells */$fast_master]
+    }
+    puts "HFE-PORT $port_name: [$inst getName] ($fast_master) moved beside the pin"
+    if {[string match SDFH* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    incr distance 2
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cell counts
+# ----------------------------------------------------------------------------
+
+proc hfe_top_report_cells {block file} {
+  set counts [dict create total 0 flops 0 buffers 0 L 0 R 0 SL 0 macros 0 physical 0]
+  set cell_area 0.0
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      dict incr counts physical
+      continue
+    }
+    dict incr counts total
+    if {[string match SDFH* $name]} {
+      dict incr counts flops
+    }
+    if {[regexp {^(BUF|HB)} $name]} {
+      dict incr counts buffers
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [dict get $counts total]
+  set report [open $file w]
+  puts $report [format "%-24s %8d" "standard cells" $total]
+  puts $report [format "%-24s %8d" "scan flops" [dict get $counts flops]]
+  puts $report [format "%-24s %8d" "buffers" [dict get $counts buffers]]
+  puts $report [format "%-24s %8d" "macros and banks" [dict get $counts macros]]
+  puts $report [format "%-24s %8d" "taps and fill" [dict get $counts physical]]
+  set dbu [$block getDbUnitsPerMicron]
+  puts $report [format "%-24s %8.0f um2" "cell area" [expr {$cell_area / $dbu / $dbu}]]
+  puts $report [format "%-24s %8.0f um2" "row area" [expr {$row_area / $dbu / $dbu}]]
+  puts $report [format "%-24s %8.1f%%" "row utilization" [expr {100.0 * $cell_area / max($row_area, 1.0)}]]
+  foreach flavour {L R SL} label {LVT RVT SLVT} {
+    set count [dict get $counts $flavour]
+    puts $report [format "%-24s %8d %6.1f%%" $label $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  close $report
+}
