@@ -62,7 +62,7 @@ The findings of the first review of the plan are listed below.
      - Divider held at 0 during power-on, configuration reset stretched four
        core cycles after the divider restarts, core-to-configuration
        transfers launched after a ``cfg_clk`` edge and held two cycles.
-     - Four-state reset simulation; ``test=reset_both`` with ``cfg_rst_n``
+     - Four-state reset simulation; ``test=power_on`` with ``cfg_rst_n``
        released 0 to 3 cycles before ``rst_n``.
    * - R5
      - high
@@ -79,16 +79,16 @@ The findings of the first review of the plan are listed below.
        16 wraps short at each timestamp wrap.
      - Expiry flags in flip-flops with in-order window ticks (specification
        section 2.7) in place of a scrub. ``epoch_shift`` limited to 7 to 16.
-     - ``test=hazards``: a pause of more than 256 epochs at ``epoch_shift`` 7,
-       the epoch wrap.
+     - ``test=time``: pauses of 256 and 260 epochs at ``epoch_shift`` 7, the
+       8-bit epoch wrap.
    * - R7
      - medium
      - The 16-bit age wrapped every 65,536 cycles and the timestamp table was
        not cleared, so first accesses gave random ages.
      - Expiry flags on every entry, cleared by a core reset. Age 0xFFFF at
        32,768 cycles or more and for a never-seen entry.
-     - ``test=hazards``: gaps of 32,767, 32,768 and 40,000 cycles, first
-       access after power-on and after a core reset.
+     - ``test=time``: gaps of 32,767, 32,768, 40,000 and 65,536 cycles;
+       ``test=hazards``: first access after power-on and after a core reset.
    * - R8
      - medium
      - The timestamp table had the same-edge read and write hazard with no
@@ -146,8 +146,9 @@ specification's expiry flags, in-order ticks and reset rules.
      - No scrub. Window ticks are generated at the input in cycle order and
        travel with the keys, so the flags follow request order and keep
        advancing while idle.
-     - ``test=hazards`` (pause over 256 epochs); ``test=backpressure``
-       (output stalled across an epoch tick with keys queued).
+     - ``test=time`` (pauses over 256 epochs, dispatcher stalled over a
+       stamp tick); ``test=backpressure`` (output stalled 4,000 cycles across
+       an epoch tick with keys queued).
    * - R13
      - high
      - With one key per cycle in every bank no idle slot exists, so forced
@@ -155,8 +156,8 @@ specification's expiry flags, in-order ticks and reset rules.
        past 20 cycles and cut the peak rate to 3.94.
      - Flags updated in parallel in flip-flops, with no macro port and no
        queue entry, counted in the bank's cells.
-     - Conflict-free stream run over more than one epoch window, printing
-       ``peak_keys_per_cycle`` and ``conflict_free_latency_cycles``.
+     - ``test=peak``: 9,200 conflict-free beats past the epoch tick at
+       ``C`` = 8192, 4.0 keys per cycle, latency 17, no dispatch stall.
    * - R14
      - medium
      - A new ``epoch_shift`` written while idle reinterprets every stored
@@ -165,15 +166,16 @@ specification's expiry flags, in-order ticks and reset rules.
      - The active shift and the row seeds load only when a core reset or BIST
        run ends, and a core reset clears every flag.
      - ``test=config``: write while idle, ``ACTIVE_EPOCH_SHIFT`` unchanged until
-       a core reset; ``test=reset_cfg``.
+       a core reset; ``test=resets``: ``cfg_rst_n`` alone during traffic.
    * - R15
      - medium
      - A core reset during a bank register read dropped the request in the
        bank, and the AXI4-Lite slave waited for a reply that never came.
      - Both ends of the ``reg_`` port are reset only by the configuration
        reset, and the bank answers every access in two cycles in every state.
-     - ``test=reset_core``: bank statistic read in flight when ``rst_n`` is
-       asserted.
+     - ``test=resets``: AXI4-Lite accesses across a core reset and resets at
+       14 offsets of an access between the clocks; ``test=mbist``: a bank
+       register read during a BIST run.
    * - R16
      - medium
      - A 16-bit entry with an expired bit left a 15-bit stamp, which cannot
@@ -181,4 +183,22 @@ specification's expiry flags, in-order ticks and reset rules.
      - The entry holds a 16-bit stamp and the flags live in flip-flops. Age
        is exact below 32,768 cycles and 0xFFFF from there on, in the RTL and
        the reference model alike.
-     - ``test=hazards``: gaps of 20,000, 32,767, 32,768 and 40,000 cycles.
+     - ``test=time``: gaps of 20,000, 32,767, 32,768 and 40,000 cycles.
+   * - R17
+     - medium
+     - The tick rule named only non-zero multiples of the window, which loses
+       the tick when the 24-bit ``C`` wraps to 0, so a stamp 65,536 to 98,303
+       cycles old could read as live.
+     - The specification now issues a tick whenever ``C`` reaches a multiple
+       by counting, the wrap included, as the RTL already did.
+     - Not simulated (16.7 M cycles), listed as open. The tick is decoded from
+       the count before the increment, so the wrap gives it like any other
+       multiple.
+   * - R18
+     - medium
+     - ``res_ready`` high only at four results per lane, ignoring the write
+       each lane makes in every cycle, stopped the rate at 3.52 keys per
+       cycle at every queue depth.
+     - The limit is five results per lane, which still fits four arrivals in
+       eight entries. ``REQ_QUEUE_DEPTH`` 11.
+     - Queueing model table; ``test=workload`` (3.586 keys per cycle).
