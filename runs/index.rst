@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. index.rst : table of the runs that decided something
+.. ===========================================================================
+
+==========
+Run table
+==========
+
+Each row is a run of the flow that decided something, with its record. WNS,
+TNS and hold are at SS with ideal clocks. Overflow and DRC are not reached
+before routing.
+
+==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
+Run                         Stage           WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area            Record
+==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
+bank, first RTL             synthesis       --        --          --         --        --     48,907 cells    bank_synthesis.rst
+bank, second RTL            synthesis       --        --          --         --        --     39,767 cells    bank_synthesis.rst
+bank, first RTL             placement       -166      --          --         --        --     --              bank_placement.rst
+bank, second RTL            placement       -120      --          --         --        --     --              bank_placement.rst
+bank, third RTL             placement       -5.5      -20.9       -16.7      --        --     57.3% of core   bank_placement.rst
+top, run 1                  placement       -242.4    --          --         --        --     --              top_placement.rst
+top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
+top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst
+top, run 5 (placed bank)    placement       -381.4    -11,631     +11.7      --        --     35.3% of rows   top_placement.rst
+queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
+bench and mutants           RTL             --        --          --         --        --     --              bench.rst
+==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
+
+The bank rows of placement are for the depth-12 RTL with the ``res_ready``
+limit of four. Depth 11 and the limit of five landed after them, so the bank
+is synthesized and placed again in CI from that RTL.

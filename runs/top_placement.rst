@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. top_placement.rst : placed timing of the top level
+.. ===========================================================================
+
+==============================
+Top placement and timing
+==============================
+
+1. Runs
+=======
+
+``make top-place`` ran ORFS synthesis of ``hfe_top`` with the banks as black
+boxes, then the own stages: floorplan with the 2 x 2 bank array, grid to M9,
+scan, global placement, repair and detailed placement. Timing is at SS with 5%
+derates, 10% on the reorder macros, 27 ps setup uncertainty and ideal clocks.
+The first runs timed the banks with a Liberty estimate written from the bank's
+unplaced netlist; the last two use the views written from the placed bank.
+
+2. Cause and fix
+================
+
+Run 1 failed at -242.4 ps because ``m_axis_tready`` and ``s_axis_tvalid`` fed
+32-bit statistics increments after their port budgets. The events are now
+registered first. Run 2 failed at -176.7 ps from the south-west bank's
+``res_valid`` across the die into the lane-queue write decode. The results are
+now captured in a plain register in the east strip, with an empty-queue bypass
+that keeps every macro write and ``res_ready`` in the same cycle. Run 3 left
+-23.0 ps on the ``res_ready`` decision, with a bank estimate whose outputs had a
+negative clock-to-output.
+
+Runs 4 and 5, on the placed bank's views, fail at -333.3 ps and -381.4 ps. The
+worst paths run from the dispatcher's request registers to the lower banks'
+``req_time`` and ``req_tag`` pins.
+
+.. code-block:: text
+
+   u_dispatcher.req_time[81] CLK->QN (SDFHx4)          72.8
+   INVx6, BUFx8 (fanout 5, 67 fF)                        55.6  -> 128.4
+   BUFx24 driving the wire down over u_bank0 (M7)       318.8  -> 447.2
+   BUFx6f, BUFx24 driving four slot pins on u_bank2     436.6  -> 883.9
+   wire to u_bank2/req_time[9]                          176.9  -> 1060.8
+   required (888.9 - 27 - 134.4 bank setup)                       727.5
+   slack                                                          -333.3
+
+The top drives all four slots' time and tag pins of a bank from one flip-flop
+per bit, since synthesis merges the equal copies, and the bank spreads those
+pins along its north edge. For a lower bank the net must first cross the upper
+bank, about 110 um, where no repeater can stand. The upper banks meet timing on
+the same bits. Two fixes are open: one time and one tag per request at the
+bank's ports (an interface change of the bank), or request registers kept
+apart per lower bank and placed over its column.
+
+3. Figures
+==========
+
+The table gives the placed results at SS.
+
+=====  =====================  =========  ===========  ==========
+Run    Bank timing view       WNS (ps)   TNS (ps)     Hold (ps)
+=====  =====================  =========  ===========  ==========
+1      estimate               -242.4     --           --
+2      estimate               -176.7     -257,600     --
+3      estimate               -23.0      -23.4        +10.9
+4      placed bank            -333.3     -5,006       +11.5
+5      placed bank            -381.4     -11,631      +11.7
+=====  =====================  =========  ===========  ==========
+
+In run 5 the top holds 34,043 standard cells (6,659 scan flops, 6,611 buffers),
+35.3% row utilization, LVT 32.1%, RVT 62.2%, SLVT 5.6%. ``s_axil_aclken`` meets
+its 710 ps output budget from its own flip-flop (run 3: +9.7 ps). The die is
+345.492 x 230.310 um (1.50:1). The picture ``hfe_top_placed.png`` is of run 5.
+
+4. Not checked
+==============
+
+No clock tree, routing or hold repair. The bank views are placement views with
+ideal clocks, so the top's figures are estimates.

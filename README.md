@@ -10,7 +10,7 @@ clock, and all 24 SRAM macros have memory BIST behind a TAP.
 
 ![hfe_top placed](runs/hfe_top_placed.png)
 
-The placed top level (run `top-place`, bank slots from the bank's placed
+The placed top level (run 5 of `make top-place`, banks from the bank's placed
 abstract): four banks in a 2 x 2 array with 12 um channels, the north band and
 the east strip with the four reorder macros.
 
@@ -24,14 +24,14 @@ Clock trees, routing, GDS and the whole `signoff` run are the next stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained keys per cycle, uniform workload | at least 3.5 | 3.52 | `make bench` (`signoff run --only lock,design,bench`, `test=workload`) |
+| Sustained keys per cycle, uniform workload | at least 3.5 | 3.586 | `make bench` (`signoff run --only lock,design,bench`, `test=workload`) |
 | Peak keys per cycle | at least 4.0 | 4.00 | same, `test=peak` |
 | Conflict-free latency | at most 20 cycles | 17 | same, `test=peak` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (depth-12 RTL) | `make mutants`, runs/bench.rst |
 | `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,767 (35,830) | `make bank-synth`, runs/synthesis.rst |
-| `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | see runs/index.rst | `make top-synth` |
-| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | see runs/index.rst | `make bank-place` |
-| `hfe_top` placed setup WNS at SS | no worse than -45 ps | see runs/index.rst | `make top-place` |
+| `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 30,369 (27,430) | `make top-synth`, runs/top_placement.rst |
+| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -5.5 ps (depth 12) | `make bank-place`, runs/bank_placement.rst |
+| `hfe_top` placed setup WNS at SS | no worse than -45 ps | -381.4 ps, missed | `make top-place`, runs/top_placement.rst |
 | Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet | |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
@@ -73,10 +73,16 @@ The Murphi models need the Debian package `rumur`.
 - The bank is 39,767 cells after synthesis against a planned 24,000. The
   expiry flags (2,048 flip-flops, about 9,000 cells) and the 16-entry feature
   table account for most of the difference. Nothing was padded or cut.
+- The top misses placed timing by 381 ps on the placed bank's views. One
+  dispatcher flip-flop per bit drives all four slots' time and tag pins of a
+  lower bank across the upper bank, where no repeater can stand
+  (runs/top_placement.rst). The fix is open: one time and tag per request at
+  the bank's ports, or request registers kept apart per lower bank.
 - The top's `res_ready` is decided in the cycle in which the banks' results
-  arrive, across the die from the south-west bank. It is close to the period
-  at placement with the bank's placed views and is the first path to watch
-  after the clock tree.
+  arrive, across the die from the south-west bank, and is the next path to
+  watch.
+- The bank's placed figures are of the depth-12 RTL; depth 11 is synthesized
+  and placed afresh by CI.
 - Three mutant survivors are believed unobservable at the ports (extra BIST
   reads, the `!last_check` term of the March controller start, the register
   bridge loading its fields without an access). Two have a better test still
