@@ -63,4 +63,4 @@ early-top: $(TOP_NETLIST)
 
 .PHONY: ci
 ci:
-	scripts/ci_steps.sh bench-top bench-bank bank-ci early-bank early-top check-floorplan-fault
+	scripts/ci_steps.sh bench-top bench-bank mutants bank-ci early-bank early-top check-floorplan-fault

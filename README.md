@@ -42,12 +42,12 @@ estimates. Placed timing uses ideal clocks.
     make ci
 
 This is what `.ci/run` calls. It runs, at both levels, `signoff run --only
-lock,design,bench`; the bank through global placement with the flow's own
+lock,design,bench`; `signoff run --only mutants` at the top; the bank through global placement with the flow's own
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supply) and each check's planted fault; `signoff run
 --early` on the placed bank and on the top's synthesized netlist; and
 `scripts/check_floorplan.py` on the placed bank and on its planted bad input.
-Mutants (`make mutants`) and the Murphi models (`make model`) run outside CI.
+The Murphi models (`make model`) run outside CI.
 
 ## Tools
 
