@@ -549,6 +549,34 @@ queue, bank result credit, ``res_ready`` rule, lane queues and reorder output
 cycle for cycle. Its figures for each ``REQ_QUEUE_DEPTH`` are recorded with the
 runs, and the depth is set from them.
 
+8.1 Protocol models
+-------------------
+
+Two Murphi models (``make model``) check the credit, queue, result and tag
+messages at the smallest size where requests collide, and the bank's
+read-modify-write pipeline cycle by cycle against the decay rule on unwrapped
+time. Both pass. Their findings, each kept in this specification, are:
+
+- A tick must also be issued when ``C`` wraps to 0. Without it a stamp written
+  shortly before the wrap stays live, and a key 65,541 cycles later reads age
+  5 in place of 0xFFFF.
+- ``res_ready`` may admit five results per lane because each lane writes one
+  result per cycle, and its count must include the results taken in the same
+  cycle.
+- Ticks stay in order with keys only as bubbles in the top pipeline (no credit,
+  no tag) and at the bank's tail, leaving as a bubble only when the queue is
+  empty. A tick count that saturates at two is enough.
+- The stamp forward needs word and slot to match, the sketch forward the word
+  alone. The data of an expired word or entry is never used, so no clear sweep
+  is needed.
+- ``REQ_QUEUE_DEPTH`` must be at least four (the lanes of a beat), and the
+  output stage's room check must count the beat at the macro outputs.
+
+The message model carries one tick kind and no core reset, and the pipeline
+model holds one sketch row and no epoch shift. Each counterexample found while
+the models were written is covered by a bench case in ``test=time``,
+``test=backpressure`` or ``test=hazards``.
+
 9. Test
 =======
 

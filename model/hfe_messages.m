@@ -6,7 +6,9 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 
--- Two banks and two lanes, so that both keys of a beat can meet in one bank.
+-- Two banks and two lanes, so that both keys of a beat can meet in one bank,
+-- and three queue entries, so that one bank can run ahead of the other and
+-- two results of one lane can meet.
 -- A key reaches the FIFO output one cycle after its dequeue, and the FIFO is
 -- one entry deeper, as the design's is beside its seven cycles. The lane
 -- queue limit leaves room for one result from every bank beside the queue
@@ -16,7 +18,7 @@
 const
   BANKS:       2;
   LANES:       2;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 3;
   FIFO_DEPTH:  2;
   TAGS:        3;
   LANE_DEPTH:  2;
@@ -34,7 +36,6 @@ type
   FifoCount:  0..FIFO_DEPTH;
   LaneCount:  0..LANE_DEPTH;
   TagCount:   0..TAGS;
-  OutCount:   0..OUTPUT_ROOM;
 
   Key: record
     tag:   Tag;
