@@ -573,9 +573,10 @@ time. Both pass. Their findings, each kept in this specification, are:
   output stage's room check must count the beat at the macro outputs.
 
 The message model carries one tick kind and no core reset, and the pipeline
-model holds one sketch row and no epoch shift. Each counterexample found while
-the models were written is covered by a bench case in ``test=time``,
-``test=backpressure`` or ``test=hazards``.
+model holds one sketch row and no epoch shift. The wrap of ``C`` takes 16.7 M
+cycles and is not simulated. The tick order, forwarding and ``res_ready``
+findings are exercised by ``test=time``, ``test=backpressure``,
+``test=hazards`` and ``test=workload``.
 
 9. Test
 =======

@@ -61,7 +61,14 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 10
+repair_timing -setup -max_passes 10
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+
+# Legalization moves repeaters that were put over a bank to the nearest row,
+# which undoes part of the repair. A second pass sizes and swaps Vt only, so
+# that nothing new has to be legalized far from where it was wanted.
+estimate_parasitics -placement
+repair_timing -setup -max_passes 10 -skip_buffering -skip_gate_cloning -skip_pin_swap
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 check_placement -verbose
 hfe_save_stage place
