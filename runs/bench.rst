@@ -34,21 +34,27 @@ and the RTL agree within 0.02 keys per cycle.
 3. Mutants
 ==========
 
-The mutants check passed at every run on the depth-12 RTL. The last run caught
-27 of 30 mutants over all modules and 18 of 20 in control logic. The
-survivors are listed below.
+The mutants check passed at every run. On the final RTL (depth 11, limit
+five, run by CI on a clean clone) it caught 27 of 30 mutants over all modules
+(two more were proved equivalent) and 16 of 20 in control logic. An earlier
+run on the depth-12 RTL caught 27 of 30 and 18 of 20. The survivors of the
+final run are listed below.
 
-==============================================  ============================================
-Survivor                                        Status
-==============================================  ============================================
-``hfe_sram_128x64``: BIST read enable stuck 1   extra reads during BIST, no output uses them
-``hfe_mbist``: ``!last_check`` stuck 1 in start  no port difference found; listed
-``hfe_reg_bridge``: ``issue`` inverted           fields load without an access; no port
-                                                difference found; listed
-``hfe_axil_slave``: ``top_index[2]`` stuck 0     needs a better test of the top address
-                                                decode boundary; open
-``hfe_bank_regs``: bit 30 of ``ADMITTED`` adder  a short run never reaches bit 30; open
-==============================================  ============================================
+================================================  ============================================
+Survivor                                          Status
+================================================  ============================================
+``hfe_sram_128x64``: BIST read enable stuck 1     extra reads during BIST, no output uses them
+``hfe_mbist``: ``!last_check`` stuck 1 in start    no port difference found; listed
+``hfe_reg_bridge``: ``issue`` inverted             fields load without an access; no port
+                                                  difference found; listed
+``hfe_axil_slave``: ``top_index[2]`` stuck 0       needs a test of the top address decode
+                                                  boundary; open
+``hfe_bank_regs``: bit 30 of ``ADMITTED`` adder    a short run never reaches bit 30; open
+``hfe_hash``: ``dispatch_stall`` stuck 0 for the   needs a tick arriving at hash stage 1 while
+tick counts                                       the dispatcher stalls; open
+``hfe_reset_gen``: ``!core_sync_n`` inverted in    needs a check of ``s_axil_aclken`` while only
+the divider hold                                  the core reset is asserted; open
+================================================  ============================================
 
 The testbench was also seen to fail on eight hand-made mutants of the RTL and
 on a wrong expected age planted in the bench itself.

@@ -27,7 +27,7 @@ Clock trees, routing, GDS and the whole `signoff` run are the next stage.
 | Sustained keys per cycle, uniform workload | at least 3.5 | 3.586 | `make bench` (`signoff run --only lock,design,bench`, `test=workload`) |
 | Peak keys per cycle | at least 4.0 | 4.00 | same, `test=peak` |
 | Conflict-free latency | at most 20 cycles | 17 | same, `test=peak` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (depth-12 RTL) | `make mutants`, runs/bench.rst |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` in CI, runs/bench.rst |
 | `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,767 (35,830) | `make bank-synth`, runs/synthesis.rst |
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 30,369 (27,430) | `make top-synth`, runs/top_placement.rst |
 | `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -5.5 ps (depth 12) | `make bank-place`, runs/bank_placement.rst |
@@ -83,11 +83,10 @@ The Murphi models need the Debian package `rumur`.
   watch.
 - The bank's placed figures are of the depth-12 RTL; depth 11 is synthesized
   and placed afresh by CI.
-- Three mutant survivors are believed unobservable at the ports (extra BIST
-  reads, the `!last_check` term of the March controller start, the register
-  bridge loading its fields without an access). Two have a better test still
-  to be written (the top address decode boundary in the AXI4-Lite slave, bit 30
-  of the `ADMITTED` counter, which a short run does not reach).
+- Seven mutants survive (runs/bench.rst). Three are believed unobservable at
+  the ports; four need better tests (the top address decode boundary, bit 30
+  of `ADMITTED`, a tick at hash stage 1 during a dispatch stall, the divider
+  hold while only the core reset is asserted).
 - The 24-bit wrap of the cycle counter is not simulated (16.7 M cycles).
 - Clock trees, routing, GDS, the whole `signoff` run in both modes, scan shift
   simulation, four-state reset simulation on the final netlist, flat timing,
