@@ -53,6 +53,9 @@ Depth    Cells   Logic   Flops   SLVT
 16       41,247  37,175  7,077   29.3%
 =======  ======  ======  ======  ======
 
+The committed depth of 11, synthesized by CI on a clean clone, gives 39,577
+cells (35,681 logic, 6,661 flops, SLVT 29.9%).
+
 4. Choice
 =========
 

@@ -28,7 +28,7 @@ Clock trees, routing, GDS and the whole `signoff` run are the next stage.
 | Peak keys per cycle | at least 4.0 | 4.00 | same, `test=peak` |
 | Conflict-free latency | at most 20 cycles | 17 | same, `test=peak` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` in CI, runs/bench.rst |
-| `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,767 (35,830) | `make bank-synth`, runs/synthesis.rst |
+| `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,577 (35,681) at depth 11 | `make bank-synth` in CI, runs/bank_synthesis.rst |
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 30,369 (27,430) | `make top-synth`, runs/top_placement.rst |
 | `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -5.5 ps (depth 12) | `make bank-place`, runs/bank_placement.rst |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | -381.4 ps, missed | `make top-place`, runs/top_placement.rst |
