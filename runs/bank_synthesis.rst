@@ -61,8 +61,9 @@ cells (35,681 logic, 6,661 flops, SLVT 29.9%).
 
 Every depth is about 1.65 times the planned 24,000 cells, and two entries cost
 about 700 cells, so the depth nearest 24,000 among those that reach 3.55 keys
-per cycle is the smallest such depth. The queueing model (queue model record)
-gives that depth. The bank stays off its estimate mainly because of the 2,048
+per cycle is the smallest such depth. With ``res_ready`` admitting five
+results per lane, the queueing model (queue model record) gives 3.526 keys per
+cycle at depth 10 and 3.571 at 11, so the depth is 11. The bank stays off its estimate mainly because of the 2,048
 expiry flags (9,010 cells) and the 16-entry feature table (part of the
 register file's 10,141), which the specification requires. Nothing was padded
 or cut.
