@@ -193,14 +193,14 @@ The TAP follows IEEE 1149.1 state transitions, with an instruction register of
 four bits and no TRST pin. A core reset returns it to Test-Logic-Reset, where
 ``IDCODE`` is selected.
 
-==============  =======  ========  ==================================================
-Instruction     Code     DR bits   Function
-==============  =======  ========  ==================================================
-``IDCODE``      0b0001   32        0x1A5E0001
-``MBIST_RUN``   0b0100   1         entering Run-Test/Idle starts a BIST run
-``MBIST_STATUS`` 0b0101  26        bit 0 ``done``, bit 1 ``running``, bits 25:2 fail
-``BYPASS``      0b1111   1         bypass; also every other code
-==============  =======  ========  ==================================================
+================  =======  ========  ==================================================
+Instruction       Code     DR bits   Function
+================  =======  ========  ==================================================
+``IDCODE``        0b0001   32        0x1A5E0001
+``MBIST_RUN``     0b0100   1         entering Run-Test/Idle starts a BIST run
+``MBIST_STATUS``  0b0101   26        bit 0 ``done``, bit 1 ``running``, bits 25:2 fail
+``BYPASS``        0b1111   1         bypass, also every other code
+================  =======  ========  ==================================================
 
 The Capture-IR value is 0b0001. Data registers shift from TDI towards TDO with
 bit 0 leaving first. ``MBIST_STATUS`` fail bits are bank 0 rows 0 to 3 and

@@ -2,9 +2,9 @@
 .. specification.rst : Harlanbrook-HFE block specification
 .. ===========================================================================
 
-=================================
+===================================
 Harlanbrook-HFE block specification
-=================================
+===================================
 
 1. Design
 =========

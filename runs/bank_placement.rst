@@ -27,15 +27,20 @@ add each have a cycle of their own.
 3. Figures
 ==========
 
-The table gives the placed results of the three RTL versions.
+The table gives the placed results of the RTL versions.
 
-==============  =========  =========  ===========  ==============
-RTL             WNS (ps)   TNS (ps)   Hold (ps)    Utilization
-==============  =========  =========  ===========  ==============
-first           -166       --         --           --
-second          -120       --         --           --
-third           -5.5       -20.9      -16.7        57.3%
-==============  =========  =========  ===========  ==============
+===============  =========  =========  ===========  ==============
+RTL              WNS (ps)   TNS (ps)   Hold (ps)    Utilization
+===============  =========  =========  ===========  ==============
+first            -166       --         --           --
+second           -120       --         --           --
+third            -5.5       -20.9      -16.7        57.3%
+final, depth 11  -7.0       -23.0      -17.5        57.2%
+===============  =========  =========  ===========  ==============
+
+The last row is the committed RTL (depth 11, ``res_ready`` limit five), placed
+from CI's globally placed database on a clean clone. Its core is
+137.376 x 92.880 um.
 
 The worst paths of the third run are the row-index partial products
 (-5.5, -3.2, -2.8 ps) and ``u_row_hash/hash[63]`` (-2.1 ps). The sketch forward
@@ -53,7 +58,7 @@ with a zero minimum input delay, and is repaired after the clock tree.
 
 The floorplan is a 138.240 x 97.200 um die with a 138.240 x 92.880 um core
 (53.0% at the floorplan, 1.49:1). The Vt mix is LVT 27.5%, RVT 50.2% and SLVT
-22.4% of cells. The picture ``hfe_bank_placed.png`` is of this run.
+22.4% of cells. The picture ``hfe_bank_placed.png`` is of the final run.
 
 4. Not checked
 ==============

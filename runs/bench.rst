@@ -20,13 +20,13 @@ and at ``hfe_bank`` (tested where it stands, as ``dut.u_bank0`` to
 The bench figures moved once, when the ``res_ready`` limit was raised from four
 results per lane to five and ``REQ_QUEUE_DEPTH`` set to 11.
 
-===============================  =====================  =====================
-Figure                           depth 12, limit four   depth 11, limit five
-===============================  =====================  =====================
-``keys_per_cycle``               3.520                  3.586
-``peak_keys_per_cycle``          4.000                  4.000
-``conflict_free_latency_cycles`` 17                     17
-===============================  =====================  =====================
+==================================  =====================  =====================
+Figure                              depth 12, limit four   depth 11, limit five
+==================================  =====================  =====================
+``keys_per_cycle``                  3.520                  3.586
+``peak_keys_per_cycle``             4.000                  4.000
+``conflict_free_latency_cycles``    17                     17
+==================================  =====================  =====================
 
 The queueing model gave 3.518 and 3.571 for the same two cases, so the model
 and the RTL agree within 0.02 keys per cycle.
@@ -38,23 +38,22 @@ The mutants check passed at every run. On the final RTL (depth 11, limit
 five, run by CI on a clean clone) it caught 27 of 30 mutants over all modules
 (two more were proved equivalent) and 16 of 20 in control logic. An earlier
 run on the depth-12 RTL caught 27 of 30 and 18 of 20. The survivors of the
-final run are listed below.
+final run are:
 
-================================================  ============================================
-Survivor                                          Status
-================================================  ============================================
-``hfe_sram_128x64``: BIST read enable stuck 1     extra reads during BIST, no output uses them
-``hfe_mbist``: ``!last_check`` stuck 1 in start    no port difference found; listed
-``hfe_reg_bridge``: ``issue`` inverted             fields load without an access; no port
-                                                  difference found; listed
-``hfe_axil_slave``: ``top_index[2]`` stuck 0       needs a test of the top address decode
-                                                  boundary; open
-``hfe_bank_regs``: bit 30 of ``ADMITTED`` adder    a short run never reaches bit 30; open
-``hfe_hash``: ``dispatch_stall`` stuck 0 for the   needs a tick arriving at hash stage 1 while
-tick counts                                       the dispatcher stalls; open
-``hfe_reset_gen``: ``!core_sync_n`` inverted in    needs a check of ``s_axil_aclken`` while only
-the divider hold                                  the core reset is asserted; open
-================================================  ============================================
+- ``hfe_sram_128x64``, BIST read enable stuck at 1: extra reads during BIST,
+  which no output uses.
+- ``hfe_mbist``, ``!last_check`` stuck at 1 in the start term: no port
+  difference found.
+- ``hfe_reg_bridge``, ``issue`` inverted: the fields load without an access,
+  and no port difference was found.
+- ``hfe_axil_slave``, ``top_index[2]`` stuck at 0: needs a test of the top
+  address decode boundary (open).
+- ``hfe_bank_regs``, bit 30 of the ``ADMITTED`` adder: a short run never
+  reaches bit 30 (open).
+- ``hfe_hash``, ``dispatch_stall`` stuck at 0 for the tick counts: needs a tick
+  at hash stage 1 while the dispatcher stalls (open).
+- ``hfe_reset_gen``, ``!core_sync_n`` inverted in the divider hold: needs a
+  check of the divider while only the core reset is asserted (open).
 
 The testbench was also seen to fail on eight hand-made mutants of the RTL and
 on a wrong expected age planted in the bench itself.

@@ -18,6 +18,7 @@ bank, second RTL            synthesis       --        --          --         -- 
 bank, first RTL             placement       -166      --          --         --        --     --              bank_placement.rst
 bank, second RTL            placement       -120      --          --         --        --     --              bank_placement.rst
 bank, third RTL             placement       -5.5      -20.9       -16.7      --        --     57.3% of core   bank_placement.rst
+bank, depth 11 (CI clone)   placement       -7.0      -23.0       -17.5      --        --     57.2% of core   bank_placement.rst
 top, run 1                  placement       -242.4    --          --         --        --     --              top_placement.rst
 top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
 top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst
@@ -26,6 +27,6 @@ queue model, depths 4-16    model           --        --          --         -- 
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
 
-The bank rows of placement are for the depth-12 RTL with the ``res_ready``
-limit of four. Depth 11 and the limit of five landed after them, so the bank
-is synthesized and placed again in CI from that RTL.
+The bank rows of placement before the last are for the depth-12 RTL with the
+``res_ready`` limit of four; the last is the committed RTL. The top rows are
+for the depth-12 RTL up to run 3.

@@ -30,7 +30,7 @@ Clock trees, routing, GDS and the whole `signoff` run are the next stage.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` in CI, runs/bench.rst |
 | `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,577 (35,681) at depth 11 | `make bank-synth` in CI, runs/bank_synthesis.rst |
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 30,369 (27,430) | `make top-synth`, runs/top_placement.rst |
-| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -5.5 ps (depth 12) | `make bank-place`, runs/bank_placement.rst |
+| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -7.0 ps | `make bank-place` on CI's clean clone, runs/bank_placement.rst |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | -381.4 ps, missed | `make top-place`, runs/top_placement.rst |
 | Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet | |
 
@@ -81,8 +81,6 @@ The Murphi models need the Debian package `rumur`.
 - The top's `res_ready` is decided in the cycle in which the banks' results
   arrive, across the die from the south-west bank, and is the next path to
   watch.
-- The bank's placed figures are of the depth-12 RTL; depth 11 is synthesized
-  and placed afresh by CI.
 - Seven mutants survive (runs/bench.rst). Three are believed unobservable at
   the ports; four need better tests (the top address decode boundary, bit 30
   of `ADMITTED`, a tick at hash stage 1 during a dispatch stall, the divider
