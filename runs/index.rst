@@ -23,6 +23,7 @@ top, run 1                  placement       -242.4    --          --         -- 
 top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
 top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst
 top, run 5 (placed bank)    placement       -381.4    -11,631     +11.7      --        --     35.3% of rows   top_placement.rst
+top, run 6 (placed bank)    placement       -166.1    -4,269      +11.7      --        --     --              top_placement.rst
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================

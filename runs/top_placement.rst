@@ -28,7 +28,8 @@ that keeps every macro write and ``res_ready`` in the same cycle. Run 3 left
 -23.0 ps on the ``res_ready`` decision, with a bank estimate whose outputs had a
 negative clock-to-output.
 
-Runs 4 and 5, on the placed bank's views, fail at -333.3 ps and -381.4 ps. The
+Runs 4 to 6, on the placed bank's views, fail at -333.3, -381.4 and
+-166.1 ps. Run 6 adds a sizing-only repair after legalization. The
 worst paths run from the dispatcher's request registers to the lower banks'
 ``req_time`` and ``req_tag`` pins.
 
@@ -63,9 +64,15 @@ Run    Bank timing view       WNS (ps)   TNS (ps)     Hold (ps)
 3      estimate               -23.0      -23.4        +10.9
 4      placed bank            -333.3     -5,006       +11.5
 5      placed bank            -381.4     -11,631      +11.7
+6      placed bank            -166.1     -4,269       +11.7
 =====  =====================  =========  ===========  ==========
 
-In run 5 the top holds 34,043 standard cells (6,659 scan flops, 6,611 buffers),
+Run 6 has 59 failing endpoints, all on ``req_time`` (47) and ``req_tag`` (12)
+of ``u_bank2``, which arrive with about 780 ps of slew. Of its 192 slew
+violations, 118 are on ``u_bank2``'s own output pins, which cross about 150 um
+of row-free channel before the top can buffer them, so the bank needs stronger
+output drivers there. ``s_axil_aclken`` meets its budget by +4.5 ps. In run 5
+the top holds 34,043 standard cells (6,659 scan flops, 6,611 buffers),
 35.3% row utilization, LVT 32.1%, RVT 62.2%, SLVT 5.6%. ``s_axil_aclken`` meets
 its 710 ps output budget from its own flip-flop (run 3: +9.7 ps). The die is
 345.492 x 230.310 um (1.50:1). The picture ``hfe_top_placed.png`` is of run 5.

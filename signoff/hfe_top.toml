@@ -35,7 +35,7 @@ model = ["tb/models/hfe_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 name = "hfe_bank"
 lef  = "build/hfe_bank/views/hfe_bank.lef"
 gds  = "build/hfe_bank/final.gds"
-lib  = { slow = "build/hfe_bank/views/hfe_bank_slow.lib", fast = "build/hfe_bank/views/hfe_bank_fast.lib", typical = "build/hfe_bank/views/hfe_bank_typical.lib" }
+lib  = { slow = "build/hfe_bank/views/hfe_bank_ss.lib", fast = "build/hfe_bank/views/hfe_bank_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

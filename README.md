@@ -31,7 +31,7 @@ Clock trees, routing, GDS and the whole `signoff` run are the next stage.
 | `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,577 (35,681) at depth 11 | `make bank-synth` in CI, runs/bank_synthesis.rst |
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 30,369 (27,430) | `make top-synth`, runs/top_placement.rst |
 | `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -7.0 ps | `make bank-place` on CI's clean clone, runs/bank_placement.rst |
-| `hfe_top` placed setup WNS at SS | no worse than -45 ps | -381.4 ps, missed | `make top-place`, runs/top_placement.rst |
+| `hfe_top` placed setup WNS at SS | no worse than -45 ps | -166.1 ps, missed | `make top-place`, runs/top_placement.rst |
 | Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet | |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
@@ -73,7 +73,7 @@ The Murphi models need the Debian package `rumur`.
 - The bank is 39,767 cells after synthesis against a planned 24,000. The
   expiry flags (2,048 flip-flops, about 9,000 cells) and the 16-entry feature
   table account for most of the difference. Nothing was padded or cut.
-- The top misses placed timing by 381 ps on the placed bank's views. One
+- The top misses placed timing by 166 ps on the placed bank's views. One
   dispatcher flip-flop per bit drives all four slots' time and tag pins of a
   lower bank across the upper bank, where no repeater can stand
   (runs/top_placement.rst). The fix is open: one time and tag per request at
