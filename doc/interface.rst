@@ -68,9 +68,9 @@ Port                   Width  Dir   Description
 ``epoch_shift``        5      in    active epoch shift (7 to 16), changes only in reset
 ``req_valid``          4      in    lane slot valid
 ``req_hash``           256    in    key hash ``h``, slot ``l`` in bits 64l+63:64l
-``req_tag``            28     in    tag, slot ``l`` in bits 7l+6:7l
+``req_tag``            7      in    tag of the request's beat, shared by its valid slots
 ``req_feature``        16     in    feature, slot ``l`` in bits 4l+3:4l
-``req_time``           96     in    timestamp, slot ``l`` in bits 24l+23:24l
+``req_time``           24     in    timestamp of the request's beat, shared by its valid slots
 ``req_ticks``          4      in    epoch ticks in 1:0, stamp ticks in 3:2 (0 to 2 each)
 ``req_dequeue``        1      out   registered pulse, one per key dequeued
 ``res_valid``          1      out   result valid
@@ -93,7 +93,10 @@ Port                   Width  Dir   Description
 =====================  =====  ====  ====================================================
 
 A request slot whose ``req_valid`` bit is low carries no key. The bank enqueues
-the valid slots of one request in lane order. While ``rst_n`` is low or
+the valid slots of one request in lane order. The keys of one request come from
+one input beat, so they share one tag and one timestamp. ``req_hash``,
+``req_feature``, ``req_tag`` and ``req_time`` are read only where a slot is
+valid; the top loads them only for a request that carries a key. While ``rst_n`` is low or
 ``bist_run`` is high the bank drops every key and pending tick, clears its
 expiry flags and statistics, and holds ``res_valid`` and ``req_dequeue`` low.
 The register port is reset only by ``cfg_rst_n``, and ``reg_rvalid`` follows

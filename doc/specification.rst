@@ -259,19 +259,23 @@ not where each gate sits.
 The dispatcher sends a beat only when every bank has credits for all of the
 beat's keys that go to it and a reorder tag is free, so each bank sees its
 keys in order with no reordering logic. Each bank has its own request bus of
-four lane slots and a tick field.
+four lane slots, a tag and time shared by the slots, and a tick field.
 
 ================  =====  ================================================
 Field             Bits   Meaning
 ================  =====  ================================================
-valid             1      the lane's key goes to this bank
-hash              64     ``h``
-tag               7      reorder-buffer index of the beat
-feature           4      feature number
-time              24     ``T`` modulo 2\ :sup:`24`
+valid             1      per slot: the lane's key goes to this bank
+hash              64     per slot: ``h``
+feature           4      per slot: feature number
+tag               7      once: reorder-buffer index of the beat
+time              24     once: ``T`` modulo 2\ :sup:`24`
 ================  =====  ================================================
 
-The four slots make 400 bits. ``req_ticks`` (4 bits, epoch tick count in bits
+The four slots make 276 bits and the shared fields 31. The tag and time are
+sent once because every key of a request comes from one beat; one pin for
+each keeps the top's driver of a lower bank to one load. Each bank's copy of
+the request data loads only when the beat sends that bank a key, so the four
+copies stay apart in synthesis and each stands near its own bank. ``req_ticks`` (4 bits, epoch tick count in bits
 1:0 and stamp tick count in bits 3:2) rides with every request, with or
 without keys, and applies ahead of the request's keys.
 

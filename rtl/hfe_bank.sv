@@ -13,9 +13,9 @@ module hfe_bank #(
   // Requests
   input  logic [3:0]   req_valid,
   input  logic [255:0] req_hash,
-  input  logic [27:0]  req_tag,
+  input  logic [6:0]   req_tag,
   input  logic [15:0]  req_feature,
-  input  logic [95:0]  req_time,
+  input  logic [23:0]  req_time,
   input  logic [3:0]   req_ticks,
   output logic         req_dequeue,
 

@@ -13,9 +13,9 @@ module hfe_bank_queue #(
   // Request slots
   input  logic [3:0]        req_valid,
   input  logic [3:0][63:0]  req_hash,
-  input  logic [3:0][6:0]   req_tag,
+  input  logic [6:0]        req_tag,
   input  logic [3:0][3:0]   req_feature,
-  input  logic [3:0][23:0]  req_time,
+  input  logic [23:0]       req_time,
   input  logic [3:0]        req_ticks,
   output logic              req_dequeue,
 
@@ -99,7 +99,7 @@ module hfe_bank_queue #(
 
     assign ticks         = req_valid[l] && offset[l] == 2'd0 ? merged_ticks : 4'd0;
     assign fold          = req_hash[l][15:0] ^ req_hash[l][31:16] ^ req_hash[l][47:32] ^ req_hash[l][63:48];
-    assign slot_entry[l] = {ticks, 2'(l), req_time[l], req_feature[l], req_tag[l], req_hash[l][63:40], fold};
+    assign slot_entry[l] = {ticks, 2'(l), req_time, req_feature[l], req_tag, req_hash[l][63:40], fold};
   end
 
   // Entries

@@ -133,13 +133,30 @@ module hfe_dispatcher #(
     end
   end
 
-  // request data, one copy per bank, loaded every cycle
+  // request data, one copy per bank
+  // A bank's copy loads only when the beat sends it a key, since the bank
+  // reads these fields only under a valid slot. The copies then differ, so
+  // synthesis keeps one register per bank, which stands near that bank's
+  // pins, and the data toggles only for the bank that takes keys.
+  logic [3:0] bank_load;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_load[bank] = 1'b0;
+      for (int lane = 0; lane < 4; lane++)
+        bank_load[bank] = bank_load[bank] | (hash_values[64*lane +: 2] == 2'(bank));
+      bank_load[bank] = bank_load[bank] & dispatched;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      req_hash[256*bank +: 256]  <= hash_values;
-      req_feature[16*bank +: 16] <= hash_features;
-      req_time[24*bank +: 24]    <= hash_time;
-      req_tag[7*bank +: 7]       <= next_tag;
+      if (bank_load[bank]) begin
+        req_hash[256*bank +: 256]  <= hash_values;
+        req_feature[16*bank +: 16] <= hash_features;
+        req_time[24*bank +: 24]    <= hash_time;
+        req_tag[7*bank +: 7]       <= next_tag;
+      end
     end
   end
 

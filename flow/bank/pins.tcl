@@ -117,13 +117,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # 60% of the edge, slot by slot. Results go to the lane merge in the top's
 # east strip and take the east end. The register port, resets and BIST lie
 # between them.
-set request [bus req_ticks 0 3]
+set request [concat [bus req_ticks 0 3] [bus req_tag 0 6] [bus req_time 0 23]]
 for {set slot 0} {$slot < 4} {incr slot} {
   lappend request "req_valid\[$slot\]"
   lappend request {*}[bus req_hash    [expr {64 * $slot}] [expr {64 * $slot + 63}]]
-  lappend request {*}[bus req_tag     [expr {7 * $slot}]  [expr {7 * $slot + 6}]]
   lappend request {*}[bus req_feature [expr {4 * $slot}]  [expr {4 * $slot + 3}]]
-  lappend request {*}[bus req_time    [expr {24 * $slot}] [expr {24 * $slot + 23}]]
 }
 
 set control [concat rst_n cfg_rst_n [bus epoch_shift 0 4] bist_run bist_done [bus bist_fail 0 4] scan_en \
