@@ -7,6 +7,7 @@ module hfe_dispatcher #(
 ) (
   input  logic          clk,
   input  logic          core_reset_n,
+  input  logic          scan_en,
   input  logic          hash_valid,
   input  logic          hash_beat,
   input  logic [255:0]  hash_values,
@@ -134,10 +135,10 @@ module hfe_dispatcher #(
   end
 
   // request data, one copy per bank
-  // A bank's copy loads only when the beat sends it a key, since the bank
-  // reads these fields only under a valid slot. The copies then differ, so
-  // synthesis keeps one register per bank, which stands near that bank's
-  // pins, and the data toggles only for the bank that takes keys.
+  // A bank's copy is clocked only when the beat sends it a key, since the
+  // bank reads these fields only under a valid slot. The four copies are on
+  // their own gated clocks, so synthesis keeps them apart and each stands
+  // near its bank's pins.
   logic [3:0] bank_load;
 
   always_comb begin
@@ -149,14 +150,21 @@ module hfe_dispatcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_load[bank]) begin
-        req_hash[256*bank +: 256]  <= hash_values;
-        req_feature[16*bank +: 16] <= hash_features;
-        req_time[24*bank +: 24]    <= hash_time;
-        req_tag[7*bank +: 7]       <= next_tag;
-      end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_request
+    logic request_clk;
+
+    hfe_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (bank_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      req_hash[256*bank +: 256]  <= hash_values;
+      req_feature[16*bank +: 16] <= hash_features;
+      req_time[24*bank +: 24]    <= hash_time;
+      req_tag[7*bank +: 7]       <= next_tag;
     end
   end
 

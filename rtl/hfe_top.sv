@@ -336,6 +336,7 @@ module hfe_top (
   ) u_dispatcher (
     .clk            (clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .hash_valid     (hash_valid),
     .hash_beat      (hash_beat),
     .hash_values    (hash_values),
