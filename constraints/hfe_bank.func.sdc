@@ -38,7 +38,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Port drive and load
 # ============================================================================
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 6 [all_outputs]
+# Every output of a lower bank crosses up to about 150 um of the row-free
+# channel before the top can buffer it, about 30 fF of M4 and M5, so the
+# bank sizes its output drivers for that load.
+set_load 30 [all_outputs]
 
 # ============================================================================
 # Port budgets

@@ -38,7 +38,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Port drive and load
 # ============================================================================
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 6 [all_outputs]
+# Outputs of a lower bank cross up to about 150 um of the row-free channel
+# (about 30 fF), as in the functional mode.
+set_load 30 [all_outputs]
 
 # ============================================================================
 # Port budgets

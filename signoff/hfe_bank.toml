@@ -36,7 +36,7 @@ modes      = ["func"]
 input_pct  = [0, 55]
 output_pct = [0, 60]
 driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 6
+load_ff    = 30
 
 [[timing.port]]
 name       = ["*"]
@@ -44,7 +44,7 @@ modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 6
+load_ff    = 30
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -10,6 +10,10 @@ source $::env(HFE_ROOT)/flow/bank/ideal_clock.tcl
 
 estimate_parasitics -placement
 
+# Each signal port gets one buffer beside its pin: the top's driver then sees
+# one small load, and the output driver is sized for the channel's wire.
+buffer_ports -inputs -outputs
+
 # The scan enable is a constant in this mode, and repair_design leaves a
 # constant net alone. It is released for the electrical repair, so that its
 # net of some 7,000 scan flops and clock gates gets a buffer tree.
