@@ -528,8 +528,10 @@ outputs    60% of the period (533 ps)    329 ps from clock to pin
 shift      40% of 5 ns, both ways        3 ns
 =========  ============================  ===================================
 
-Minimum delays are 0 both ways. Every port is driven by ``BUFx4_ASAP7_75t_R``
-and loaded with 6 fF.
+Minimum delays are 0 both ways. Every input is driven by ``BUFx4_ASAP7_75t_R``.
+Every output is loaded with 30 fF, which is about 150 um of M4 and M5 in the
+row-free channel that a lower bank's outputs cross before the top can buffer
+them. The bank buffers every port beside its pin.
 
 7.4 Power grid
 --------------
