@@ -264,6 +264,8 @@ module hfe_tb;
   bit              aclken_checking   = 1'b0;
   logic            aclken_previous   = 1'b0;
   bit              cfg_window_active = 1'b0;
+  bit              aclken_phase_seen = 1'b0;
+  bit              aclken_phase      = 1'b0;
 
   // output stream tracking
   bit              out_pending       = 1'b0;
@@ -382,6 +384,9 @@ module hfe_tb;
   endfunction
 
   function automatic void track_config_reset();
+    // The divider is held, and its phase lost, only while both resets are low.
+    if (!smp_cfg_rst_n && !smp_rst_n)
+      aclken_phase_seen = 1'b0;
     if (!smp_cfg_rst_n) begin
       if (cfg_low_run == 0) begin
         previous_config = model.registers.copy();
@@ -407,6 +412,8 @@ module hfe_tb;
       cfg_low_run = 0;
       if (!aclken_resumed) begin
         if (smp_aclken) begin
+          check(!aclken_phase_seen || cycle[0] == aclken_phase,
+                "s_axil_aclken changed phase across a configuration reset alone");
           aclken_resumed  = 1'b1;
           aclken_checking = 1'b1;
           aclken_previous = 1'b1;
@@ -417,6 +424,10 @@ module hfe_tb;
       end else if (aclken_checking) begin
         check(smp_aclken != aclken_previous, "s_axil_aclken does not alternate");
         aclken_previous = smp_aclken;
+      end
+      if (aclken_checking && smp_aclken) begin
+        aclken_phase      = cycle[0];
+        aclken_phase_seen = 1'b1;
       end
       if (cfg_window_active && cfg_release_count >= 16)
         cfg_window_active = 1'b0;
@@ -824,10 +835,12 @@ module hfe_tb;
   endtask
 
   // order: 0 address and data together, 1 address first, 2 data first
+  // hold: transfer edges for which bready or rready stays low after the response
   task automatic axil_execute(input bit do_write, input logic [15:0] write_address,
                                input logic [31:0] write_data, input logic [3:0] write_strobe,
                                input int order, input bit do_read, input logic [15:0] read_address,
-                               input bit immediate, output logic [1:0] write_response,
+                               input bit immediate, input int hold,
+                               output logic [1:0] write_response,
                                output logic [31:0] read_data, output logic [1:0] read_response,
                                output bit lost);
     bit address_done;
@@ -835,11 +848,13 @@ module hfe_tb;
     bit write_done;
     bit read_done;
     int edges;
+    int held;
     address_done   = !do_write;
     data_done      = !do_write;
     write_done     = !do_write;
     read_done      = !do_read;
     edges          = 0;
+    held           = 0;
     lost           = 1'b0;
     write_response = 2'd0;
     read_data      = 32'd0;
@@ -849,8 +864,8 @@ module hfe_tb;
       if (lost)
         return;
     end
-    s_axil_bready = 1'b1;
-    s_axil_rready = 1'b1;
+    s_axil_bready = hold == 0;
+    s_axil_rready = hold == 0;
     if (do_write) begin
       s_axil_awaddr  = write_address;
       s_axil_wdata   = write_data;
@@ -870,19 +885,28 @@ module hfe_tb;
       end
       edges++;
 
-      // responses at this edge
-      if (axil_write_waiting && smp_bvalid) begin
-        write_response     = smp_bresp;
-        write_done         = 1'b1;
-        axil_write_waiting = 1'b0;
-      end
-      if (axil_read_waiting && smp_rvalid) begin
-        read_data          = smp_rdata;
-        read_response      = smp_rresp;
-        read_done          = 1'b1;
-        axil_read_waiting  = 1'b0;
-        axil_beats_at_data = model.beats_in;
-        axil_outs_at_data  = model.beats_out;
+      // responses at this edge, or held back by the master
+      if ((axil_write_waiting && smp_bvalid && !s_axil_bready)
+          || (axil_read_waiting && smp_rvalid && !s_axil_rready)) begin
+        held++;
+        if (held >= hold) begin
+          s_axil_bready = 1'b1;
+          s_axil_rready = 1'b1;
+        end
+      end else begin
+        if (axil_write_waiting && smp_bvalid) begin
+          write_response     = smp_bresp;
+          write_done         = 1'b1;
+          axil_write_waiting = 1'b0;
+        end
+        if (axil_read_waiting && smp_rvalid) begin
+          read_data          = smp_rdata;
+          read_response      = smp_rresp;
+          read_done          = 1'b1;
+          axil_read_waiting  = 1'b0;
+          axil_beats_at_data = model.beats_in;
+          axil_outs_at_data  = model.beats_out;
+        end
       end
 
       // requests taken at this edge
@@ -938,6 +962,7 @@ module hfe_tb;
     logic            do_read;
     logic [15:0]     read_address;
     logic            immediate;
+    logic [3:0]      hold;
     logic [31:0]     expected;
   } axil_request_t;
 
@@ -1006,7 +1031,7 @@ module hfe_tb;
       request = axil_requests.pop_front();
       axil_execute(request.do_write, request.write_address, request.write_data,
                    request.write_strobe, int'(request.order), request.do_read,
-                   request.read_address, request.immediate, axil_write_response,
+                   request.read_address, request.immediate, int'(request.hold), axil_write_response,
                    axil_read_data, axil_read_response, axil_lost);
       axil_conclude(request);
       axil_completed++;
@@ -1446,10 +1471,19 @@ module hfe_tb;
   // --------------------------------------------------------------------------
   planned_beat_t time_schedule [$];
 
-  task automatic time_pair(ref logic [63:0] chosen [$], input longint first, input longint second,
-                           input int age, input string name);
+  function automatic logic [63:0] key_apart_in_bank(ref logic [63:0] chosen [$], input int bank);
     logic [63:0] key;
-    key = key_apart(chosen);
+    do
+      key = keys.in_bank(bank);
+    while (!keys.apart(key, chosen));
+    chosen.push_back(key);
+    return key;
+  endfunction
+
+  task automatic time_pair(ref logic [63:0] chosen [$], input longint first, input longint second,
+                           input int age, input string name, input int bank = -1);
+    logic [63:0] key;
+    key = (bank < 0) ? key_apart(chosen) : key_apart_in_bank(chosen, bank);
     time_schedule.push_back(plan_of(beat_all(key), first));
     time_schedule.push_back(expect_lane(plan_of(beat_all(key), second, name), 0, -1, age));
   endtask
@@ -1467,6 +1501,7 @@ module hfe_tb;
     logic [63:0]   chosen [$];
     logic [63:0]   key_p;
     logic [63:0]   key_stall;
+    int            stall_bank;
     planned_beat_t ordered [$];
     cycle_limit = 90000;
     rst_n     = 1'b0;
@@ -1490,7 +1525,8 @@ module hfe_tb;
     time_pair(chosen, 1300, 66837, 65535, "gap of 65537 cycles");
     time_pair(chosen, 65500, 65600, 100, "gap across the 16-bit stamp wrap");
     time_pair(chosen, 32760, 32780, 20, "gap across a stamp tick");
-    time_pair(chosen, 32767, 32768, 1, "key in the cycle of a stamp tick");
+    stall_bank = (keys.bank_of(chosen[$]) + 1) % 4;
+    time_pair(chosen, 32767, 32768, 1, "key in the cycle of a stamp tick", stall_bank);
     time_pair(chosen, 40000, 72767, 32767, "gap of 32767 cycles over a stamp tick");
 
     // sketch words over the 8-bit epoch and the epoch ticks
@@ -1499,6 +1535,11 @@ module hfe_tb;
     time_burst(chosen, 32640, 32896, 11, "8-bit epoch wrap, two epochs");
     time_burst(chosen, 7700, 8320, 2, "five epochs over an epoch tick");
     time_burst(chosen, 8100, 8192, 21, "key in the cycle of an epoch tick");
+
+    // The beat of the stamp tick at 32768 is the third of three beats into one
+    // bank, so it waits for credits at the last hash stage with nothing behind
+    // it. The tick must stay with it, or the pairs from 1200 and 1300 read live.
+    time_schedule.push_back(plan_of(beat_all(key_apart_in_bank(chosen, stall_bank)), 32766));
 
     // The dispatcher is kept stalled over the stamp tick at 65536, which the pair
     // from 1200 to 66736 needs to read as expired.
@@ -1597,6 +1638,7 @@ module hfe_tb;
   endtask
 
   task automatic test_config();
+    axil_request_t request;
     logic [31:0] data;
     logic [31:0] value;
     logic [1:0]  write_response;
@@ -1688,6 +1730,20 @@ module hfe_tb;
                   read_response, lost);
     check(data == 32'd42, $sformatf("a bank read waiting with a write returned %0d, not 42", data));
     model.apply_write(feature_address(3, 5, BANK_THRESHOLD), 32'd42);
+
+    // responses held back by the master, top and bank registers
+    request      = axil_request(AXIL_WRITE, ADDR_LANE_SALT + 16'd12, 32'h0BAD_F00D, 1'b0);
+    request.hold = 4'd3;
+    axil_post(request);
+    request      = axil_request(AXIL_CHECK, ADDR_LANE_SALT + 16'd12, 32'd0, 1'b0);
+    request.hold = 4'd2;
+    axil_post(request);
+    request      = axil_request(AXIL_WRITE, feature_address(1, 9, BANK_SIZE), 32'h0003_0303, 1'b0);
+    request.hold = 4'd1;
+    axil_post(request);
+    request      = axil_request(AXIL_CHECK, feature_address(1, 9, BANK_SIZE), 32'd0, 1'b0);
+    request.hold = 4'd4;
+    axil_post(request);
 
     // broadcast writes, then one bank apart
     reg_write(BROADCAST + BANK_THRESHOLD + 16'(32 * 3), 32'd5);
@@ -2092,6 +2148,32 @@ module hfe_tb;
   // --------------------------------------------------------------------------
   // Test access port and memory BIST
   // --------------------------------------------------------------------------
+  localparam logic [23:0] FAULT_PATTERN = 24'hC3_5A69;
+
+  // macro of each MBIST_STATUS fail bit, as the macro model names it
+  function automatic string macro_name(input int index);
+    int bank;
+    int part;
+    if (index >= 20)
+      return $sformatf("reorder_sram%0d", index - 20);
+    bank = index / 5;
+    part = index % 5;
+    if (part == 4)
+      return $sformatf("u_bank%0d.stamp_sram", bank);
+    return $sformatf("u_bank%0d.row%0d_sram", bank, part);
+  endfunction
+
+  function automatic void set_faults(input logic [23:0] macros, input int address,
+                                    input int bit_index, input bit value);
+    hfe_sram_fault_pkg::stuck_macros.delete();
+    for (int index = 0; index < 24; index++)
+      if (macros[index])
+        hfe_sram_fault_pkg::stuck_macros[macro_name(index)] = 1'b1;
+    hfe_sram_fault_pkg::stuck_addr  = address;
+    hfe_sram_fault_pkg::stuck_bit   = bit_index;
+    hfe_sram_fault_pkg::stuck_value = value;
+  endfunction
+
   task automatic test_mbist();
     logic [63:0] data_out;
     logic [3:0]  captured;
@@ -2121,6 +2203,21 @@ module hfe_tb;
     tap_data(32, 64'd0, data_out);
     check(data_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE reloaded reads %h", data_out[31:0]));
 
+    // BYPASS loaded by a scan with two pauses in Shift-IR
+    tap_sequence(16, 128'b0110_1001_0010_0011, 128'b0000_1100_0011_0000, tap_out);
+    check({tap_out[11:10], tap_out[5:4]} == 4'b0001,
+          $sformatf("Capture-IR shifted out %b around pauses", {tap_out[11:10], tap_out[5:4]}));
+    tap_data(12, 64'hA5C, data_out);
+    check(data_out[11:0] == 12'h4B8, $sformatf("BYPASS after paused scan shifted %h", data_out[11:0]));
+
+    // Capture-IR straight to Exit1-IR updates the captured IDCODE
+    tap_sequence(6, 128'b01_1011, 128'd0, tap_out);
+
+    // IDCODE shifted out in two halves around Pause-DR
+    tap_sequence(43, 128'h0_0000_0340_0024_0001, 128'd0, tap_out);
+    check({tap_out[38:23], tap_out[18:3]} == IDCODE_VALUE,
+          $sformatf("IDCODE around a pause reads %h", {tap_out[38:23], tap_out[18:3]}));
+
     // status before any run
     bist_status(status);
     check(status == 26'd0, $sformatf("MBIST_STATUS before a run reads %h", status));
@@ -2148,25 +2245,31 @@ module hfe_tb;
     check_statistics();
 
     // a stuck bit in row 1 of bank 2 must show in fail bit 11 (status bit 13)
-    hfe_sram_fault_pkg::stuck_path  = "hfe_tb.dut.u_bank2.u_row1_sram.u_macro";
-    hfe_sram_fault_pkg::stuck_addr  = 77;
-    hfe_sram_fault_pkg::stuck_bit   = 33;
-    hfe_sram_fault_pkg::stuck_value = 1'b1;
+    set_faults(24'(1 << 11), 77, 33, 1'b1);
     bist_start();
     bist_finish(status);
     check(status == 26'(1 | (1 << 13)),
           $sformatf("MBIST_STATUS with a stuck bit in bank 2 row 1 reads %h", status));
 
     // one in the stamp table of bank 3 (fail bit 19, status bit 21)
-    hfe_sram_fault_pkg::stuck_path  = "hfe_tb.dut.u_bank3.u_stamp_sram.u_macro";
-    hfe_sram_fault_pkg::stuck_addr  = 5;
-    hfe_sram_fault_pkg::stuck_bit   = 60;
-    hfe_sram_fault_pkg::stuck_value = 1'b0;
+    set_faults(24'(1 << 19), 5, 60, 1'b0);
     bist_start();
     bist_finish(status);
     check(status == 26'(1 | (1 << 21)),
           $sformatf("MBIST_STATUS with a stuck bit in bank 3 stamp table reads %h", status));
-    hfe_sram_fault_pkg::stuck_path = "";
+
+    // every fail bit, in two complementary sets of macros
+    set_faults(FAULT_PATTERN, 100, 7, 1'b0);
+    bist_start();
+    bist_finish(status);
+    check(status == {FAULT_PATTERN, 2'b01},
+          $sformatf("MBIST_STATUS with faults in %h reads %h", FAULT_PATTERN, status));
+    set_faults(~FAULT_PATTERN, 3, 50, 1'b1);
+    bist_start();
+    bist_finish(status);
+    check(status == {~FAULT_PATTERN, 2'b01},
+          $sformatf("MBIST_STATUS with faults in %h reads %h", ~FAULT_PATTERN, status));
+    set_faults(24'd0, 0, 0, 1'b0);
     bist_start();
     bist_finish(status);
     check(status == 26'd1, $sformatf("MBIST_STATUS after the fault is gone reads %h", status));

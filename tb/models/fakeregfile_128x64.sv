@@ -17,14 +17,14 @@ module fakeregfile_128x64 (
   import hfe_sram_fault_pkg::*;
 
   logic [63:0] memory [128];
-  string       instance_path;
+  string       instance_key;
 
-  initial instance_path = $sformatf("%m");
+  initial instance_key = macro_key($sformatf("%m"));
 
   function automatic logic [63:0] sensed(input logic [6:0] addr);
     logic [63:0] word;
     word = memory[addr];
-    if (stuck_path.len() != 0 && stuck_path == instance_path && int'(addr) == stuck_addr)
+    if (int'(addr) == stuck_addr && stuck_macros.num() != 0 && stuck_macros.exists(instance_key))
       word[stuck_bit[5:0]] = stuck_value;
     return word;
   endfunction
