@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include mk/flow.mk
 include mk/top.mk
+include mk/checks.mk
 
 .DEFAULT_GOAL := help
 

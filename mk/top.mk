@@ -103,7 +103,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMO
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/scan.tcl $(HFE_ROOT)/flow/common/scan.tcl $(TOP_COMMON)
 	$(call top_openroad,scan,$(TOP_FLOW)/scan.tcl)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(HFE_ROOT)/flow/common/scan.tcl $(TOP_COMMON)
 	$(call top_openroad,place,$(TOP_FLOW)/place.tcl)
 
 .PHONY: $(addprefix top-,$(TOP_STAGES))

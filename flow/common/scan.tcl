@@ -149,6 +149,10 @@ proc hfe_scan_output_net {block inst} {
   return $net
 }
 
+# Synthesis may put buffers between the tie and the port. The dead net and
+# every cell that drove only it are removed, back to the tie, because
+# write_verilog would give a leftover net the port's name and short it to
+# the chain.
 proc hfe_scan_drop_tie {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -160,12 +164,21 @@ proc hfe_scan_drop_tie {net} {
     }
     lappend drivers [$iterm getInst]
   }
+  set inputs {}
   foreach inst $drivers {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      error "HFE-SCAN [$net getName] is driven by [$inst getName] ($master), not by a tie"
     }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
   }
-  if {[llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    hfe_scan_drop_tie $input
   }
 }

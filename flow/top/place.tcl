@@ -4,6 +4,7 @@
 
 source $::env(HFE_ROOT)/flow/common/setup.tcl
 source $::env(HFE_ROOT)/flow/top/top_setup.tcl
+source $::env(HFE_ROOT)/flow/common/scan.tcl
 source $::env(HFE_ROOT)/flow/top/scan_stitch.tcl
 
 hfe_top_load_stage scan

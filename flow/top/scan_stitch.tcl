@@ -152,21 +152,7 @@ proc hfe_top_cut_tie {iterm} {
     return
   }
   $iterm disconnect
-  set loads 0
-  set ties {}
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      lappend ties [$other getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $net
-  }
+  hfe_scan_drop_tie $net
 }
 
 proc hfe_top_stitch_chains {block slab_height} {
@@ -207,16 +193,7 @@ proc hfe_top_stitch_chains {block slab_height} {
     set tie_net [$scan_out_port getNet]
     if {$tie_net ne "NULL"} {
       $scan_out_port disconnect
-      set drivers {}
-      foreach iterm [$tie_net getITerms] {
-        lappend drivers [$iterm getInst]
-      }
-      if {[llength [$tie_net getITerms]] == 1} {
-        odb::dbInst_destroy [lindex $drivers 0]
-      }
-      if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-        odb::dbNet_destroy $tie_net
-      }
+      hfe_scan_drop_tie $tie_net
     }
     $scan_out_port connect $previous
 
