@@ -202,3 +202,20 @@ specification's expiry flags, in-order ticks and reset rules.
      - The limit is five results per lane, which still fits four arrivals in
        eight entries. ``REQ_QUEUE_DEPTH`` 11.
      - Queueing model table; ``test=workload`` (3.586 keys per cycle).
+   * - R19
+     - high
+     - One dispatcher flip-flop per bit drove the time and tag pins of all
+       four slots of every bank. For a lower bank the net crossed the upper
+       bank, where no repeater can stand, and then spread along the bank's
+       edge: placed timing missed by 166 ps.
+     - The bank takes one tag and one time per request, and each bank's
+       copy of the request data is a register of its own behind a clock
+       gate that opens only when the beat sends that bank a key.
+     - Top placement on the placed bank's views (runs/top_placement.rst).
+   * - R20
+     - medium
+     - Scan stitching removed the tie on a ``scan_out`` port only where it
+       drove the port directly. Where synthesis had put a buffer between
+       them, the written netlist drove the port twice.
+     - Stitching removes every cell back to the tie.
+     - Scan shift simulation of the bank's netlist (``make check-scan-bank``).

@@ -19,15 +19,19 @@ bank, first RTL             placement       -166      --          --         -- 
 bank, second RTL            placement       -120      --          --         --        --     --              bank_placement.rst
 bank, third RTL             placement       -5.5      -20.9       -16.7      --        --     57.3% of core   bank_placement.rst
 bank, depth 11 (CI clone)   placement       -7.0      -23.0       -17.5      --        --     57.2% of core   bank_placement.rst
+bank, one tag and time      placement       -4.1      -22.5       +23.8      --        --     57.8% of core   top_placement.rst
 top, run 1                  placement       -242.4    --          --         --        --     --              top_placement.rst
 top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
 top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst
 top, run 5 (placed bank)    placement       -381.4    -11,631     +11.7      --        --     35.3% of rows   top_placement.rst
 top, run 6 (placed bank)    placement       -166.1    -4,269      +11.7      --        --     --              top_placement.rst
+top, run 7 (placed bank)    placement       +0.2      0           +11.3      --        --     45.5% of rows   top_placement.rst
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the
-``res_ready`` limit of four; the last is the committed RTL. The top rows are
-for the depth-12 RTL up to run 3.
+``res_ready`` limit of four; the depth-11 row is for the RTL with four tags and
+times per request, and the last bank row and top run 7 for the committed RTL,
+with one tag and one time per request. The top rows are for the depth-12 RTL
+up to run 3.

@@ -65,6 +65,7 @@ Run    Bank timing view       WNS (ps)   TNS (ps)     Hold (ps)
 4      placed bank            -333.3     -5,006       +11.5
 5      placed bank            -381.4     -11,631      +11.7
 6      placed bank            -166.1     -4,269       +11.7
+7      placed bank            +0.2       0            +11.3
 =====  =====================  =========  ===========  ==========
 
 Run 6 has 59 failing endpoints, all on ``req_time`` (47) and ``req_tag`` (12)
@@ -75,7 +76,17 @@ output drivers there. ``s_axil_aclken`` meets its budget by +4.5 ps. In run 5
 the top holds 34,043 standard cells (6,659 scan flops, 6,611 buffers),
 35.3% row utilization, LVT 32.1%, RVT 62.2%, SLVT 5.6%. ``s_axil_aclken`` meets
 its 710 ps output budget from its own flip-flop (run 3: +9.7 ps). The die is
-345.492 x 230.310 um (1.50:1). The picture ``hfe_top_placed.png`` is of run 5.
+345.492 x 230.310 um (1.50:1) in runs 4 to 6.
+
+Run 7 holds 37,813 standard cells (7,568 scan flops, 7,947 buffers), 45.5% row
+utilization, LVT 30.3%, RVT 66.2%, SLVT 3.5%, and its place stage took 460 s
+on 4 threads. The die is 339.012 x 225.990 um (1.50:1), since the bank at
+this RTL is 139.104 x 95.040 um. ``s_axil_aclken`` meets its output
+budget by +1.1 ps. Of its 191 slew misses, with parasitics estimated from
+placement, 42 are repeaters on nets that cross a bank, 33 are scan-enable
+pins of the dispatcher's request copies, and the rest are single nets. They
+are left to the repair after global routing, which times each net on the
+layers that it takes. The picture ``hfe_top_placed.png`` is of run 7.
 
 4. Not checked
 ==============

@@ -40,6 +40,10 @@ hfe_top_stitch_chains $block $::env(TOP_SCAN_SLAB)
 # the mode pins are released while they run. scan_en then gets its input
 # buffer and a buffer tree to every scan flop and clock gate.
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# The scan enable's 7,600 loads get a grouped buffer tree first. Left to
+# repair_design, that one net held it for over 25 minutes.
+hfe_top_buffer_tree $block scan_en $::env(TOP_SCAN_EN_BUFFER) $::env(TOP_SCAN_EN_GROUP)
 buffer_ports -inputs -outputs
 
 # s_axil_aclken leaves a dedicated flop beside its pin, so that its 710 ps
@@ -47,22 +51,28 @@ buffer_ports -inputs -outputs
 # inverter and port buffer are SLVT.
 hfe_top_place_beside_pin $block s_axil_aclken SL
 
-# Results of the lower banks cross the whole die, and no cell can stand over
-# a bank or in a channel. Repeaters every TOP_MAX_WIRE um keep their slew in
-# bounds where the band and the east strip allow them.
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# A repeater put down over a bank has its nearest row up to half a bank away,
-# so the nets are repaired once more where legalization left them.
+# Results of the lower banks cross the whole die, and no cell can stand over
+# a bank or in a channel. Repeaters every TOP_MAX_WIRE um keep their slew in
+# bounds where the band and the east strip allow them.
+repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+
+# A repeater put down over a bank has its nearest row up to half a bank away.
+# It is lifted to the edge of the top's region, and the nets are repaired
+# once more where legalization left them.
+hfe_top_lift_off_array $block $::env(TOP_MACRO_HALO)
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+hfe_top_lift_off_array $block $::env(TOP_MACRO_HALO)
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10
+hfe_top_lift_off_array $block $::env(TOP_MACRO_HALO)
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 
 # Legalization moves repeaters that were put over a bank to the nearest row,
@@ -70,6 +80,7 @@ detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 # that nothing new has to be legalized far from where it was wanted.
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10 -skip_buffering -skip_gate_cloning -skip_pin_swap
+hfe_top_lift_off_array $block $::env(TOP_MACRO_HALO)
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 check_placement -verbose
 hfe_save_stage place

@@ -48,3 +48,6 @@ TOP_PLACE_DENSITY    = 0.60
 TOP_MAX_WIRE         = 150
 # Legalization search, in um across and up
 TOP_MAX_DISPLACEMENT = 150 80
+# Scan enable tree: cell and loads per buffer
+TOP_SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_R
+TOP_SCAN_EN_GROUP    = 24

@@ -214,6 +214,110 @@ proc hfe_top_place_beside_pin {block port_name flavour} {
 }
 
 # ----------------------------------------------------------------------------
+# Cells off the bank array
+# ----------------------------------------------------------------------------
+# Repair puts buffers on the Steiner points of nets that cross the banks,
+# where there are no rows. Each such cell is moved to the nearer edge of the
+# top's region, the north band or the east strip, so that legalization finds
+# a site close by instead of searching across a bank.
+proc hfe_top_lift_off_array {block halo_um} {
+  set halo [hfe_top_dbu $halo_um]
+  set x1 {}
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set box [[$block findInst $name] getBBox]
+    if {$x1 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  set north [expr {$y2 + $halo}]
+  set east  [expr {$x2 + $halo}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $east || $y >= $north || $x < $x1 - $halo || $y < $y1 - $halo} {
+      continue
+    }
+    if {$north - $y <= $east - $x} {
+      $inst setLocation $x $north
+    } else {
+      $inst setLocation $east $y
+    }
+    incr moved
+  }
+  puts "HFE-LIFT $moved cells moved off the bank array"
+}
+
+# ----------------------------------------------------------------------------
+# Buffer tree of a high-fanout net
+# ----------------------------------------------------------------------------
+# The loads are ordered along horizontal slabs, alternating in direction, and
+# cut into groups of at most group_size, each behind one buffer at the
+# group's centre. The buffers' inputs are grouped the same way, level by
+# level, until the port's net has at most group_size loads.
+proc hfe_top_buffer_tree {block port_name master_name group_size} {
+  set master [[ord::get_db] findMaster $master_name]
+  set net    [[$block findBTerm $port_name] getNet]
+  set name   [string map {[ _ ] _} $port_name]
+  set level  0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $group_size} {
+      break
+    }
+
+    set groups [expr {int(ceil(double([llength $loads]) / $group_size))}]
+    set slabs  [expr {max(1, int(round(sqrt($groups))))}]
+    set per_slab [expr {int(ceil(double([llength $loads]) / $slabs))}]
+    set ordered {}
+    set by_y [lsort -integer -index 2 $loads]
+    for {set slab 0} {$slab < $slabs} {incr slab} {
+      set part [lrange $by_y [expr {$slab * $per_slab}] [expr {($slab + 1) * $per_slab - 1}]]
+      if {$slab % 2} {
+        lappend ordered {*}[lsort -integer -decreasing -index 1 $part]
+      } else {
+        lappend ordered {*}[lsort -integer -index 1 $part]
+      }
+    }
+
+    set count 0
+    for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+      set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+      set buffer [odb::dbInst_create $block $master ${name}_tree${level}_$count]
+      set branch [odb::dbNet_create $block ${name}_tree${level}_${count}_net]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+    puts "HFE-TREE $port_name level $level: $count buffers"
+    incr level
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cell counts
 # ----------------------------------------------------------------------------
 
