@@ -20,13 +20,15 @@ help:
 	@echo "make bank-place      bank through detailed placement"
 	@echo "make top-place       top through detailed placement"
 	@echo "make early           signoff --early at both levels"
+	@echo "make signoff         both levels to GDS, whole signoff runs and own checks"
 
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
 
-.PHONY: bench bench-top bench-bank mutants
+.PHONY: bench bench-top bench-bank mutants coverage coverage-top coverage-bank
 bench: bench-top bench-bank
+coverage: coverage-top coverage-bank
 
 bench-top:
 	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_top
@@ -36,6 +38,12 @@ bench-bank:
 
 mutants:
 	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_top
+
+coverage-top:
+	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_top
+
+coverage-bank:
+	$(SIGNOFF) run signoff/hfe_bank.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_bank
 
 # ----------------------------------------------------------------------------
 # Models
@@ -59,9 +67,36 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST) --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Each level from its sources to GDS, its whole signoff run and the own
+# checks on its final database, bank first, since the top's run reads the
+# bank's. A step that fails is reported and the later ones still run.
+
+.PHONY: signoff signoff-bank signoff-top checks-final-bank checks-final-top
+signoff:
+	scripts/ci_steps.sh "signoff-bank checks-final-bank signoff-top checks-final-top"
+
+signoff-bank: bank-final
+	$(SIGNOFF) run signoff/hfe_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/hfe_bank
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --out build/signoff/hfe_top
+
+checks-final-bank:
+	$(MAKE) --no-print-directory checks-bank CHECK_BANK_NETLIST_STAGE=final CHECK_BANK_CLOCK_STAGE=final
+
+checks-final-top:
+	$(MAKE) --no-print-directory checks-top CHECK_BANK_NETLIST_STAGE=final CHECK_BANK_CLOCK_STAGE=final \
+	    CHECK_TOP_NETLIST_STAGE=final CHECK_TOP_CLOCK_STAGE=final
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
+# Simulation and the flow run side by side: signoff takes SIGNOFF_CORES and
+# OpenROAD HFE_THREADS.
 ci:
-	scripts/ci_steps.sh bench-top bench-bank mutants bank-ci early-bank early-top check-floorplan-fault
+	scripts/ci_steps.sh "bench-top bench-bank mutants coverage-top coverage-bank" \
+	    "bank-ci early-bank early-top check-floorplan-fault check-vt-fault"
