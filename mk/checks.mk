@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan, reset, threshold and clock tree checks
+# checks.mk : own checks of scan, reset, timing and power
 # ============================================================================
 
 CHECKS_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -201,11 +201,11 @@ check-clock-top:
 # bank copy's, all from sign-off's own extraction.
 CHECK_TOP_FINAL    ?= $(HFE_BUILD)/signoff/hfe_top/layout/final.v
 CHECK_BANK_FINAL   ?= $(HFE_BUILD)/signoff/hfe_bank/layout/final.v
-CHECK_TOP_SPEF     ?= $(HFE_BUILD)/signoff/hfe_top/parasitics/slow.spef
-CHECK_BANK_SPEF    ?= $(HFE_BUILD)/signoff/hfe_bank/parasitics/slow.spef
+CHECK_TOP_SPEF     ?= $(HFE_BUILD)/signoff/hfe_top/parasitics/SS.spef
+CHECK_BANK_SPEF    ?= $(HFE_BUILD)/signoff/hfe_bank/parasitics/SS.spef
 
 check-clock-flat:
-	$(foreach file,$(CHECK_TOP_FINAL) $(CHECK_BANK_FINAL) $(CHECK_TOP_SPEF) $(CHECK_BANK_SPEF),$(call check_database,$(file)))
+	$(call check_files,$(CHECK_TOP_FINAL) $(CHECK_BANK_FINAL) $(CHECK_TOP_SPEF) $(CHECK_BANK_SPEF))
 	$(call clock_tree,flat,flat.log,HFE_CLOCK_TOP=hfe_top HFE_CLOCK_CASE= \
 	    HFE_CLOCK_NETLISTS="$(CHECK_BANK_FINAL) $(CHECK_TOP_FINAL)" \
 	    HFE_CLOCK_SDC=$(HFE_ROOT)/constraints/hfe_top.func.sdc \
@@ -234,9 +234,161 @@ check-clock-faults:
 	done
 
 # ============================================================================
+# Flat timing
+# ============================================================================
+# Both levels' final netlists and parasitics come from sign-off's own runs
+# (OUT/layout/final.v and OUT/parasitics/CORNER.spef), so the flat timing
+# reads exactly what each level was signed off with. Every bank copy reads
+# the bank's SPEF under its instance path. One corner and one mode a session.
+FLAT_TOP_RUN      ?= $(HFE_BUILD)/signoff/hfe_top
+FLAT_BANK_RUN     ?= $(HFE_BUILD)/signoff/hfe_bank
+FLAT_TOP_NETLIST  ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_BANK_NETLIST ?= $(FLAT_BANK_RUN)/layout/final.v
+FLAT_TOP_SPEF     ?= $(FLAT_TOP_RUN)/parasitics/$(1).spef
+FLAT_BANK_SPEF    ?= $(FLAT_BANK_RUN)/parasitics/$(1).spef
+FLAT_BANKS        := u_bank0 u_bank1 u_bank2 u_bank3
+FLAT_BUILD        := $(CHECKS_BUILD)/flat_timing
+FLAT_SESSIONS     := ss-func ss-shift ff-func ff-shift
+
+# Kit corner of each Liberty corner, as sign-off names its parasitics
+flat_spef_corner = $(if $(filter ss,$(1)),SS,FF)
+
+# $(1): files that must exist
+define check_files
+	@for file in $(1); do test -f $$file || { echo "FAIL  $$file does not exist"; exit 1; }; done
+endef
+
+# $(1): corner, $(2): mode, $(3): session name, $(4): planted fault
+define flat_timing
+	$(call check_files,$(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(call FLAT_TOP_SPEF,$(call flat_spef_corner,$(1))) \
+	    $(call FLAT_BANK_SPEF,$(call flat_spef_corner,$(1))))
+	mkdir -p $(FLAT_BUILD)
+	cd $(FLAT_BUILD) && HFE_FLAT_CORNER=$(1) HFE_FLAT_MODE=$(2) HFE_FLAT_CASE=$(4) \
+	HFE_FLAT_TOP=hfe_top HFE_FLAT_BLOCK=hfe_bank HFE_FLAT_REPORT=$(FLAT_BUILD)/$(3).rpt \
+	HFE_FLAT_NETLISTS="$(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST)" \
+	HFE_FLAT_SDC=$(HFE_ROOT)/constraints/hfe_top.$(2).sdc \
+	HFE_FLAT_SPEFS=". $(call FLAT_TOP_SPEF,$(call flat_spef_corner,$(1))) \
+	    $(foreach bank,$(FLAT_BANKS),$(bank) $(call FLAT_BANK_SPEF,$(call flat_spef_corner,$(1))))" \
+	    $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(HFE_ROOT)/scripts/flat_timing.tcl \
+	    > $(3).log 2>&1; status=$$?; grep -E "^(flat_timing|parasitics|Paths|all|top to|u_bank|through|worst|paths|ok|FAIL)" $(3).log; \
+	    test $$status -eq 0 -a -n "$$(grep '^flat_timing: PASS' $(3).log)"
+endef
+
+.PHONY: check-flat-timing check-flat-timing-faults $(addprefix check-flat-timing-,$(FLAT_SESSIONS))
+$(addprefix check-flat-timing-,$(FLAT_SESSIONS)): check-flat-timing-%:
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$*,)
+
+# Every session runs, and the check fails if any of them failed.
+check-flat-timing:
+	@failed=; for session in $(FLAT_SESSIONS); do \
+	    $(MAKE) --no-print-directory -f $(HFE_ROOT)/mk/checks.mk check-flat-timing-$$session || failed="$$failed $$session"; \
+	done; \
+	test -z "$$failed" || { echo "FAIL  flat timing failed in$$failed"; exit 1; }
+
+# A bank copy without its parasitics, and a core clock period cut to 400 ps,
+# must each fail.
+FLAT_FAULTS := $(notdir $(basename $(wildcard $(CHECKS_CASES)/flat_timing/*.tcl)))
+
+check-flat-timing-faults:
+	@for fault in $(FLAT_FAULTS); do \
+	    $(MAKE) --no-print-directory -f $(HFE_ROOT)/mk/checks.mk check-flat-timing-case FLAT_CASE=$$fault \
+	        > $(FLAT_BUILD)/$$fault.out 2>&1 && { echo "FAIL  flat_timing.tcl passed $$fault"; exit 1; }; \
+	    expected=$$(awk -v name=$$fault '$$1 == name { sub(/^[^ ]+ +/, ""); print }' $(CHECKS_CASES)/flat_timing/expected.txt); \
+	    found=$$(grep -m1 -F "$$expected" $(FLAT_BUILD)/$$fault.log); \
+	    test -n "$$expected" -a -n "$$found" || { echo "FAIL  flat_timing.tcl missed the planted $$fault"; tail -n 5 $(FLAT_BUILD)/$$fault.out; exit 1; }; \
+	    echo "ok    $$fault: $${found#FAIL  }"; \
+	done
+
+.PHONY: check-flat-timing-case
+check-flat-timing-case:
+	@mkdir -p $(FLAT_BUILD)
+	$(call flat_timing,ss,func,$(FLAT_CASE),$(CHECKS_CASES)/flat_timing/$(FLAT_CASE).tcl)
+
+# ============================================================================
+# IR drop at 1.25 times power
+# ============================================================================
+# Each level is solved on sign-off's exported database with the power of its
+# own sign-off run, scaled by 1.25, and every macro at 2.5 mW, as the
+# requirements fix the load. The specification's 1.8% at the top and 0.6% in
+# a bank, at the workload's power, are 2.25% and 0.75% at 1.25 times, and
+# their sum is the requirements' 3% per rail. The top adds the bank's own
+# worst drop to its drop at each bank copy's pins.
+IR_TOP_RUN       ?= $(HFE_BUILD)/signoff/hfe_top
+IR_BANK_RUN      ?= $(HFE_BUILD)/signoff/hfe_bank
+IR_TOP_DATABASE  ?= $(IR_TOP_RUN)/layout/final.odb
+IR_BANK_DATABASE ?= $(IR_BANK_RUN)/layout/final.odb
+IR_TOP_POWER     ?= $(IR_TOP_RUN)/power/instances.tsv
+IR_BANK_POWER    ?= $(IR_BANK_RUN)/power/instances.tsv
+IR_BUMPS         ?= $(TOP_BUILD)/bumps.csv
+IR_BUILD         := $(CHECKS_BUILD)/ir_drop
+IR_SCALE         := 1.25
+IR_MACRO_MW      := 2.5
+IR_BANK_PCT      := 0.75
+IR_TOP_PCT       := 2.25
+IR_TOTAL_PCT     := 3.0
+
+# $(1): run name, $(2): environment of the level, $(3): planted fault
+define ir_drop
+	mkdir -p $(IR_BUILD)/$(1)
+	cd $(IR_BUILD) && HFE_IR_WORK=$(IR_BUILD)/$(1) HFE_IR_CASE=$(3) \
+	HFE_IR_SCALE=$(IR_SCALE) HFE_IR_MACRO=$(HFE_MACRO) HFE_IR_MACRO_MW=$(IR_MACRO_MW) $(2) \
+	    $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(HFE_ROOT)/scripts/ir_drop.tcl \
+	    > $(1).log 2>&1; status=$$?; grep -E "^(ir_drop|power|sources|Rail|VDD|VSS|FAIL)" $(1).log; \
+	    test $$status -eq 0 -a -n "$$(grep '^ir_drop: PASS' $(1).log)"
+endef
+
+IR_BANK_ENV = HFE_IR_DATABASE=$(IR_BANK_DATABASE) HFE_IR_POWER=$(IR_BANK_POWER) HFE_IR_LIMIT_PCT=$(IR_BANK_PCT)
+
+# Each bump feeds its rail's M9 strap at the crossing with the rail's M8
+# strap, so a source as wide as a strap covers it.
+IR_TOP_ENV = HFE_IR_DATABASE=$(IR_TOP_DATABASE) HFE_IR_POWER=$(IR_TOP_POWER) HFE_IR_LIMIT_PCT=$(IR_TOP_PCT) \
+             HFE_IR_TOTAL_PCT=$(IR_TOTAL_PCT) HFE_IR_BUMPS=$(IR_BUMPS) HFE_IR_SOURCE_SIZE=$(TOP_BUMP_STRAP) \
+             HFE_IR_BLOCK=hfe_bank HFE_IR_BLOCK_POWER=$(IR_BANK_POWER) \
+             HFE_IR_BLOCK_RESULT=$(IR_BUILD)/hfe_bank/result.txt
+
+.PHONY: check-ir check-ir-bank check-ir-top check-ir-faults
+check-ir-bank:
+	$(call check_files,$(IR_BANK_DATABASE) $(IR_BANK_POWER))
+	rm -f $(IR_BUILD)/hfe_bank/result.txt
+	$(call ir_drop,hfe_bank,$(IR_BANK_ENV),)
+
+# The top reads the bank's result of the last check-ir-bank, which is
+# written whether the bank passed or not.
+check-ir-top:
+	$(call check_files,$(IR_TOP_DATABASE) $(IR_TOP_POWER) $(IR_BUMPS) $(IR_BUILD)/hfe_bank/result.txt)
+	$(call ir_drop,hfe_top,$(IR_TOP_ENV),)
+
+check-ir:
+	@failed=; for level in bank top; do \
+	    $(MAKE) --no-print-directory -f $(HFE_ROOT)/mk/checks.mk check-ir-$$level || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "FAIL  IR drop failed at$$failed"; exit 1; }
+
+# The bank with its power raised twentyfold, and the bank with one rail's M5
+# straps cut over its middle, must each fail.
+IR_FAULTS := $(notdir $(basename $(wildcard $(CHECKS_CASES)/ir_drop/*.tcl)))
+
+check-ir-faults:
+	$(call check_files,$(IR_BANK_DATABASE) $(IR_BANK_POWER))
+	@for fault in $(IR_FAULTS); do \
+	    $(MAKE) --no-print-directory -f $(HFE_ROOT)/mk/checks.mk check-ir-case IR_CASE=$$fault \
+	        > $(IR_BUILD)/$$fault.out 2>&1 && { echo "FAIL  ir_drop.tcl passed $$fault"; exit 1; }; \
+	    expected=$$(awk -v name=$$fault '$$1 == name { sub(/^[^ ]+ +/, ""); print }' $(CHECKS_CASES)/ir_drop/expected.txt); \
+	    found=$$(grep -m1 -F "$$expected" $(IR_BUILD)/$$fault.log); \
+	    test -n "$$expected" -a -n "$$found" || { echo "FAIL  ir_drop.tcl missed the planted $$fault"; tail -n 5 $(IR_BUILD)/$$fault.out; exit 1; }; \
+	    echo "ok    $$fault: $${found#FAIL  }"; \
+	done
+
+.PHONY: check-ir-case
+check-ir-case:
+	$(call ir_drop,$(IR_CASE),$(IR_BANK_ENV),$(CHECKS_CASES)/ir_drop/$(IR_CASE).tcl)
+
+# ============================================================================
 # All checks
 # ============================================================================
 .PHONY: checks-bank checks-top checks-faults
 checks-bank: check-scan-bank check-reset-bank check-vt-bank check-clock-bank
-checks-top: check-scan-top check-reset-top check-vt-top check-clock-top check-clock-flat
-checks-faults: check-scan-faults check-reset-fault check-vt-fault check-clock-faults
+checks-top: check-scan-top check-reset-top check-vt-top check-clock-top check-clock-flat \
+            check-flat-timing check-ir
+checks-faults: check-scan-faults check-reset-fault check-vt-fault check-clock-faults \
+               check-flat-timing-faults check-ir-faults
