@@ -2,6 +2,20 @@
 # platform.mk : ASAP7 kit paths, Vt flavours and corner libraries
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Source dates
+# ----------------------------------------------------------------------------
+# Stages are redone when a source's content changes, not its date: every
+# tracked file whose content was seen before gets that date back, so that a
+# fresh checkout over a kept build/ redoes nothing.
+ifndef HFE_SOURCE_DATES
+HFE_SOURCE_DATES := $(shell $(PYTHON) $(HFE_ROOT)/scripts/source_dates.py $(HFE_ROOT) \
+                      $(HFE_BUILD)/stamps/source_dates.json || echo failed)
+ifeq ($(lastword $(HFE_SOURCE_DATES)),failed)
+$(error source_dates.py failed)
+endif
+endif
+
 KIT_DIR       := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR   := $(KIT_DIR)/lib/NLDM
 KIT_LEF_DIR   := $(KIT_DIR)/lef

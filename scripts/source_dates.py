@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# ============================================================================
+# source_dates.py : give unchanged sources back their earlier dates
+# ============================================================================
+"""Make a date-based make rebuild a stage only when a source's content changes.
+
+A fresh checkout gives every file a new date, so make would redo every stage
+although build/ still holds its results. For each tracked file this keeps the
+content digest and the date under which that content was first seen, in
+build/stamps/source_dates.json. A file whose digest is on record gets that
+date back; a new or changed file keeps its own date and is recorded with it.
+"""
+
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+
+def tracked_files(root):
+    result = subprocess.run(["git", "-C", root, "ls-files", "-z"],
+                            capture_output=True, check=True)
+    return [name for name in result.stdout.decode().split("\0") if name]
+
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def main(argv):
+    if len(argv) != 2:
+        sys.stderr.write("usage: source_dates.py ROOT RECORD\n")
+        return 2
+    root, record_path = argv
+    try:
+        names = tracked_files(root)
+    except (OSError, subprocess.CalledProcessError):
+        print("source_dates.py: not a git checkout, dates left as they are")
+        return 0
+
+    try:
+        with open(record_path) as handle:
+            record = json.load(handle)
+    except (OSError, ValueError):
+        record = {}
+
+    restored = 0
+    for name in names:
+        path = os.path.join(root, name)
+        if not os.path.isfile(path) or os.path.islink(path):
+            continue
+        content = digest(path)
+        entry = record.get(name)
+        if entry and entry["sha256"] == content:
+            if os.stat(path).st_mtime_ns != entry["mtime_ns"]:
+                os.utime(path, ns=(entry["mtime_ns"], entry["mtime_ns"]))
+                restored += 1
+        else:
+            record[name] = {"sha256": content, "mtime_ns": os.stat(path).st_mtime_ns}
+
+    os.makedirs(os.path.dirname(os.path.abspath(record_path)), exist_ok=True)
+    with open(record_path + ".tmp", "w") as handle:
+        json.dump(record, handle, indent=0, sort_keys=True)
+    os.replace(record_path + ".tmp", record_path)
+    if restored:
+        print(f"source_dates.py: {restored} unchanged sources given back their dates")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -89,7 +89,5 @@ The Murphi models need the Debian package `rumur`.
 - The top's placed design has 191 slew misses on estimated parasitics, on nets
   that cross a bank and on scan-enable pins; they are left to the repair after
   global routing.
-- Make rules compare dates, not content, so a fresh checkout rebuilds every
-  stage.
 - Clock trees, routing, GDS, the whole `signoff` run in both modes, flat timing
   and the IR report at 1.25 times power are in progress and not recorded yet.
