@@ -26,8 +26,9 @@ BANK_DEPTHS  ?= 10 12 14 16
 BANK_SDC     := $(HFE_ROOT)/constraints/hfe_bank.func.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the
-# command line. DFFHQx4 has no scan twin.
+# command line. DFFHQx4 has no scan twin. The own stages read it too.
 HFE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export HFE_DONT_USE
 
 # $(1): flow variant, $(2): RTL files
 define bank_orfs_synth
@@ -130,6 +131,65 @@ $(foreach stage,$(BANK_STAGES),$(eval bank-$(stage): $(BANK_BUILD)/$(stage).odb)
 bank-place: bank-place_detail bank-report
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing, ECO and final database
+# ----------------------------------------------------------------------------
+# These stages are shared with the top in flow/common and take the bank's
+# values from settings.mk under the BANK_ prefix. Repair may change the
+# flavour and size of the clock gates, which it never adds.
+BANK_ROUTE_STAGES := cts global_route detail_route fill eco final
+BANK_STAGE_ENV    := HFE_LEVEL=BANK HFE_SDC=$(BANK_SDC) HFE_DONT_USE="$(filter-out ICG*,$(HFE_DONT_USE))"
+BANK_STAGE_COMMON := $(BANK_COMMON) $(HFE_ROOT)/flow/common/stages.tcl
+
+$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/place_detail.odb $(HFE_ROOT)/flow/common/cts.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,cts,$(HFE_ROOT)/flow/common/cts.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=place_detail)
+
+$(BANK_BUILD)/global_route.odb: $(BANK_BUILD)/cts.odb $(HFE_ROOT)/flow/common/global_route.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,global_route,$(HFE_ROOT)/flow/common/global_route.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=cts)
+
+$(BANK_BUILD)/detail_route.odb: $(BANK_BUILD)/global_route.odb $(HFE_ROOT)/flow/common/detail_route.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,detail_route,$(HFE_ROOT)/flow/common/detail_route.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=global_route)
+
+$(BANK_BUILD)/fill.odb: $(BANK_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/fill.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,fill,$(HFE_ROOT)/flow/common/fill.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=detail_route)
+
+$(BANK_BUILD)/fill.spef: $(BANK_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,extract,$(HFE_ROOT)/flow/common/extract.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$@)
+
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,eco,$(HFE_ROOT)/flow/common/eco.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$(BANK_BUILD)/fill.spef)
+
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,final,$(HFE_ROOT)/flow/common/final.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=eco)
+
+$(BANK_BUILD)/final.def $(BANK_BUILD)/final.v $(BANK_BUILD)/final.spef: $(BANK_BUILD)/final.odb
+
+.PHONY: $(addprefix bank-,$(BANK_ROUTE_STAGES))
+$(foreach stage,$(BANK_ROUTE_STAGES),$(eval bank-$(stage): $(BANK_BUILD)/$(stage).odb))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The register file has no layout in the kit, so its cell stays empty.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HFE_CELL_GDS   := $(foreach vt,$(HFE_VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.def $(HFE_ROOT)/flow/common/stream.py
+	/usr/bin/time -f "stream %e s %M kB" -o $(BANK_BUILD)/logs/stream.time \
+	    $(KLAYOUT_PYTHON) $(HFE_ROOT)/flow/common/stream.py --def $< --design hfe_bank \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(HFE_TECH_LEF) $(HFE_CELL_LEFS) $(HFE_MACRO_LEF) \
+	    --gds $(HFE_CELL_GDS) --allow-empty '$(HFE_MACRO)' --output $@ \
+	    > $(BANK_BUILD)/logs/stream.log 2>&1 || { tail -n 20 $(BANK_BUILD)/logs/stream.log; exit 1; }
+	tail -n 2 $(BANK_BUILD)/logs/stream.log
+
+$(BANK_BUILD)/hfe_bank_routed.png: $(BANK_BUILD)/final.gds $(HFE_ROOT)/flow/common/routed_image.py
+	$(KLAYOUT_PYTHON) $(HFE_ROOT)/flow/common/routed_image.py --gds $< --output $@
+
+.PHONY: bank-gds bank-image bank-final
+bank-gds: $(BANK_BUILD)/final.gds
+bank-image: $(BANK_BUILD)/hfe_bank_routed.png
+bank-final: bank-gds bank-views bank-image
+
+# ----------------------------------------------------------------------------
 # Reports, picture and abstract
 # ----------------------------------------------------------------------------
 $(BANK_BUILD)/reports/timing_func.txt: $(BANK_BUILD)/place_detail.odb $(HFE_ROOT)/flow/bank/report.tcl $(BANK_COMMON)
@@ -151,13 +211,18 @@ $(BANK_VIEWS)/hfe_bank.views.sdc: $(BANK_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BANK_VIEWS)/hfe_bank_%.lib: $(BANK_BUILD)/place_detail.odb $(BANK_VIEWS)/hfe_bank.views.sdc $(HFE_ROOT)/flow/common/views.tcl $(BANK_COMMON)
+# Views come from the final database with its extracted parasitics, one
+# corner a session.
+$(BANK_VIEWS)/hfe_bank_%.lib: $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef $(BANK_VIEWS)/hfe_bank.views.sdc $(HFE_ROOT)/flow/common/views.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,views_$*,$(HFE_ROOT)/flow/common/views.tcl,\
-	    HFE_VIEW_CORNER=$* HFE_VIEW_STAGE=place_detail HFE_VIEW_DESIGN=hfe_bank \
-	    HFE_VIEW_SDC=$(BANK_VIEWS)/hfe_bank.views.sdc HFE_VIEW_DIR=$(BANK_VIEWS))
+	    HFE_VIEW_CORNER=$* HFE_VIEW_STAGE=final HFE_VIEW_DESIGN=hfe_bank \
+	    HFE_VIEW_SDC=$(BANK_VIEWS)/hfe_bank.views.sdc HFE_VIEW_DIR=$(BANK_VIEWS) \
+	    HFE_VIEW_SPEF=$(BANK_BUILD)/final.spef)
+
+$(BANK_VIEWS)/hfe_bank.lef: $(BANK_VIEWS)/hfe_bank_ss.lib
 
 .PHONY: bank-views
-bank-views: $(BANK_VIEWS)/hfe_bank_ss.lib $(BANK_VIEWS)/hfe_bank_ff.lib
+bank-views: $(BANK_VIEWS)/hfe_bank_ss.lib $(BANK_VIEWS)/hfe_bank_tt.lib $(BANK_VIEWS)/hfe_bank_ff.lib
 
 # ============================================================================
 # Checks

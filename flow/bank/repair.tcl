@@ -5,6 +5,11 @@
 source $::env(HFE_ROOT)/flow/common/setup.tcl
 
 hfe_load_stage place_global ss
+
+# Buffers come from the cells that synthesis may use. Without this the
+# placer's and the resizer's buffering took HB delay cells (90 to 140 ps
+# each at SS), which then stood on the request queue's paths.
+set_dont_use $::env(HFE_DONT_USE)
 hfe_read_sdc $::env(HFE_ROOT)/constraints/hfe_bank.func.sdc
 source $::env(HFE_ROOT)/flow/bank/ideal_clock.tcl
 

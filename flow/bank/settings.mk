@@ -63,3 +63,41 @@ BANK_SCAN_CHAINS       = 8
 BANK_PLACE_DENSITY     = 0.62
 # Slew of an LVT tree at the slow corner, assumed until the tree is built
 BANK_CLOCK_SLEW        = 40
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# An LVT tree of BUFx12 with its wires estimated on M5. The macros' clock
+# pins are cut before the tree and hung on the register tree after it.
+BANK_CTS_BUFFERS       = BUFx12_ASAP7_75t_L
+BANK_CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
+BANK_CTS_WIRE_LAYER    = M5
+BANK_MACRO_CLOCK_PINS  = rclk wclk
+# The request queue's entry gates take their enables from the request ports
+# in the same cycle, so each is copied at the leaves of its subtree. The
+# copies are SLVT for their shorter setup time and delay.
+BANK_CTS_CLONED_GATES  = u_queue/g_entry*.u_gate/u_cell
+BANK_CTS_GATE_CELL     = ICGx4_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Margins in ps. Hold inside a block reads a few ps worse in flat timing
+# than alone, and routing takes some of either margin.
+BANK_SETUP_MARGIN      = 10
+BANK_HOLD_MARGIN       = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+BANK_TIE_PORTS         = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L
+BANK_MIN_ROUTING_LAYER = M2
+BANK_MIN_CLOCK_LAYER   = M4
+BANK_LAYER_ADJUSTMENT  = 0.25
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Every flavour, since each gap is filled in the implant of the cells beside it
+BANK_FILL_CELLS        = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. bank_routing.rst : clock tree and routing of the bank partition
+.. ===========================================================================
+
+==============================
+Bank clock tree and routing
+==============================
+
+1. Runs
+=======
+
+``make bank-final`` runs the bank from its placed database through the stages
+in ``flow/common``: clock tree with repair at SS and FF, global routing with
+repair and antenna check, detailed routing with fill, extraction, the ECO
+stage, the final database, the GDS and the views. Every run used 8 threads.
+Timing is at SS for setup and FF for hold, with propagated clocks, 5% derates,
+10% on the macro and the port budgets counted from the registers' mean clock
+arrival. Hold was repaired with the scan enable released, so that the scan
+inputs were covered.
+
+This record ends at global routing. Detailed routing, the ECO, the final
+database, the GDS, the views and the whole sign-off run were started from the
+global route below, and none of their figures is in this record.
+
+2. Cause and fix
+================
+
+2.1 Delay cells on the request queue
+------------------------------------
+
+After the first tree, repair left -192.7 ps on the request queue's entry
+inputs. The worst path ran from ``req_valid[2]`` through three HB delay cells
+(90.8, 47.7 and 139.7 ps) that the placement stages had used as ordinary
+buffers, because they set no cell restrictions. The port buffers alone were
+367 ``HB3xp67`` cells on the inputs and 122 on the outputs.
+
+.. code-block:: text
+
+   u_queue/place4299/Y (HB2xp67_ASAP7_75t_SL)      90.8    906.8
+   u_queue/place2561/Y (HB3xp67_ASAP7_75t_SL)     139.7   1219.6
+   slack (VIOLATED)                                        -192.7
+
+Global placement and repair now read the synthesis cell restrictions. The
+placed setup WNS with ideal clocks went from -4.1 to -27.2 ps, and no delay
+cell is left on a data path.
+
+2.2 Clock gates of the request queue
+------------------------------------
+
+Each of the 11 entry gates takes its enable from ``req_valid`` in the same
+cycle. The tree builder put the gates about 115 ps ahead of their registers
+(gate at 133 ps, register mean at 248 ps), and the gating check failed by
+131.6 ps. In a trial, repair alone reached -41.6 ps. Driving the 81 to 88
+registers of an entry from one large gate did not work, because the registers
+are spread along the queue (they came out 92 ps late). Each gate is now copied
+at the 8 leaves of its subtree (``ICGx4`` SLVT, for the setup time), fed
+through a chain of tree buffers that puts the registers back within 15 ps of
+the mean. The gating check then started repair at -105 ps and was no longer
+the worst path after it.
+
+2.3 Macro clock pins
+--------------------
+
+The macros' clock pins are cut before the tree and hung on the register tree
+after it. Hung on the input net of their nearest leaf buffer, the macros'
+50 fF slowed that net's other leaves, and the registers' 95th percentile rose
+from 245.6 to 263.8 ps. Each macro now has a tree buffer of its own, fed one
+level above its nearest leaf, which clocks the macros at 220 ps against the
+registers' mean of 236 ps (estimate before routing). That earlier clock gives
+the macros' 50 ps input hold time some of its margin.
+
+2.4 Tie cell fanout
+-------------------
+
+One TIEHI drove the 256 write-mask gates of the sketch macros at 493 ps of
+slew, which left 128 slew violations after the tree. The global routing stage
+now gives each load its own tie cell, and the violations are gone.
+
+2.5 Scan enable
+---------------
+
+Released for setup repair, the scan enable was timed at the functional period
+through the 20-buffer chain that placement built for it (-830 ps on 7,561
+endpoints). Only hold is now repaired with it released.
+
+2.6 Queue registers at global routing
+-------------------------------------
+
+On the global routes setup ended at -60.6 ps, from ``req_valid`` into the
+queue entries. The entry registers capture at 206.3 ps against 273.3 ps at the
+register that the port budgets refer to, and the early and late derates make
+about 25 ps of that difference. The global routing stage now places the cloned
+gates in the tree again on the routed wires before repair. In the next run it
+found each set of copies within 14 ps of the mean and added no buffer, so the
+request paths into the queue remain open.
+
+3. Figures
+==========
+
+The table gives the results of the run recorded here.
+
+==============  =========  ==========  =========  ==============  ========  ======  ========  ===========
+Stage           WNS (ps)   TNS (ps)    Hold (ps)  Insertion (ps)  Skew      SLVT    Overflow  Wall time
+==============  =========  ==========  =========  ==============  ========  ======  ========  ===========
+placement       -27.2      -126.9      +1.9       ideal           --        --      --        8.7 min
+clock tree      -21.5      -258.5      +7.6       197 to 276      78.5 ps   23.6%   --        11.3 min
+global route    -60.6      -7,904.8    +9.4       205 to 285      80.0 ps   24.0%   0         20.0 min
+==============  =========  ==========  =========  ==============  ========  ======  ========  ===========
+
+Insertion is the clock pin to register or macro clock pin, at SS. Hold is the
+worst at FF in the functional mode. After global routing the bank has 44,063
+cells (LVT 12,520, RVT 20,982, SLVT 10,561) and 5 macros at 62.1% of its
+12,619.5 um2 core. The tree builder added 3,161 hold buffers after the tree,
+most on scan inputs, and global routing added 122 more. Global routing used
+23.5% of the resources on M2 to M6, with no overflow and 292,660 um of wire.
+
+4. Not checked
+==============
+
+The skew of 80 ps leaves the top 20 ps of the 100 ps flat limit. Slack,
+insertion and skew before detailed routing rest on estimated parasitics, and
+every macro figure rests on its typical-only Liberty, so all are estimates.
+No antenna rule exists in the kit's LEF, so the antenna check found nothing
+to judge.
