@@ -7,8 +7,9 @@ Run table
 ==========
 
 Each row is a run of the flow that decided something, with its record. WNS,
-TNS and hold are at SS with ideal clocks. Overflow and DRC are not reached
-before routing.
+TNS and hold are at SS with ideal clocks up to placement. From the clock tree
+on, clocks are propagated, setup is at SS and hold at FF. DRC is not reached
+before detailed routing.
 
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
 Run                         Stage           WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area            Record
@@ -20,6 +21,9 @@ bank, second RTL            placement       -120      --          --         -- 
 bank, third RTL             placement       -5.5      -20.9       -16.7      --        --     57.3% of core   bank_placement.rst
 bank, depth 11 (CI clone)   placement       -7.0      -23.0       -17.5      --        --     57.2% of core   bank_placement.rst
 bank, one tag and time      placement       -4.1      -22.5       +23.8      --        --     57.8% of core   top_placement.rst
+bank, no delay cells        placement       -27.2     -126.9      +1.9       --        --     --              bank_routing.rst
+bank                        clock tree      -21.5     -258.5      +7.6       --        --     23.6% SLVT      bank_routing.rst
+bank                        global route    -60.6     -7,904.8    +9.4       0         --     62.1% of core   bank_routing.rst
 top, run 1                  placement       -242.4    --          --         --        --     --              top_placement.rst
 top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
 top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst

@@ -31,7 +31,8 @@ current stage; they are not finished, and the design is not signed off.
 | Line and branch coverage | at least 90% | 100% at both levels | `make coverage` in CI, runs/bench.rst |
 | `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 38,995 (35,318) | `make bank-synth`, `signoff run --only size` |
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 32,980 (29,864) | `make top-synth`, runs/top_placement.rst |
-| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -4.1 ps | `make bank-place`, runs/index.rst |
+| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -27.2 ps | `make bank-place`, runs/bank_routing.rst |
+| `hfe_bank` clock tree, global route | per the specification | 197 to 285 ps, 80 ps skew, WNS -60.6 ps at global route, no overflow | `make bank-final` stages, runs/bank_routing.rst |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.2 ps | `make top-place` run 7, runs/top_placement.rst |
 | Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet | |
 
