@@ -120,3 +120,105 @@ top-image: $(TOP_BUILD)/hfe_top_placed.png
 
 .PHONY: top
 top: top-place top-image
+
+# ============================================================================
+# Clock tree, routing, ECO and final database
+# ============================================================================
+# The routing stages are shared with the bank in flow/common and take the
+# top's values from settings.mk under the TOP_ prefix. The bank's timing
+# views come in beside the kit's at both corners. When the bank's views or
+# GDS change, the top is run again from its first stage that reads them
+# (the clock tree, or the stream).
+TOP_ROUTE_STAGES := cts global_route detail_route fill eco final
+TOP_BANK_LIBS    := $(TOP_BANK_VIEWS)/hfe_bank_ss.lib $(TOP_BANK_VIEWS)/hfe_bank_ff.lib
+TOP_BANK_GDS     := $(HFE_BUILD)/hfe_bank/final.gds
+TOP_STAGE_COMMON := $(TOP_COMMON) $(HFE_ROOT)/flow/common/stages.tcl
+TOP_STAGE_ENV    := HFE_LEVEL=TOP HFE_SDC=$(HFE_ROOT)/constraints/hfe_top.func.sdc \
+                    HFE_DONT_USE="$(filter-out SDF* ICG* DFFHQx4*,$(HFE_DONT_USE)) DFF*" \
+                    HFE_SS_BLOCK_LIBS=$(TOP_BANK_VIEWS)/hfe_bank_ss.lib \
+                    HFE_FF_BLOCK_LIBS=$(TOP_BANK_VIEWS)/hfe_bank_ff.lib
+
+# $(1): stage, $(2): script, $(3): more environment
+define top_stage
+	mkdir -p $(TOP_BUILD)/logs
+	cd $(TOP_BUILD) && HFE_STAGE_DIR=$(TOP_BUILD) $(TOP_STAGE_ENV) $(3) \
+	    /usr/bin/time -f "$(1) %e s %M kB" -o logs/$(1).time \
+	    $(OPENROAD) -no_init -no_splash -threads $(HFE_THREADS) -exit $(2) \
+	    > logs/$(1).log 2>&1 || { tail -n 40 logs/$(1).log; exit 1; }
+	tail -n 3 $(TOP_BUILD)/logs/$(1).log
+endef
+
+# The tree and setup repair run with both corners, hold repair with the
+# fast corner alone and the stage's figures with the slow corner alone,
+# because a divided clock mixes the corners' latencies in one session.
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb $(TOP_BANK_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,cts_tree,$(TOP_FLOW)/cts.tcl,HFE_FROM_STAGE=place)
+
+$(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_tree.odb $(TOP_FLOW)/hold.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,cts_hold,$(TOP_FLOW)/hold.tcl,HFE_FROM_STAGE=cts_tree)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW)/cts_check.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,cts,$(TOP_FLOW)/cts_check.tcl,HFE_FROM_STAGE=cts_hold)
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(HFE_ROOT)/flow/common/global_route.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,global_route,$(HFE_ROOT)/flow/common/global_route.tcl,HFE_FROM_STAGE=cts)
+
+$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(HFE_ROOT)/flow/common/detail_route.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,detail_route,$(HFE_ROOT)/flow/common/detail_route.tcl,HFE_FROM_STAGE=global_route)
+
+$(TOP_BUILD)/fill.odb: $(TOP_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/fill.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,fill,$(HFE_ROOT)/flow/common/fill.tcl,HFE_FROM_STAGE=detail_route)
+
+$(TOP_BUILD)/fill.spef: $(TOP_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,extract,$(HFE_ROOT)/flow/common/extract.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$@)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,final,$(HFE_ROOT)/flow/common/final.tcl,HFE_FROM_STAGE=eco)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+.PHONY: $(addprefix top-,$(TOP_ROUTE_STAGES))
+$(foreach stage,$(TOP_ROUTE_STAGES),$(eval top-$(stage): $(TOP_BUILD)/$(stage).odb))
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+# The banks' cells are filled from the bank's own GDS. The register file
+# has no layout in the kit, so its cell stays empty.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS) $(HFE_ROOT)/flow/common/stream.py
+	/usr/bin/time -f "stream %e s %M kB" -o $(TOP_BUILD)/logs/stream.time \
+	    $(KLAYOUT_PYTHON) $(HFE_ROOT)/flow/common/stream.py --def $< --design hfe_top \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --lef $(HFE_TECH_LEF) $(HFE_CELL_LEFS) $(HFE_MACRO_LEF) $(TOP_BANK_VIEWS)/hfe_bank.lef \
+	    --gds $(HFE_CELL_GDS) --block-gds $(TOP_BANK_GDS) --allow-empty '$(HFE_MACRO)' --output $@ \
+	    > $(TOP_BUILD)/logs/stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/stream.log; exit 1; }
+	tail -n 3 $(TOP_BUILD)/logs/stream.log
+
+$(TOP_BUILD)/hfe_top_routed.png: $(TOP_BUILD)/final.gds $(HFE_ROOT)/flow/common/routed_image.py
+	$(KLAYOUT_PYTHON) $(HFE_ROOT)/flow/common/routed_image.py --gds $< --layer 70/0:808080 --output $@
+
+# ----------------------------------------------------------------------------
+# Stage summary
+# ----------------------------------------------------------------------------
+# Slack at both corners, Vt shares and utilization come from each stage's
+# own report. Overflow and DRC counts come from the router's reports.
+$(TOP_BUILD)/reports/summary.txt: $(TOP_BUILD)/final.odb
+	{ for stage in $(TOP_ROUTE_STAGES); do \
+	      test -f $(TOP_BUILD)/reports/$$stage.txt && sed -n '1,12p' $(TOP_BUILD)/reports/$$stage.txt; \
+	  done; \
+	  echo "global route overflow"; \
+	  grep -h -A14 "Final congestion report" $(TOP_BUILD)/logs/global_route.log | grep -E "^Total|^M[2-7]"; \
+	  printf "detailed route DRC %s\n" "$$(grep -c "violation type" $(TOP_BUILD)/reports/detail_route_drc.rpt)"; \
+	  test ! -f $(TOP_BUILD)/reports/eco_drc.rpt || \
+	      printf "ECO route DRC %s\n" "$$(grep -c "violation type" $(TOP_BUILD)/reports/eco_drc.rpt)"; \
+	} > $@
+	cat $@
+
+.PHONY: top-gds top-routed-image top-final top-summary
+top-gds: $(TOP_BUILD)/final.gds
+top-routed-image: $(TOP_BUILD)/hfe_top_routed.png
+top-summary: $(TOP_BUILD)/reports/summary.txt
+top-final: top-gds top-summary top-routed-image

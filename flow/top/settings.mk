@@ -51,3 +51,52 @@ TOP_MAX_DISPLACEMENT = 150 80
 # Scan enable tree: cell and loads per buffer
 TOP_SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_R
 TOP_SCAN_EN_GROUP    = 24
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Times in ps. An LVT tree of BUFx12 with its wires estimated on M5 feeds
+# the registers, with each clock gate copied to the leaves of its subtree.
+# The banks' clock pins and the divider hang on a trunk of their own at the
+# port, and the register tree's root is delayed until the registers stand
+# with the banks' registers.
+TOP_CTS_PORT           = clk
+TOP_CTS_DIVIDED_CLOCK  = cfg_clk
+TOP_CTS_BUFFERS        = BUFx12_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+TOP_CTS_WIRE_LAYER     = M5
+TOP_CTS_TRUNK_BUFFER   = BUFx24_ASAP7_75t_L
+TOP_CTS_BANK_BUFFER    = BUFx16f_ASAP7_75t_L
+TOP_CTS_DELAY_BUFFER   = BUFx4_ASAP7_75t_L
+TOP_CTS_GATE_CELL      = ICGx4_ASAP7_75t_L
+TOP_CTS_MUX_CELL       = AO22x2_ASAP7_75t_L
+TOP_CTS_INVERTER_CELL  = INVx4_ASAP7_75t_L
+TOP_CTS_DELAY_STEP     = 20
+TOP_CTS_MAX_DELAYS     = 16
+# Half the spread of a bank's own tree, taken off its latest latency
+TOP_CTS_BANK_OFFSET    = 20
+TOP_BANK_MASTER        = hfe_bank
+TOP_BANK_CLOCK_PIN     = clk
+TOP_MACRO_CLOCK_PINS   = rclk wclk
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+TOP_SETUP_MARGIN       = 10
+TOP_HOLD_MARGIN        = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Over a bank only M7 is free, so the lower banks' buses and clock cross
+# the upper banks on it.
+TOP_TIE_PORTS          = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L
+TOP_MIN_ROUTING_LAYER  = M2
+TOP_MAX_ROUTING_LAYER  = M7
+TOP_MIN_CLOCK_LAYER    = M4
+TOP_LAYER_ADJUSTMENT   = 0.25
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+TOP_FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -1,0 +1,656 @@
+# ============================================================================
+# cts.tcl : hfe_top clock tree, bank trunk and early divider
+# ============================================================================
+
+source $::env(HFE_ROOT)/flow/common/stages.tcl
+
+hfe_load_corners $::env(HFE_FROM_STAGE)
+hfe_read_sdc $::env(HFE_SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# A new clock buffer at a point, from one net to a new net
+proc hfe_top_clock_buffer {master name input x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Puts one more buffer of the delay master in front of a buffer or a gate
+# copy, beside it
+proc hfe_top_delay_in_front {cell master name} {
+  set pin [$cell findITerm A]
+  if {$pin eq "NULL"} {
+    set pin [$cell findITerm CLK]
+  }
+  lassign [$cell getLocation] x y
+  set delay [hfe_top_clock_buffer $master $name [$pin getNet] $x $y]
+  $pin disconnect
+  $pin connect [[$delay findITerm Y] getNet]
+  return $delay
+}
+
+proc hfe_top_pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Latest rising arrival at a pin at the slow corner, in ps
+proc hfe_top_arrival {iterm} {
+  set name [hfe_top_pin_name $iterm]
+  set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "HFE-CTS no clock arrival at $name"
+  }
+  return $arrival
+}
+
+# The latest clock latency inside a hardened block, from its slow Liberty,
+# in ps (the view's time unit)
+proc hfe_top_block_latency {} {
+  foreach lib $::env(HFE_SS_BLOCK_LIBS) {
+    set handle [open $lib r]
+    set text [read $handle]
+    close $handle
+    set pattern {max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"}
+    if {[regexp $pattern $text -> latency]} {
+      return $latency
+    }
+  }
+  error "HFE-CTS no max_clock_tree_path in $::env(HFE_SS_BLOCK_LIBS)"
+}
+
+proc hfe_top_mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [hfe_top_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# ----------------------------------------------------------------------------
+# Sinks off the tree
+# ----------------------------------------------------------------------------
+# Macro clock pins are hung on the register tree after it is built. The
+# banks' clock pins and the divider are fed from a trunk of their own, so
+# that the top's registers can stand a bank's internal latency behind the
+# bank pins.
+set bank_master [hfe_setting BANK_MASTER]
+set macro_clocks [dict create]
+set bank_clocks  [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$master getName] eq $bank_master && $pin eq [hfe_setting BANK_CLOCK_PIN]} {
+      dict set bank_clocks $inst $iterm
+      $iterm disconnect
+    } elseif {$pin in [hfe_setting MACRO_CLOCK_PINS]} {
+      dict lappend macro_clocks $inst $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# The divided clock's gate is the source pin of its generated clock. Its
+# clock input comes straight from the port net, and its data input from
+# the divider register through an inverter (the scan flop has QN only).
+set port_net [[$block findBTerm [hfe_setting CTS_PORT]] getNet]
+set divided_pin [lindex [get_property [get_clocks [hfe_setting CTS_DIVIDED_CLOCK]] sources] 0]
+set mux [sta::sta_to_db_inst [get_cells -of_objects $divided_pin]]
+set mux_clock NULL
+set divider_clock NULL
+set divider_output NULL
+foreach iterm [$mux getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq $port_net} {
+    set mux_clock $iterm
+    continue
+  }
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set divider_output $iterm
+      set divider_clock [$inst findITerm CLK]
+      break
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+if {$mux_clock eq "NULL" || $divider_clock eq "NULL"} {
+  error "HFE-CTS the clock mux [$mux getName] has no port clock input or no divider register"
+}
+$mux_clock disconnect
+$divider_clock disconnect
+
+# The mux and the inverter behind the divider's QN drive the divided
+# clock's root, so they take the strongest sizes of their kinds.
+$mux swapMaster [[ord::get_db] findMaster [hfe_setting CTS_MUX_CELL]]
+set divider_output_pin [[$divider_clock getInst] findITerm QN]
+foreach iterm [[$divider_output_pin getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster [hfe_setting CTS_INVERTER_CELL]]
+  }
+}
+puts "HFE-CTS [dict size $bank_clocks] bank clock pins, [dict size $macro_clocks] macros and\
+  [[$divider_clock getInst] getName] with [$mux getName] taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+repair_clock_inverters
+set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
+
+clock_tree_synthesis \
+  -buf_list [hfe_setting CTS_BUFFERS] \
+  -root_buf [hfe_setting CTS_ROOT_BUFFER] \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Clock gates cloned at the leaves
+# ----------------------------------------------------------------------------
+# The tree builder hangs each gate high in the tree with a subtree of its
+# own below, then delays the free registers to match. The gate's enable,
+# often straight from a port budget, loses the subtree's depth. Each leaf
+# buffer of a gate's subtree is therefore replaced by a copy of the gate,
+# and the builder's delay buffers are taken out. The gate's place at the
+# root of its subtree is taken by a buffer, which is delayed below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+
+set gate_master [[ord::get_db] findMaster [hfe_setting CTS_GATE_CELL]]
+set feed_master [[ord::get_db] findMaster [lindex [hfe_setting CTS_BUFFERS] 0]]
+set gate_feeds [dict create]
+set kept 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set direct 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    incr kept
+    continue
+  }
+
+  set name [string map {/ _ \\ {} [ _ ] _ . _} [$gate getName]]
+  set buffers {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  set leaves {}
+  set copies {}
+  for {set index 0} {$index < [llength $buffers]} {incr index} {
+    set inst [lindex $buffers $index]
+    set leaf_net [[$inst findITerm Y] getNet]
+    set below {}
+    set leaf 0
+    foreach load [$leaf_net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+        lappend below $load
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      foreach load $below {
+        lappend buffers [$load getInst]
+      }
+      continue
+    }
+
+    # A leaf buffer that also drives buffers keeps its registers on the
+    # copy, and the buffers below it are moved up beside the copy and
+    # handled in turn. Left below the copy, they clocked its registers a
+    # buffer level late.
+    set feed [[$inst findITerm A] getNet]
+    set copy [odb::dbInst_create $block $gate_master ${name}_copy[llength $copies]]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $feed
+    [$inst findITerm Y] disconnect
+    [$copy findITerm GCLK] connect $leaf_net
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    foreach load $below {
+      $load disconnect
+      $load connect $feed
+      lappend buffers [$load getInst]
+    }
+    lappend copies $copy
+    lappend leaves $inst
+  }
+  foreach leaf $leaves {
+    odb::dbInst_destroy $leaf
+  }
+
+  # The gate itself becomes the subtree's root buffer.
+  set clock [[$gate findITerm CLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  odb::dbInst_destroy $gate
+  set driver [hfe_top_clock_buffer [$feed_master getName] ${name}_root $clock $gate_x $gate_y]
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect $output
+  odb::dbNet_destroy [$block findNet ${name}_root_clk]
+  dict set gate_feeds $name [list $driver $copies]
+}
+puts "HFE-CTS $removed delay buffers of the builder removed, [dict size $gate_feeds] gates cloned at the leaves,\
+  $kept gates with registers on their own output kept"
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+# As in the bank, each macro gets a buffer of its own beside its clock
+# pins, fed from the net one level above its nearest leaf buffer. Leaves
+# are found from the port through buffers alone, never through a gate.
+set leaves {}
+set nets [list $port_net]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  set net [lindex $nets $index]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && $output ni $nets} {
+        lappend nets $output
+      }
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* $master]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend leaves [$driver getInst]
+      }
+    }
+  }
+}
+set leaves [lsort -unique $leaves]
+if {[llength $leaves] == 0} {
+  error "HFE-CTS no leaf buffer found under [$port_net getName]"
+}
+
+set offset [expr {round(2.0 * $dbu)}]
+dict for {macro iterms} $macro_clocks {
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest {}
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq {} || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set feed   [[$nearest findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+
+  set macro_box [$macro getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $offset - [[$nearest getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $offset}]
+  }
+  set name [string map {/ _ . _} [$macro getName]]
+  set buffer [hfe_top_clock_buffer [[$nearest getMaster] getName] ${name}_clkbuf $feed $buffer_x $pin_y]
+  foreach iterm $iterms {
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  puts [format "HFE-CTS %-20s on %s from %s (%.1f um from its leaf)" [$macro getName] [$buffer getName] \
+    [$feed getName] [expr {double($best) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# One buffer beside the port feeds the register tree's root, one driver for
+# each bank's clock pin and the divider branch.
+set port_box  [[lindex [[$block findBTerm [hfe_setting CTS_PORT]] getBPins] 0] getBBox]
+set core      [$block getCoreArea]
+set trunk_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_y   [expr {[$core yMax] - round(2.0 * $dbu)}]
+set roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend roots $iterm
+  }
+}
+set trunk [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_trunk $port_net $trunk_x $trunk_y]
+set trunk_net [[$trunk findITerm Y] getNet]
+set core_root [hfe_top_clock_buffer [hfe_setting CTS_ROOT_BUFFER] clk_core_root $trunk_net $trunk_x $trunk_y]
+foreach iterm $roots {
+  $iterm disconnect
+  $iterm connect [[$core_root findITerm Y] getNet]
+}
+
+# Bank drivers stand in the north band, over each bank's clock pin. A lower
+# bank's pin lies in the row channel, and its net crosses the upper bank on
+# the top layer.
+set array_top 0
+dict for {bank iterm} $bank_clocks {
+  set array_top [expr {max($array_top, [[$bank getBBox] yMax])}]
+}
+set band_y [expr {$array_top + round([hfe_setting MACRO_HALO] * $dbu)}]
+set bank_drivers [dict create]
+dict for {bank iterm} $bank_clocks {
+  set pin_box [$iterm getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set lower   [expr {[[$bank getBBox] yMax] < $array_top}]
+  set driver_x [expr {$pin_x + ($lower ? round(3.0 * $dbu) : -round(3.0 * $dbu))}]
+  set driver [hfe_top_clock_buffer [hfe_setting CTS_BANK_BUFFER] [$bank getName]_clkbuf $trunk_net $driver_x $band_y]
+  $iterm connect [[$driver findITerm Y] getNet]
+  dict set bank_drivers $bank $driver
+}
+
+# The divider and the mux's scan-shift input share one branch, placed at
+# the divider register.
+lassign [[$divider_clock getInst] getLocation] divider_x divider_y
+set divider_buffer [hfe_top_clock_buffer [hfe_setting CTS_DELAY_BUFFER] clk_divider $trunk_net $divider_x $divider_y]
+$divider_clock connect [[$divider_buffer findITerm Y] getNet]
+set mux_buffer [hfe_top_clock_buffer [hfe_setting CTS_DELAY_BUFFER] clk_divider_mux \
+  [[$divider_buffer findITerm Y] getNet] $divider_x $divider_y]
+$mux_clock connect [[$mux_buffer findITerm Y] getNet]
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+hfe_read_sdc $::env(HFE_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# Bank pins are brought to the latest of them. The register tree then
+# follows the banks' registers: the latest latency in the bank's Liberty,
+# less half the spread expected inside a bank. The divided clock's
+# registers follow the core registers, and the mux's shift input follows
+# the divider's output, so that the configuration registers keep their
+# place in both modes. Each branch gets a chain of delay buffers, sized
+# from the nominal step, timed at the slow corner and corrected once.
+set delay_master [hfe_setting CTS_DELAY_BUFFER]
+set step         [hfe_setting CTS_DELAY_STEP]
+set delays       0
+set skip_masters [::clock_arrival::macros]
+
+proc hfe_top_refresh {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Mean rising arrival at the slow corner over a clock's registers, macros
+# and blocks aside, in ps
+proc hfe_top_register_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[$pin instance] cell] name] in $::skip_masters} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "HFE-CTS no register of $clock is reached"
+  }
+  return [expr {$total / $count}]
+}
+
+proc hfe_top_add_delays {front count} {
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    set front [hfe_top_delay_in_front $front $::delay_master clk_delay[incr ::delays]]
+    lappend added $front
+  }
+  return $added
+}
+
+# Takes the frontmost delay buffer out of a chain
+proc hfe_top_remove_delay {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc hfe_top_delay_branch {front measure target} {
+  set before [uplevel #0 $measure]
+  if {$before >= $target - $::step / 2.0} {
+    return [list 0 $before]
+  }
+  set limit [hfe_setting CTS_MAX_DELAYS]
+  set chain [hfe_top_add_delays $front [expr {min($limit, max(1, round(($target - $before) / $::step)))}]]
+  hfe_top_refresh
+  set after [uplevel #0 $measure]
+  set each [expr {($after - $before) / [llength $chain]}]
+  if {$each > 1.0} {
+    set more [expr {min($limit - [llength $chain], round(($target - $after) / $each))}]
+    if {$more > 0} {
+      lappend chain {*}[hfe_top_add_delays [lindex $chain end] $more]
+    }
+    for {} {$more < 0 && [llength $chain] > 0} {incr more} {
+      hfe_top_remove_delay [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+    }
+    hfe_top_refresh
+    set after [uplevel #0 $measure]
+  }
+  if {$after < $target - $::step} {
+    puts [format "HFE-CTS WARNING %d delay buffers leave the branch %.1f ps short of %.1f ps" \
+      [llength $chain] [expr {$target - $after}] $target]
+  }
+  return [list [llength $chain] $after]
+}
+
+set latest 0.0
+dict for {bank iterm} $bank_clocks {
+  set latest [expr {max($latest, [hfe_top_arrival $iterm])}]
+}
+dict for {bank iterm} $bank_clocks {
+  lassign [hfe_top_delay_branch [dict get $bank_drivers $bank] [list hfe_top_arrival $iterm] $latest] count arrival
+  puts [format "HFE-CTS %s clock pin %.1f ps behind %d delay buffers" [$bank getName] $arrival $count]
+}
+
+# Registers behind each gate copy follow the free registers.
+proc hfe_top_gated_pins {copies} {
+  set pins {}
+  foreach copy $copies {
+    foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+set gated {}
+set copy_clock [dict create]
+dict for {name feeds} $gate_feeds {
+  foreach copy [lindex $feeds 1] {
+    set pins [hfe_top_gated_pins [list $copy]]
+    foreach iterm $pins {
+      dict set gated [[$iterm getInst] getName] 1
+    }
+    set clocks [lmap clock [get_property [sta::find_pin [hfe_top_pin_name [lindex $pins 0]]] clocks] {get_name $clock}]
+    dict set copy_clock $copy [lindex $clocks 0]
+  }
+}
+set free_means [dict create]
+foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [$pin instance]
+    if {[[$cell cell] name] in $skip_masters || [dict exists $gated [[sta::sta_to_db_inst $cell] getName]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  dict set free_means $clock [expr {$total / max($count, 1)}]
+}
+
+# Each copy is balanced alone, because a group's mean hid copies 260 ps
+# apart. A late copy moves one level up the builder's tree at a time, at
+# most three, never onto the mux output or the trunk.
+proc hfe_top_copy_offset {copy} {
+  set free_mean [dict get $::free_means [dict get $::copy_clock $copy]]
+  return [expr {[hfe_top_mean_arrival [hfe_top_gated_pins [list $copy]]] - $free_mean}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  dict for {copy clock} $copy_clock {
+    if {[hfe_top_copy_offset $copy] < $step} {
+      continue
+    }
+    set above [[[$copy findITerm CLK] getNet] getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+      continue
+    }
+    set top_driver [[[[$above getInst] findITerm A] getNet] getFirstOutput]
+    if {$top_driver eq "NULL" || ![string match BUF* [[[$top_driver getInst] getMaster] getName]]
+        || [$above getInst] eq $core_root} {
+      continue
+    }
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect [[[$above getInst] findITerm A] getNet]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  hfe_top_refresh
+  puts "HFE-CTS $moved late gate copies moved one level up"
+}
+
+# Early copies get delay buffers of their own, counted from the nominal
+# step and corrected once from the timed result.
+set added 0
+foreach pass {first correction} {
+  dict for {copy clock} $copy_clock {
+    set count [expr {max(0, round(-[hfe_top_copy_offset $copy] / $step))}]
+    set count [expr {min($count, [hfe_setting CTS_MAX_DELAYS])}]
+    incr added [llength [hfe_top_add_delays $copy $count]]
+  }
+  hfe_top_refresh
+}
+
+dict for {clock free_mean} $free_means {
+  set offsets {}
+  dict for {copy copy_clock_name} $copy_clock {
+    if {$copy_clock_name eq $clock} {
+      lappend offsets [list [hfe_top_copy_offset $copy] [$copy getName]]
+    }
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  puts [format "HFE-CTS free registers on %s %.1f ps, its %d gate copies %+.1f to %+.1f ps from them (latest %s)" \
+    $clock $free_mean [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets end 1]]
+}
+puts "HFE-CTS $added delay buffers ahead of gate copies"
+
+set bank_latency [hfe_top_block_latency]
+set target [expr {[hfe_top_mean_arrival [dict values $bank_clocks]] + $bank_latency - [hfe_setting CTS_BANK_OFFSET]}]
+lassign [hfe_top_delay_branch $core_root {hfe_top_register_mean clk} $target] count core_mean
+puts [format "HFE-CTS registers on clk %.1f ps behind %d delay buffers (target %.1f ps: bank pins plus %.1f less %s)" \
+  $core_mean $count $target $bank_latency [hfe_setting CTS_BANK_OFFSET]]
+
+set divided_clock [hfe_setting CTS_DIVIDED_CLOCK]
+lassign [hfe_top_delay_branch $divider_buffer [list hfe_top_register_mean $divided_clock] $core_mean] count divided_mean
+puts [format "HFE-CTS registers on %s %.1f ps behind %d delay buffers" $divided_clock $divided_mean $count]
+
+lassign [hfe_top_delay_branch $mux_buffer [list hfe_top_arrival $mux_clock] [hfe_top_arrival $divider_output]] count arrival
+puts [format "HFE-CTS mux shift input %.1f ps behind %d delay buffers, divider output %.1f ps" \
+  $arrival $count [hfe_top_arrival $divider_output]]
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Each cloned gate's enable now loads as many gates as its subtree had
+# leaves, so the nets are repaired before the slack. Hold is repaired in
+# the next stage with the fast corner alone, because with both corners
+# loaded the divided clock takes the slow latency up to its divider at
+# the fast corner too, and the repair chased hold misses that sign-off
+# does not see.
+repair_design
+repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
+
+dict for {bank iterm} $bank_clocks {
+  puts [format "HFE-CTS %s clock pin %.1f ps" [$bank getName] [hfe_top_arrival $iterm]]
+}
+hfe_save_stage cts_tree
