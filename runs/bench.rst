@@ -219,10 +219,16 @@ no design-side cause, such as an unreset register that an output reads, was
 seen from these four starts. The final netlist item fails because the bank has
 not reached its final database, so ``gatesim`` is not passed.
 
+At the top, ``signoff run signoff/hfe_top.toml --only gatesim`` (with a bank
+timing view at the typical corner written from the placed bank, which the
+synthesis step needs) passed 11 of its 12 items: every run on the top's
+synthesized netlist, with the banks as RTL, from all four starts. The final
+netlist item fails because the top has no final database yet.
+
 6. Not run
 ==========
 
-The gate-level runs on the final bank netlist and on any top-level netlist were
-not run, because neither exists for this RTL. Mutants were run at the top only,
+The gate-level runs on the final netlists of both levels were not run,
+because neither exists for this RTL. Mutants were run at the top only,
 as CI does. The 24-bit wrap of the cycle counter (16.7 M cycles) is not
 simulated.
