@@ -90,5 +90,23 @@ The Murphi models need the Debian package `rumur`.
 - The top's placed design has 191 slew misses on estimated parasitics, on nets
   that cross a bank and on scan-enable pins; they are left to the repair after
   global routing.
-- Clock trees, routing, GDS, the whole `signoff` run in both modes, flat timing
-  and the IR report at 1.25 times power are in progress and not recorded yet.
+- The bank's back end is written through GDS and views; its clock tree and
+  global route are recorded (runs/bank_routing.rst) but its detailed route,
+  final database, GDS, views and whole `signoff` run are not. At global route
+  it misses setup by 60.6 ps on `req_valid` into the request queue entries,
+  and its 80 ps of skew leaves the top 20 ps of the specification's 100 ps
+  flat limit.
+- The top's clock tree is written (runs/top_routing.rst) and has run only on
+  estimated bank views: setup -78.7 ps on the lower banks' request pins after
+  the tree, and hold repair that ran out of buffers with both corners loaded.
+  Routing, GDS and the top's whole `signoff` run are not reached.
+- The top's whole `signoff` run needs a typical-corner view of the bank
+  (`[[macro]]` lib `typical`), which the bank's views rule now writes; the
+  configuration will name it once CI builds the bank's views.
+- The IR script's first run on development power (0.1 activity, 47 mW a bank)
+  read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
+  bank pins against 2.25%, on short row pieces above the timestamp macro and
+  on the 1.6 um M8 and M9 straps. The grids have to be checked with the
+  workload's power before they are changed.
+- No level has a whole `signoff` run yet, so `signoff/pending` is empty and
+  RTL freeze is not declared.
