@@ -96,3 +96,150 @@ the bank's routed views. The top's GDS needs the bank's GDS, and the
 sign-off configuration needs a typical view of the bank
 (``signoff run --only size,levels`` stops with "a macro's lib has no entry
 for TT").
+
+5. Copies balanced alone, hold at the fast corner alone
+=======================================================
+
+5.1 Changes
+-----------
+
+The clock stage is now three sessions. ``flow/top/cts.tcl`` builds and
+balances the tree and repairs setup with both corners loaded and writes
+``cts_tree.odb``. ``flow/top/hold.tcl`` repairs hold with only the FF
+libraries read, so that the divided clock takes its own corner's latency
+up to the divider, and writes ``cts_hold.odb``. ``flow/top/cts_check.tcl``
+reads only the SS libraries, reports setup, the bank pins and the spread of
+each clock's registers, and writes ``cts.odb``.
+
+In the cloning step, a leaf buffer that drives registers and buffers
+becomes a copy for its registers, and the buffers below it are moved onto
+the copy's feed net and handled in turn, so no buffer is left below a
+copy. Delay buffers are then counted for each copy from its own registers,
+in two passes, in place of one chain per gate group.
+
+5.2 Runs
+--------
+
+Both runs started from the placed database of ``make top-place`` in a
+scratch folder, with the run-time copy of the bank's views described in
+section 1 and 4 threads.
+
+The first run also moved each late copy up the builder's tree on its own.
+Up to 83 copies then landed on one leaf net (227 fF, 202 ps), their gates
+took up to 412 ps, and the skid registers were clocked at 844 ps at SS.
+Hold at FF read -471 ps before repair, and the run was stopped there. Late
+groups now move their root buffer, as before, and copies are only
+delayed.
+
+The second run balanced as follows.
+
+.. code-block:: text
+
+   HFE-CTS free registers on clk 364.6 ps, its 571 gate copies -4.8 to +214.6 ps from them (latest u_dispatcher_g_request_2__u_request_gate_u_cell_copy20)
+   HFE-CTS free registers on cfg_clk 491.2 ps, its 32 gate copies +21.0 to +28.8 ps from them (latest u_register_file_g_salt_3__u_salt_gate_u_cell_copy1)
+   HFE-CTS registers on clk 475.7 ps behind 0 delay buffers (target 426.2 ps: bank pins plus 251.8 less 20)
+
+Almost every copy was late, so only 17 delay buffers were added. The late
+copies sit behind moved root buffers. The request gate of ``u_bank2`` is
+typical: its root buffer, still at the gate's old place, drives 152 ps of
+wire to its subtree, and the two upper tree buffers it joined went from 2
+to 4 and 7 loads (96 ps and 115 ps). Setup repair then ended at -110.9 ps
+(``u_bank2/req_hash[234]``, 472 endpoints).
+
+The hold and check sessions of this run read the clock wires with the
+kit's default resistance, not the M5 values with which the tree was built
+and balanced. The same tree then read the bank pins at 236 to 288 ps
+instead of 190 to 204 ps, and setup at -315.4 ps instead of -110.9 ps.
+Hold repair at FF started at -319.1 ps (8,525 endpoints), inserted 3,586
+buffers and stopped at -283.8 ps with RSZ-0064, while setup at FF read
+-126.2 ps. Both sessions now set the clock wires as the tree stage does,
+and the hold and check sessions were run again on the same tree.
+
+5.3 Request pins of the lower banks
+-----------------------------------
+
+In the second run's first check session, with the kit's default clock
+wires, the worst request path launches from a request register clocked
+at 666 ps, through the moved root buffer (152 ps)
+and a gate copy (140 ps). Its data takes 330 ps to the pin of
+``u_bank2``, whose clock arrives at 247 ps, and the bank's view asks for
+300.4 ps of setup there.
+
+.. code-block:: text
+
+   152.3  488.5 ^ u_dispatcher_g_request_2__u_request_gate_u_cell_root/Y (BUFx12_ASAP7_75t_L)
+   139.6  663.8 ^ u_dispatcher_g_request_2__u_request_gate_u_cell_copy8/GCLK (ICGx4_ASAP7_75t_L)
+   106.5  996.2 ^ u_bank2/req_hash[234] (hfe_bank)
+  -300.4  813.8   library setup time
+                 -182.4   slack (VIOLATED)
+
+Most of the loss is in the bank's view. It was written from the placed
+bank with ideal clocks, so its arcs count from a register clock at the
+pin. The request setup (300 ps) and the clock to ``reg_rvalid`` (223 ps at
+SS) are both shorter than the view's own latency of 251.8 ps, which they
+would include with a propagated clock. Against this view, the top's
+registers, set 232 ps behind the bank pins to stand with the bank's
+registers, give that time away. On a view written after the bank's tree
+the setup arc falls by the bank's latency and the time returns.
+
+No flow change was made for it. The request registers' own inputs have
+52.7 ps of slack at the worst, so a launch earlier than that would only
+move the miss, and the specification's 100 ps skew over all core-clock
+sinks leaves no room to clock them a bank latency early. The part of the
+loss that the tree causes (the late request copies, 200 ps) is the moved
+root buffer described above.
+
+5.4 Figures
+-----------
+
+The table compares the previous tree with the second run. Latencies are
+the registers' rising arrivals at SS, from the tree stage's session, and
+the last rows come from the hold and check sessions run again with the
+M5 clock wires.
+
+================================  ==============  ================
+Figure                            Gates cloned    Copies balanced
+================================  ==============  ================
+Bank clock pins (ps)              193 to 204      190 to 204
+Free registers on clk (ps)        418             365
+Gate groups or copies (ps)        -11 to +109     -5 to +215
+Registers on clk, mean (ps)       452             476
+``cfg_clk`` registers, mean (ps)  506             506
+Setup WNS at SS after tree (ps)   -78.7           -110.9
+Hold WNS at FF, before (ps)       -221.0          -149.5
+Hold endpoints before repair      7,536           6,455
+Hold buffers                      8,416 (cap)     2,372
+Hold WNS at FF, after (ps)        -206.7          -62.4
+Setup WNS at SS after hold (ps)   --              -331.1
+Register spread on clk (ps)       --              95 to 586
+Register spread on cfg_clk (ps)   --              455 to 490
+Wall time, tree / hold / check    1,000 s (6)     610 / 513 / 54 s (4)
+================================  ==============  ================
+
+The spread on ``clk`` runs from the divider register (95 ps) to the late
+request copies (586 ps). Hold repair stopped with RSZ-0064 at -70.3 ps,
+on scan inputs of ``u_lane_merge``, while setup at FF read -14.0 ps.
+
+With only the FF corner loaded, hold repair cannot see setup at SS. It
+strung ten or more BUFx2 hold buffers (about 30 ps each) on the enables
+from ``u_lane_merge.captured[1]`` to the entry gates' copies, which took
+setup at SS from -110.9 ps to -331.1 ps (3,276 endpoints).
+
+.. code-block:: text
+
+   29.6  489.4 v hold15058/Y (BUFx2_ASAP7_75t_R)
+   29.9  724.8 v hold15060/Y (BUFx2_ASAP7_75t_R)
+  -331.1   slack (VIOLATED)   u_lane_merge_g_lane_0__g_entry_0__u_entry_gate_u_cell_copy7
+
+5.5 Open
+--------
+
+The clock stage is not closed. Setup at SS misses by 331.1 ps after hold
+repair, hold at FF by 62.4 ps, and 585 slew limits are broken at SS. Hold
+repair needs a setup guard at SS that the fast-corner session lacks, for
+example setup repair again in a slow-corner session followed by a hold
+check. The late gate groups need their moved root buffer placed near the
+net that it joins, or near its copies, instead of at the gate's old place.
+No later stage, no sign-off check and no routed bank view was run, and all
+figures rest on the placed bank's patched views.
+

@@ -179,7 +179,7 @@ clock_tree_synthesis \
 # often straight from a port budget, loses the subtree's depth. Each leaf
 # buffer of a gate's subtree is therefore replaced by a copy of the gate,
 # and the builder's delay buffers are taken out. The gate's place at the
-# root of its subtree is taken by a buffer, which is delayed below.
+# root of its subtree is taken by a buffer, and each copy is balanced below.
 set removed 0
 foreach inst [$block getInsts] {
   if {[string match delaybuf_* [$inst getName]]} {
@@ -565,21 +565,24 @@ foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
   dict set free_means $clock [expr {$total / max($count, 1)}]
 }
 
-# Each copy is balanced alone, because a group's mean hid copies 260 ps
-# apart. A late copy moves one level up the builder's tree at a time, at
-# most three, never onto the mux output or the trunk.
 proc hfe_top_copy_offset {copy} {
   set free_mean [dict get $::free_means [dict get $::copy_clock $copy]]
   return [expr {[hfe_top_mean_arrival [hfe_top_gated_pins [list $copy]]] - $free_mean}]
 }
 
+# A late group moves its root buffer one level up the builder's tree at a
+# time, at most three, never onto the mux output or the trunk. Copies are
+# not moved one by one, because up to 80 of them then landed on one leaf
+# net and their registers were clocked 400 ps late.
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
-  dict for {copy clock} $copy_clock {
-    if {[hfe_top_copy_offset $copy] < $step} {
+  dict for {name feeds} $gate_feeds {
+    lassign $feeds driver copies
+    set offsets [lmap copy $copies {hfe_top_copy_offset $copy}]
+    if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] < $step} {
       continue
     }
-    set above [[[$copy findITerm CLK] getNet] getFirstOutput]
+    set above [[[$driver findITerm A] getNet] getFirstOutput]
     if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
       continue
     }
@@ -588,19 +591,20 @@ for {set round 0} {$round < 3} {incr round} {
         || [$above getInst] eq $core_root} {
       continue
     }
-    [$copy findITerm CLK] disconnect
-    [$copy findITerm CLK] connect [[[$above getInst] findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [[[$above getInst] findITerm A] getNet]
     incr moved
   }
   if {$moved == 0} {
     break
   }
   hfe_top_refresh
-  puts "HFE-CTS $moved late gate copies moved one level up"
+  puts "HFE-CTS $moved late gate groups moved one level up"
 }
 
-# Early copies get delay buffers of their own, counted from the nominal
-# step and corrected once from the timed result.
+# Each copy then gets delay buffers of its own, because a group's mean hid
+# copies 260 ps apart. They are counted from the nominal step and
+# corrected once from the timed result.
 set added 0
 foreach pass {first correction} {
   dict for {copy clock} $copy_clock {

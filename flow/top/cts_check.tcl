@@ -14,6 +14,9 @@ foreach lib $::env(HFE_SS_BLOCK_LIBS) {
 read_db [hfe_stage_path $::env(HFE_FROM_STAGE)]
 hfe_set_rc
 
+# Clock wires as the tree was built, on the layer that routes them
+set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
+
 set ::clock_tree_built 1
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -placement
@@ -45,7 +48,7 @@ foreach inst [$block getInsts] {
 foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

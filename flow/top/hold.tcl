@@ -16,6 +16,10 @@ foreach lib $::env(HFE_FF_BLOCK_LIBS) {
 }
 read_db [hfe_stage_path $::env(HFE_FROM_STAGE)]
 hfe_set_rc
+
+# Clock wires as the tree was built, on the layer that routes them
+set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
+
 set_dont_use $::env(HFE_DONT_USE)
 
 set ::clock_tree_built 1
