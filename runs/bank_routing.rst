@@ -18,9 +18,16 @@ Timing is at SS for setup and FF for hold, with propagated clocks, 5% derates,
 arrival. Hold was repaired with the scan enable released, so that the scan
 inputs were covered.
 
-This record ends at global routing. Detailed routing, the ECO, the final
-database, the GDS, the views and the whole sign-off run were started from the
-global route below, and none of their figures is in this record.
+This record ends at detailed routing. A second global route, with the
+cloned gates placed again on the routed wires, ended at -45.2 ps at SS and
++9.4 ps of hold at FF. Detailed routing from it finished with no violation of
+the router's rules and no antenna violation after 4,513 s on 8 threads. Fill,
+extraction, the ECO, the final database, the GDS, the views and the whole
+sign-off run had not run when this record was written, and none of their
+figures is in it. An earlier detailed route had also ended clean (84
+minutes), but its database was lost because fill in the same session found
+no filler for the RVT rows. Fill is now a stage of its own with the fillers
+of every flavour.
 
 2. Cause and fix
 ================

@@ -90,10 +90,11 @@ The Murphi models need the Debian package `rumur`.
 - The top's placed design has 191 slew misses on estimated parasitics, on nets
   that cross a bank and on scan-enable pins; they are left to the repair after
   global routing.
-- The bank's back end is written through GDS and views; its clock tree and
-  global route are recorded (runs/bank_routing.rst) but its detailed route,
-  final database, GDS, views and whole `signoff` run are not. At global route
-  it misses setup by 60.6 ps on `req_valid` into the request queue entries,
+- The bank's back end is written through GDS and views. Its clock tree,
+  global route and detailed route (no router or antenna violation) are
+  recorded (runs/bank_routing.rst); its extraction, ECO, final database, GDS,
+  views and whole `signoff` run are not. At global route it misses setup by
+  45.2 ps on `req_valid` into the request queue entries,
   and its 80 ps of skew leaves the top 20 ps of the specification's 100 ps
   flat limit.
 - The top's clock tree is written (runs/top_routing.rst) and has run only on
