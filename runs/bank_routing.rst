@@ -21,10 +21,20 @@ inputs were covered.
 This record ends at detailed routing. A second global route, with the
 cloned gates placed again on the routed wires, ended at -45.2 ps at SS and
 +9.4 ps of hold at FF. Detailed routing from it finished with no violation of
-the router's rules and no antenna violation after 4,513 s on 8 threads. Fill,
-extraction, the ECO, the final database, the GDS, the views and the whole
-sign-off run had not run when this record was written, and none of their
-figures is in it. An earlier detailed route had also ended clean (84
+the router's rules and no antenna violation after 4,513 s on 8 threads. Fill
+(16 s) and extraction (41 s) followed. On the extracted layout the ECO stage
+read setup -29.6 ps at SS, hold -0.0 ps at FF, and no slew or capacitance
+violation, and then stopped in its incremental global route:
+
+.. code-block:: text
+
+   HFE-ECO before: setup -29.6 ps, hold -0.0 ps, 0 slew and 0 capacitance violations
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_row_index/scaled\[0\]$_DFF_P_/QN' and net 'u_row_index/_0176_' ...
+   found route to 1 pins, expected 4
+
+So the final database, the GDS, the views and the whole sign-off run were not
+reached, and none of their figures is in this record. An earlier detailed route had also ended clean (84
 minutes), but its database was lost because fill in the same session found
 no filler for the RVT rows. Fill is now a stage of its own with the fillers
 of every flavour.

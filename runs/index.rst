@@ -25,7 +25,7 @@ bank, no delay cells        placement       -27.2     -126.9      +1.9       -- 
 bank                        clock tree      -21.5     -258.5      +7.6       --        --     23.6% SLVT      bank_routing.rst
 bank                        global route    -60.6     -7,904.8    +9.4       0         --     62.1% of core   bank_routing.rst
 bank, gates placed again    global route    -45.2     -7,539.5    +9.4       0         --     --              bank_routing.rst
-bank                        detailed route  --        --          --         --        0      --              bank_routing.rst
+bank                        detailed route  -29.6     --          -0.0       --        0      --              bank_routing.rst
 top, run 1                  placement       -242.4    --          --         --        --     --              top_placement.rst
 top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
 top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst

@@ -91,10 +91,12 @@ The Murphi models need the Debian package `rumur`.
   that cross a bank and on scan-enable pins; they are left to the repair after
   global routing.
 - The bank's back end is written through GDS and views. Its clock tree,
-  global route and detailed route (no router or antenna violation) are
-  recorded (runs/bank_routing.rst); its extraction, ECO, final database, GDS,
-  views and whole `signoff` run are not. At global route it misses setup by
-  45.2 ps on `req_valid` into the request queue entries,
+  global route and detailed route (no router or antenna violation; setup
+  -29.6 ps at SS and hold -0.0 ps at FF extracted) are recorded
+  (runs/bank_routing.rst). The ECO stage stopped in its incremental global
+  route (RSZ-0074), so the final database, GDS, views and whole `signoff` run
+  are not reached. The setup misses are on `req_valid` into the request queue
+  entries,
   and its 80 ps of skew leaves the top 20 ps of the specification's 100 ps
   flat limit.
 - The top's clock tree is written (runs/top_routing.rst) and has run only on
