@@ -5,10 +5,11 @@
 """Make a date-based make rebuild a stage only when a source's content changes.
 
 A fresh checkout gives every file a new date, so make would redo every stage
-although build/ still holds its results. For each tracked file this keeps the
-content digest and the date under which that content was first seen, in
+although build/ still holds its results. For each tracked file this keeps every
+content digest seen and the date under which each was first seen, in
 build/stamps/source_dates.json. A file whose digest is on record gets that
-date back; a new or changed file keeps its own date and is recorded with it.
+date back, also when an edit is undone; a new or changed file keeps its own
+date and is recorded with it.
 """
 
 import hashlib
@@ -52,13 +53,17 @@ def main(argv):
         if not os.path.isfile(path) or os.path.islink(path):
             continue
         content = digest(path)
-        entry = record.get(name)
-        if entry and entry["sha256"] == content:
-            if os.stat(path).st_mtime_ns != entry["mtime_ns"]:
-                os.utime(path, ns=(entry["mtime_ns"], entry["mtime_ns"]))
+        seen = record.get(name, {})
+        if "sha256" in seen:
+            # record of one digest a file, as first written
+            seen = {seen["sha256"]: seen["mtime_ns"]}
+        if content in seen:
+            if os.stat(path).st_mtime_ns != seen[content]:
+                os.utime(path, ns=(seen[content], seen[content]))
                 restored += 1
         else:
-            record[name] = {"sha256": content, "mtime_ns": os.stat(path).st_mtime_ns}
+            seen[content] = os.stat(path).st_mtime_ns
+        record[name] = seen
 
     os.makedirs(os.path.dirname(os.path.abspath(record_path)), exist_ok=True)
     with open(record_path + ".tmp", "w") as handle:

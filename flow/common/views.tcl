@@ -24,6 +24,24 @@ if {[info exists ::env(HFE_VIEW_SPEF)]} {
 
 write_timing_model -library_name ${design}_$corner -cell_name $design [file join $views ${design}_$corner.lib]
 
+# The abstract is written over the old one only when its content changed,
+# so that a level that reads it is not placed again for a new date alone.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+  set lef [file join $views $design.lef]
+  write_abstract_lef -bloat_occupied_layers $lef.new
+  set same 0
+  if {[file exists $lef]} {
+    set old_handle [open $lef r]
+    set new_handle [open $lef.new r]
+    set same [expr {[read $old_handle] eq [read $new_handle]}]
+    close $old_handle
+    close $new_handle
+  }
+  if {$same} {
+    file delete $lef.new
+    puts "HFE-VIEWS $lef unchanged"
+  } else {
+    file rename -force $lef.new $lef
+    puts "HFE-VIEWS $lef written"
+  }
 }
