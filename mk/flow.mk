@@ -86,14 +86,17 @@ BANK_STAGES  := floorplan macros taps pins pdn scan place_global repair place_de
 BANK_COMMON  := $(HFE_ROOT)/flow/common/setup.tcl $(HFE_ROOT)/flow/bank/settings.mk $(BANK_SDC) \
                 $(HFE_ROOT)/flow/bank/ideal_clock.tcl
 OPENROAD     ?= openroad
+# The bank's stages run on a fixed number of threads, since placement,
+# repair and routing repeat exactly only at the same count.
+BANK_THREADS ?= 8
 
 export HFE_STAGE_DIR := $(BANK_BUILD)
 
 # $(1): stage, $(2): script, $(3): environment of the session
 define bank_openroad
 	mkdir -p $(BANK_BUILD)/logs
-	cd $(BANK_BUILD) && $(3) /usr/bin/time -f "$(1) %e s %M kB" -o logs/$(1).time \
-	    $(OPENROAD) -no_init -no_splash -threads $(HFE_THREADS) -exit $(2) \
+	cd $(BANK_BUILD) && HFE_THREADS=$(BANK_THREADS) $(3) /usr/bin/time -f "$(1) %e s %M kB" -o logs/$(1).time \
+	    $(OPENROAD) -no_init -no_splash -threads $(BANK_THREADS) -exit $(2) \
 	    > logs/$(1).log 2>&1 || { tail -n 40 logs/$(1).log; exit 1; }
 	tail -n 3 $(BANK_BUILD)/logs/$(1).log
 endef
@@ -155,8 +158,13 @@ $(BANK_BUILD)/fill.odb: $(BANK_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/f
 $(BANK_BUILD)/fill.spef: $(BANK_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,extract,$(HFE_ROOT)/flow/common/extract.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$@)
 
-$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco.tcl $(BANK_STAGE_COMMON)
-	$(call bank_openroad,eco,$(HFE_ROOT)/flow/common/eco.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$(BANK_BUILD)/fill.spef)
+# The ECO is repaired on a copy without wires, and the changes are then
+# applied to the routed database (flow/common/eco_repair.tcl, eco.tcl).
+$(BANK_BUILD)/eco_changes.txt: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$(BANK_BUILD)/fill.spef HFE_ECO_CHANGES=$@)
+
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,eco,$(HFE_ROOT)/flow/common/eco.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(BANK_BUILD)/eco_changes.txt)
 
 $(BANK_BUILD)/final.odb: $(BANK_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,final,$(HFE_ROOT)/flow/common/final.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=eco)

@@ -7,6 +7,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/flow.mk
 endif
 
 include $(HFE_ROOT)/flow/top/settings.mk
+include $(HFE_ROOT)/flow/top/route_settings.mk
 export $(filter TOP_%,$(.VARIABLES))
 
 TOP_BUILD    := $(HFE_BUILD)/hfe_top
@@ -132,18 +133,22 @@ top: top-place top-image
 TOP_ROUTE_STAGES := cts global_route detail_route fill eco final
 TOP_BANK_LIBS    := $(TOP_BANK_VIEWS)/hfe_bank_ss.lib $(TOP_BANK_VIEWS)/hfe_bank_ff.lib
 TOP_BANK_GDS     := $(HFE_BUILD)/hfe_bank/final.gds
-TOP_STAGE_COMMON := $(TOP_COMMON) $(HFE_ROOT)/flow/common/stages.tcl
+TOP_STAGE_COMMON := $(TOP_COMMON) $(HFE_ROOT)/flow/common/stages.tcl $(TOP_FLOW)/route_settings.mk
 TOP_STAGE_ENV    := HFE_LEVEL=TOP HFE_SDC=$(HFE_ROOT)/constraints/hfe_top.func.sdc \
                     HFE_DONT_USE="$(filter-out SDF* ICG* DFFHQx4*,$(HFE_DONT_USE)) DFF*" \
                     HFE_SS_BLOCK_LIBS=$(TOP_BANK_VIEWS)/hfe_bank_ss.lib \
                     HFE_FF_BLOCK_LIBS=$(TOP_BANK_VIEWS)/hfe_bank_ff.lib
 
+# The stages from the clock tree on run on a fixed number of threads of
+# their own, since repair and routing repeat exactly only at one count.
+TOP_ROUTE_THREADS ?= 8
+
 # $(1): stage, $(2): script, $(3): more environment
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs
-	cd $(TOP_BUILD) && HFE_STAGE_DIR=$(TOP_BUILD) $(TOP_STAGE_ENV) $(3) \
+	cd $(TOP_BUILD) && HFE_STAGE_DIR=$(TOP_BUILD) HFE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE_ENV) $(3) \
 	    /usr/bin/time -f "$(1) %e s %M kB" -o logs/$(1).time \
-	    $(OPENROAD) -no_init -no_splash -threads $(HFE_THREADS) -exit $(2) \
+	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit $(2) \
 	    > logs/$(1).log 2>&1 || { tail -n 40 logs/$(1).log; exit 1; }
 	tail -n 3 $(TOP_BUILD)/logs/$(1).log
 endef
@@ -172,8 +177,11 @@ $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/fil
 $(TOP_BUILD)/fill.spef: $(TOP_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,extract,$(HFE_ROOT)/flow/common/extract.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$@)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco.tcl $(TOP_STAGE_COMMON)
-	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef)
+$(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_ECO_CHANGES=$@)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(TOP_BUILD)/eco_changes.txt)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,final,$(HFE_ROOT)/flow/common/final.tcl,HFE_FROM_STAGE=eco)

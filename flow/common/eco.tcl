@@ -1,50 +1,53 @@
 # ============================================================================
 # eco.tcl : last timing and slew fixes on the routed database
 # ============================================================================
+# eco_repair.tcl repairs a copy of the routed stage without its wires and
+# writes the repaired cells and connections (HFE_ECO_CHANGES). This session
+# applies them to the routed stage: new cells are made, changed masters
+# swapped, moved cells placed, pins connected again and removed cells
+# taken out. Only the nets whose pins changed lose their wires; they get
+# global routes in the router's incremental mode and are routed in detail
+# beside the wires that stay.
 
 source $::env(HFE_ROOT)/flow/common/stages.tcl
 
-hfe_load_corners $::env(HFE_FROM_STAGE)
-hfe_read_routed_timing $::env(HFE_SDC) $::env(HFE_SPEF)
-
+hfe_load_stage $::env(HFE_FROM_STAGE) ss
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
-# ----------------------------------------------------------------------------
-# Misses on the extracted layout
-# ----------------------------------------------------------------------------
-# Hold is judged and repaired with the scan enable released, so that the
-# scan inputs count too.
-set setup  [expr {1e12 * [sta::worst_slack_cmd max]}]
-set slews  [sta::max_slew_violation_count]
-set loads  [sta::max_capacitance_violation_count]
-hfe_release_ports scan_en
-set hold   [expr {1e12 * [sta::worst_slack_cmd min]}]
-set_case_analysis 0 [get_ports scan_en]
-puts [format "HFE-ECO before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $setup $hold $slews $loads]
-
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
-  puts "HFE-ECO nothing to fix"
+set handle [open $::env(HFE_ECO_CHANGES) r]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+if {[llength $lines] == 0} {
+  puts "HFE-ECO nothing to apply"
   hfe_save_stage eco
   exit
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Changes read
 # ----------------------------------------------------------------------------
-# Cells and connections are noted first, so that only new and resized cells
-# move and only nets whose pins changed are routed again.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-  set names {}
-  foreach iterm [$net getITerms] {
-    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+set insts [dict create]
+set nets  [dict create]
+set pins  [dict create]
+foreach line $lines {
+  switch -- [lindex $line 0] {
+    inst {
+      lassign $line - name master x y orient status
+      dict set insts $name [list $master $x $y $orient $status]
+    }
+    net {
+      lassign $line - name type
+      dict set nets $name $type
+    }
+    pin {
+      lassign $line - inst pin net
+      dict set pins $inst/$pin [list $inst $pin $net]
+    }
+    default {
+      error "HFE-ECO unreadable line in $::env(HFE_ECO_CHANGES): $line"
+    }
   }
-  dict set pins [$net getName] [lsort $names]
 }
 
 remove_fillers
@@ -54,56 +57,116 @@ set_routing_layers -signal $bottom-$top -clock [hfe_setting MIN_CLOCK_LAYER]-$to
 set_global_routing_layer_adjustment $bottom-$top [hfe_setting LAYER_ADJUSTMENT]
 global_route -start_incremental
 
-repair_design
-repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN]
-hfe_release_ports scan_en
-repair_timing -hold  -hold_margin  [hfe_setting HOLD_MARGIN]
-set_case_analysis 0 [get_ports scan_en]
+# ----------------------------------------------------------------------------
+# Cells and nets
+# ----------------------------------------------------------------------------
+set touched [dict create]
+set made 0
+set swapped 0
+set moved 0
+set removed 0
 
-set locked {}
-set moved  [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc hfe_eco_touch {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set ::touched [$net getName] 1
     }
-  } else {
-    dict set moved $name 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+dict for {name type} $nets {
+  if {[$block findNet $name] eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+  }
 }
 
-set changed 0
+dict for {name place} $insts {
+  lassign $place master_name x y orient status
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "HFE-ECO no master $master_name for $name"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $block $master $name]
+    incr made
+  } elseif {[[$inst getMaster] getName] ne $master_name} {
+    hfe_eco_touch $inst
+    $inst swapMaster $master
+    incr swapped
+  }
+  if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    hfe_eco_touch $inst
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr moved
+  }
+  $inst setPlacementStatus $status
+}
+
+foreach inst [$block getInsts] {
+  if {![dict exists $insts [$inst getName]]} {
+    hfe_eco_touch $inst
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+
+set connected 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[dict exists $pins $name/$pin]} {
+      set wanted [lindex [dict get $pins $name/$pin] 2]
+    } elseif {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    } else {
+      set wanted ""
+    }
+    if {$now eq $wanted} {
+      continue
+    }
+    if {$now ne ""} {
+      dict set touched $now 1
+      $iterm disconnect
+    }
+    if {$wanted ne ""} {
+      $iterm connect [$block findNet $wanted]
+      dict set touched $wanted 1
+    }
+    incr connected
+  }
+}
+
+set cleared 0
 foreach net [$block getNets] {
+  set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set names {}
-  set touched 0
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    lappend names $inst_name/[[$iterm getMTerm] getName]
-    if {[dict exists $moved $inst_name]} {
-      set touched 1
-    }
-  }
-  set name [$net getName]
-  if {!$touched && [dict exists $pins $name] && [dict get $pins $name] eq [lsort $names]} {
+  if {![dict exists $nets $name]} {
+    odb::dbNet_destroy $net
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[dict exists $touched $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr cleared
   }
-  incr changed
 }
-puts "HFE-ECO $changed nets to route again"
+puts "HFE-ECO applied: $made cells made, $swapped masters swapped, $moved cells moved, $removed removed,\
+  $connected pins connected again, $cleared nets to route again"
 
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
 global_route -end_incremental
 detailed_route \
   -output_drc           [file join $::env(HFE_STAGE_DIR) reports eco_drc.rpt] \

@@ -1,0 +1,14 @@
+# ============================================================================
+# route_settings.mk : hfe_top settings read from the clock tree on
+# ============================================================================
+# Only the stages from the clock tree on depend on this file, so a change
+# here does not place the top again. Times in ps.
+
+# Registers under one copy of a clock gate, split by location before the
+# tree is built
+TOP_CTS_GATE_GROUP          = 20
+
+# Hold repair at the fast corner leaves alone every net on a path with
+# less setup slack at SS than this, and may add this share of the cells
+TOP_HOLD_SETUP_GUARD        = 30
+TOP_HOLD_MAX_BUFFER_PERCENT = 40
