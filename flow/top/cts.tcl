@@ -160,6 +160,106 @@ puts "HFE-CTS [dict size $bank_clocks] bank clock pins, [dict size $macro_clocks
   [[$divider_clock getInst] getName] with [$mux getName] taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates split by location
+# ----------------------------------------------------------------------------
+# A gate's registers spread up to 240 um across the core. Left whole, the
+# tree builder hangs the gate high in the tree with a deep subtree of its
+# own, and the gate's enable, often straight from a port budget, loses
+# that depth. Each gate's registers are therefore cut into groups of at
+# most CTS_GATE_GROUP by halving the group along its longer side, and each
+# group gets a copy of the gate at its centre before the tree is built.
+# The builder then sees each copy as one sink beside the free registers,
+# with a subtree of one level at most.
+set gate_master [[ord::get_db] findMaster [hfe_setting CTS_GATE_CELL]]
+set group_limit [hfe_setting CTS_GATE_GROUP]
+
+proc hfe_top_split_group {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {([lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list [lindex [[$load getInst] getLocation] $index] [[$load getInst] getName] $load]
+  }
+  set keyed [lsort -integer -index 0 [lsort -index 1 $keyed]]
+  set half [expr {[llength $keyed] / 2}]
+  set first  [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 2}]
+  set second [lmap item [lrange $keyed $half end] {lindex $item 2}]
+  return [concat [hfe_top_split_group $first $limit] [hfe_top_split_group $second $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_feeds [dict create]
+set copies_made 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  $gate swapMaster $gate_master
+  set name [string map {/ _ \\ {} [ _ ] _ . _} [$gate getName]]
+  set copies {}
+  foreach group [hfe_top_split_group $loads $group_limit] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    if {[llength $copies] == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master ${name}_copy[llength $copies]]
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block ${name}_copy[llength $copies]_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach load $group {
+        $load disconnect
+        $load connect $net
+      }
+      incr copies_made
+    }
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+  }
+  dict set gate_feeds $name [list {} $copies]
+}
+detailed_placement -max_displacement [hfe_setting MAX_DISPLACEMENT]
+puts "HFE-CTS [llength $gates] gates split into [expr {[llength $gates] + $copies_made}] gates and copies\
+  of at most $group_limit registers"
+
+# ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
 repair_clock_inverters
@@ -171,15 +271,9 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# ----------------------------------------------------------------------------
-# Clock gates cloned at the leaves
-# ----------------------------------------------------------------------------
-# The tree builder hangs each gate high in the tree with a subtree of its
-# own below, then delays the free registers to match. The gate's enable,
-# often straight from a port budget, loses the subtree's depth. Each leaf
-# buffer of a gate's subtree is therefore replaced by a copy of the gate,
-# and the builder's delay buffers are taken out. The gate's place at the
-# root of its subtree is taken by a buffer, and each copy is balanced below.
+# The builder's delay buffers balance its two trees, the copies' and the
+# registers', by its own estimate. They are taken out, and both trees are
+# balanced below on timed arrivals.
 set removed 0
 foreach inst [$block getInsts] {
   if {[string match delaybuf_* [$inst getName]]} {
@@ -196,99 +290,7 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-
-set gate_master [[ord::get_db] findMaster [hfe_setting CTS_GATE_CELL]]
-set feed_master [[ord::get_db] findMaster [lindex [hfe_setting CTS_BUFFERS] 0]]
-set gate_feeds [dict create]
-set kept 0
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-foreach gate $gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set direct 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set direct 1
-    }
-  }
-  if {$direct} {
-    incr kept
-    continue
-  }
-
-  set name [string map {/ _ \\ {} [ _ ] _ . _} [$gate getName]]
-  set buffers {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend buffers [$iterm getInst]
-    }
-  }
-  set leaves {}
-  set copies {}
-  for {set index 0} {$index < [llength $buffers]} {incr index} {
-    set inst [lindex $buffers $index]
-    set leaf_net [[$inst findITerm Y] getNet]
-    set below {}
-    set leaf 0
-    foreach load [$leaf_net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-        lappend below $load
-      } else {
-        set leaf 1
-      }
-    }
-    if {!$leaf} {
-      foreach load $below {
-        lappend buffers [$load getInst]
-      }
-      continue
-    }
-
-    # A leaf buffer that also drives buffers keeps its registers on the
-    # copy, and the buffers below it are moved up beside the copy and
-    # handled in turn. Left below the copy, they clocked its registers a
-    # buffer level late.
-    set feed [[$inst findITerm A] getNet]
-    set copy [odb::dbInst_create $block $gate_master ${name}_copy[llength $copies]]
-    foreach pin {ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$copy findITerm CLK] connect $feed
-    [$inst findITerm Y] disconnect
-    [$copy findITerm GCLK] connect $leaf_net
-    $copy setLocation {*}[$inst getLocation]
-    $copy setPlacementStatus PLACED
-    foreach load $below {
-      $load disconnect
-      $load connect $feed
-      lappend buffers [$load getInst]
-    }
-    lappend copies $copy
-    lappend leaves $inst
-  }
-  foreach leaf $leaves {
-    odb::dbInst_destroy $leaf
-  }
-
-  # The gate itself becomes the subtree's root buffer.
-  set clock [[$gate findITerm CLK] getNet]
-  lassign [$gate getLocation] gate_x gate_y
-  odb::dbInst_destroy $gate
-  set driver [hfe_top_clock_buffer [$feed_master getName] ${name}_root $clock $gate_x $gate_y]
-  [$driver findITerm Y] disconnect
-  [$driver findITerm Y] connect $output
-  odb::dbNet_destroy [$block findNet ${name}_root_clk]
-  dict set gate_feeds $name [list $driver $copies]
-}
-puts "HFE-CTS $removed delay buffers of the builder removed, [dict size $gate_feeds] gates cloned at the leaves,\
-  $kept gates with registers on their own output kept"
+puts "HFE-CTS $removed delay buffers of the builder removed"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -523,11 +525,20 @@ dict for {bank iterm} $bank_clocks {
 }
 
 # Registers behind each gate copy follow the free registers.
+# Clock pins of the registers behind gate copies, through the builder's
+# buffers below them
 proc hfe_top_gated_pins {copies} {
   set pins {}
-  foreach copy $copies {
-    foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
+  set nets [lmap copy $copies {[$copy findITerm GCLK] getNet}]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
         lappend pins $iterm
       }
     }
@@ -547,13 +558,13 @@ dict for {name feeds} $gate_feeds {
     dict set copy_clock $copy [lindex $clocks 0]
   }
 }
-set free_means [dict create]
-foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
+# Mean rising arrival over a clock's free registers, at the slow corner
+proc hfe_top_free_mean {clock} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [$pin instance]
-    if {[[$cell cell] name] in $skip_masters || [dict exists $gated [[sta::sta_to_db_inst $cell] getName]]} {
+    if {[[$cell cell] name] in $::skip_masters || [dict exists $::gated [[sta::sta_to_db_inst $cell] getName]]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -562,8 +573,17 @@ foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
       incr count
     }
   }
-  dict set free_means $clock [expr {$total / max($count, 1)}]
+  return [expr {$total / max($count, 1)}]
 }
+
+proc hfe_top_free_means {} {
+  set means [dict create]
+  foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
+    dict set means $clock [hfe_top_free_mean $clock]
+  }
+  return $means
+}
+set free_means [hfe_top_free_means]
 
 proc hfe_top_copy_offset {copy} {
   set free_mean [dict get $::free_means [dict get $::copy_clock $copy]]
@@ -578,6 +598,9 @@ for {set round 0} {$round < 3} {incr round} {
   set moved 0
   dict for {name feeds} $gate_feeds {
     lassign $feeds driver copies
+    if {$driver eq {}} {
+      continue
+    }
     set offsets [lmap copy $copies {hfe_top_copy_offset $copy}]
     if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] < $step} {
       continue
@@ -601,6 +624,32 @@ for {set round 0} {$round < 3} {incr round} {
   hfe_top_refresh
   puts "HFE-CTS $moved late gate groups moved one level up"
 }
+
+# The registers behind the copies come later than the free registers, by
+# the copy's delay and the depth of the copies' own tree. The free
+# registers' tree, whose root net the builder names CLOCK_regs, is delayed
+# to the copies' mean first, and early copies are then delayed one by one.
+foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
+  set regs_net [$block findNet ${clock}_regs]
+  if {$regs_net eq "NULL" || [$regs_net getFirstOutput] eq "NULL"} {
+    puts "HFE-CTS WARNING no register tree root ${clock}_regs"
+    continue
+  }
+  set pins {}
+  dict for {copy copy_clock_name} $copy_clock {
+    if {$copy_clock_name eq $clock} {
+      lappend pins {*}[hfe_top_gated_pins [list $copy]]
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set gated_mean [hfe_top_mean_arrival $pins]
+  lassign [hfe_top_delay_branch [[$regs_net getFirstOutput] getInst] [list hfe_top_free_mean $clock] $gated_mean] count free_mean
+  puts [format "HFE-CTS free registers on %s %.1f ps behind %d delay buffers, registers behind its copies %.1f ps" \
+    $clock $free_mean $count $gated_mean]
+}
+set free_means [hfe_top_free_means]
 
 # Each copy then gets delay buffers of its own, because a group's mean hid
 # copies 260 ps apart. They are counted from the nominal step and
@@ -645,16 +694,45 @@ puts [format "HFE-CTS mux shift input %.1f ps behind %d delay buffers, divider o
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
-# Each cloned gate's enable now loads as many gates as its subtree had
-# leaves, so the nets are repaired before the slack. Hold is repaired in
-# the next stage with the fast corner alone, because with both corners
-# loaded the divided clock takes the slow latency up to its divider at
-# the fast corner too, and the repair chased hold misses that sign-off
-# does not see.
+# Each split gate's enable now loads all of its copies, so the nets are
+# repaired before the slack. Hold is repaired in the next stage with the
+# fast corner alone, because with both corners loaded the divided clock
+# takes the slow latency up to its divider at the fast corner too, and the
+# repair chased hold misses that sign-off does not see.
 repair_design
 repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
 
 dict for {bank iterm} $bank_clocks {
   puts [format "HFE-CTS %s clock pin %.1f ps" [$bank getName] [hfe_top_arrival $iterm]]
 }
+
+# ----------------------------------------------------------------------------
+# Setup guard for hold repair
+# ----------------------------------------------------------------------------
+# The fast-corner session cannot see setup at SS, and its hold buffers on
+# gate enables once took SS setup from -111 to -331 ps. Every net on the
+# worst path into each endpoint with less than HOLD_SETUP_GUARD of SS
+# setup slack is written out here, and the hold session leaves those nets
+# alone: guarding the endpoint's own net alone let hold buffers in further
+# up the path.
+set guard_file [file join $::env(HFE_STAGE_DIR) cts_setup_guard.txt]
+set paths_file [file join $::env(HFE_STAGE_DIR) reports cts_setup_guard_paths.txt]
+file mkdir [file dirname $paths_file]
+report_checks -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max [hfe_setting HOLD_SETUP_GUARD] -fields {net} -format full > $paths_file
+set handle [open $paths_file r]
+set guard_nets [dict create]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*[0-9]*\s*(\S+) \(net\)\s*$} $line -> net]} {
+    dict set guard_nets $net 1
+  }
+}
+close $handle
+set handle [open $guard_file w]
+foreach net [dict keys $guard_nets] {
+  puts $handle $net
+}
+close $handle
+puts "HFE-CTS [dict size $guard_nets] nets on paths with less than [hfe_setting HOLD_SETUP_GUARD] ps of setup slack at SS written to $guard_file"
+
 hfe_save_stage cts_tree

@@ -34,7 +34,27 @@ estimate_parasitics -placement
 hfe_release_ports scan_en
 puts [format "HFE-HOLD before repair: hold WNS %.1f ps, %d endpoints" \
   [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count min]]
-repair_timing -hold -hold_margin [hfe_setting HOLD_MARGIN]
+
+# Nets on paths that the tree stage found short of setup at SS are left
+# alone (cts_setup_guard.txt), since this session cannot see SS.
+set guarded {}
+set handle [open [file join $::env(HFE_STAGE_DIR) cts_setup_guard.txt] r]
+foreach name [split [string trim [read $handle]] \n] {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    lappend guarded $net
+  }
+}
+close $handle
+if {[llength $guarded] > 0} {
+  set_dont_touch $guarded
+}
+puts "HFE-HOLD [llength $guarded] nets on setup-critical paths left alone"
+
+repair_timing -hold -hold_margin [hfe_setting HOLD_MARGIN] -max_buffer_percent [hfe_setting HOLD_MAX_BUFFER_PERCENT]
+if {[llength $guarded] > 0} {
+  unset_dont_touch $guarded
+}
 
 detailed_placement -max_displacement [hfe_setting MAX_DISPLACEMENT]
 check_placement -verbose
