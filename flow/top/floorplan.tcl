@@ -39,9 +39,22 @@ set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 
 # The channels carry routes only. Offsets are rounded down to the placement
-# grid, so that a channel never exceeds the specification's 12 um.
+# grid, so that a channel never exceeds the specification's 12 um. A bank's
+# north pins stand on its own M5 tracks, so the east column also keeps the
+# M5 pitch: on the site grid alone it stood 0.75 of a pitch off the top's
+# tracks, and the router found no access point for one of its pins
+# (DRT-0073, u_bank1/bist_done and u_bank3/bist_done).
+proc hfe_top_gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set site_dbu     [$site getWidth]
+set m5_pitch_dbu [[[ord::get_db_tech] findLayer M5] getPitch]
+set column_grid  [expr {double($site_dbu * $m5_pitch_dbu / [hfe_top_gcd $site_dbu $m5_pitch_dbu]) / $dbu}]
 set channel      $::env(TOP_CHANNEL)
-set right_x      [hfe_top_snap_down [expr {$bank_width + $channel}] $site_width]
+set right_x      [hfe_top_snap_down [expr {$bank_width + $channel}] $column_grid]
 set upper_y      [hfe_top_snap_down [expr {$bank_height + $channel}] $row_height]
 set array_width  [expr {$right_x + $bank_width}]
 set array_height [expr {$upper_y + $bank_height}]
