@@ -35,7 +35,7 @@ model = ["tb/models/hfe_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 name = "hfe_bank"
 lef  = "build/hfe_bank/views/hfe_bank.lef"
 gds  = "build/hfe_bank/final.gds"
-lib  = { slow = "build/hfe_bank/views/hfe_bank_ss.lib", fast = "build/hfe_bank/views/hfe_bank_ff.lib" }
+lib  = { slow = "build/hfe_bank/views/hfe_bank_ss.lib", typical = "build/hfe_bank/views/hfe_bank_tt.lib", fast = "build/hfe_bank/views/hfe_bank_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
@@ -61,3 +61,89 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The drop is fed at the bumps: three points on the rail's M9 strap under
+# each 16 um pad, on the 50 um bump array of the specification's power grid.
+
+# >>> power sources, written by scripts/power_sources.py from build/hfe_top/bumps.csv
+[power]
+sources.VDD = [
+  ["M9", 49.0, 44.0],
+  ["M9", 49.0, 50.0],
+  ["M9", 49.0, 56.0],
+  ["M9", 49.0, 144.0],
+  ["M9", 49.0, 150.0],
+  ["M9", 49.0, 156.0],
+  ["M9", 99.0, 94.0],
+  ["M9", 99.0, 100.0],
+  ["M9", 99.0, 106.0],
+  ["M9", 99.0, 194.0],
+  ["M9", 99.0, 200.0],
+  ["M9", 99.0, 206.0],
+  ["M9", 149.0, 44.0],
+  ["M9", 149.0, 50.0],
+  ["M9", 149.0, 56.0],
+  ["M9", 149.0, 144.0],
+  ["M9", 149.0, 150.0],
+  ["M9", 149.0, 156.0],
+  ["M9", 199.0, 94.0],
+  ["M9", 199.0, 100.0],
+  ["M9", 199.0, 106.0],
+  ["M9", 199.0, 194.0],
+  ["M9", 199.0, 200.0],
+  ["M9", 199.0, 206.0],
+  ["M9", 249.0, 44.0],
+  ["M9", 249.0, 50.0],
+  ["M9", 249.0, 56.0],
+  ["M9", 249.0, 144.0],
+  ["M9", 249.0, 150.0],
+  ["M9", 249.0, 156.0],
+  ["M9", 299.0, 94.0],
+  ["M9", 299.0, 100.0],
+  ["M9", 299.0, 106.0],
+  ["M9", 299.0, 194.0],
+  ["M9", 299.0, 200.0],
+  ["M9", 299.0, 206.0],
+]
+sources.VSS = [
+  ["M9", 51.0, 94.0],
+  ["M9", 51.0, 100.0],
+  ["M9", 51.0, 106.0],
+  ["M9", 51.0, 194.0],
+  ["M9", 51.0, 200.0],
+  ["M9", 51.0, 206.0],
+  ["M9", 101.0, 44.0],
+  ["M9", 101.0, 50.0],
+  ["M9", 101.0, 56.0],
+  ["M9", 101.0, 144.0],
+  ["M9", 101.0, 150.0],
+  ["M9", 101.0, 156.0],
+  ["M9", 151.0, 94.0],
+  ["M9", 151.0, 100.0],
+  ["M9", 151.0, 106.0],
+  ["M9", 151.0, 194.0],
+  ["M9", 151.0, 200.0],
+  ["M9", 151.0, 206.0],
+  ["M9", 201.0, 44.0],
+  ["M9", 201.0, 50.0],
+  ["M9", 201.0, 56.0],
+  ["M9", 201.0, 144.0],
+  ["M9", 201.0, 150.0],
+  ["M9", 201.0, 156.0],
+  ["M9", 251.0, 94.0],
+  ["M9", 251.0, 100.0],
+  ["M9", 251.0, 106.0],
+  ["M9", 251.0, 194.0],
+  ["M9", 251.0, 200.0],
+  ["M9", 251.0, 206.0],
+  ["M9", 301.0, 44.0],
+  ["M9", 301.0, 50.0],
+  ["M9", 301.0, 56.0],
+  ["M9", 301.0, 144.0],
+  ["M9", 301.0, 150.0],
+  ["M9", 301.0, 156.0],
+]
+# <<< power sources
