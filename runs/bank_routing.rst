@@ -139,3 +139,75 @@ insertion and skew before detailed routing rest on estimated parasitics, and
 every macro figure rests on its typical-only Liberty, so all are estimates.
 No antenna rule exists in the kit's LEF, so the antenna check found nothing
 to judge.
+
+5. Routed chain set aside, ECO in two sessions
+==============================================
+
+5.1 The earlier routed chain does not repeat
+--------------------------------------------
+
+A ``make`` run started here found the bank's settings file newer than its
+floorplan (the fill cells had been added to it after the placement) and
+placed the bank again from the floorplan. The stages to the clock tree were
+then run once more with 8 threads, and global routing from that tree was run
+with 4 and with 8 threads into scratch folders. Both global routes were
+identical to each other, and both differ from the one under the earlier
+detailed route:
+
+==========================  ===============  ===============
+Figure at global routing    Earlier chain    Committed flow
+==========================  ===============  ===============
+Setup WNS at SS (ps)        -45.2            -35.7
+Setup TNS at SS (ps)        -7,539.5         -6,171.6
+Hold WNS at FF (ps)         +9.4             +10.0
+Cells LVT / RVT / SLVT      12,520 / 20,982  12,505 / 21,095
+                            / 10,561         / 10,512
+Clock latency (ps)          204.9 to 284.9   205.2 to 284.9
+==========================  ===============  ===============
+
+So the detailed route, fill and extraction of section 1 cannot be rebuilt
+from the committed sources, and nothing in the sign-off rests on them. They
+are kept outside the build folder. The bank is routed again from the
+committed flow's global route (``make signoff-bank``, 8 threads).
+
+5.2 ECO on the routed database
+------------------------------
+
+The ECO stage was tried four times on the earlier chain's extracted layout
+(setup -29.6 ps, hold -0.0 ps, 132 endpoints). Repair stopped with
+RSZ-0074 each time the incremental global router was on: with it started
+first, with a full global route before it, with placement parasitics read
+before or after it, and with buffering left out of setup repair. Without
+the incremental mode, the first pin swap crashed in the router's callback
+(``grt::GlobalRouter::addDirtyNet``, signal 11).
+
+The ECO is now two sessions. ``eco_repair.tcl`` takes the signal wires out
+of a copy (44,255 nets), routes it globally, reads the extracted parasitics
+over the estimates and repairs; it writes every cell and connection.
+``eco.tcl`` applies them to the routed database and routes only the nets
+whose pins changed. On the earlier chain the first session ran through:
+
+.. code-block:: text
+
+   HFE-ECO before: setup -29.6 ps, hold -0.0 ps, 0 slew and 0 capacitance violations
+   final |  2 | 235 | 30 | 7 | 31 | +0.1% | -31.201 | ... | 331 | u_row_index/hashed\[39\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 146 hold buffers.
+   HFE-ECO applied: 270 cells made, 176 masters swapped, 300 cells moved, 2 removed,
+   971 pins connected again, 939 nets to route again
+
+Setup repair did not converge: nets that it changed are timed on their
+global routes, which read slower than the extracted wires, and a new worst
+endpoint appeared (``u_row_index/hashed[39]``). Hold reached +10.0 ps on the
+same estimate. The detailed router then spent about 15 minutes on each of
+its first iterations, sweeping the whole die although only 939 nets had no
+wires (1,832 violations after the first, 607 after the second).
+
+The worst extracted setup path of that chain runs from ``req_valid[0]``
+through the request queue's decode into a BUFx10 that drives 39 entry
+inputs. The wire to the farthest of them adds 72.3 ps at 219.6 ps of slew:
+
+.. code-block:: text
+
+    39   50.1   32.1   42.9  937.6 v u_queue/place2675/Y (BUFx10_ASAP7_75t_SL)
+               219.6   72.3 1009.9 v u_queue/_5758_/A2 (AO21x1_ASAP7_75t_SL)
+                             -29.6   slack (VIOLATED)

@@ -243,3 +243,88 @@ net that it joins, or near its copies, instead of at the gate's old place.
 No later stage, no sign-off check and no routed bank view was run, and all
 figures rest on the placed bank's patched views.
 
+
+6. Gates split before the tree
+==============================
+
+6.1 Runs
+--------
+
+The top was placed again by ``make top-place`` (its settings file had a
+newer date; the placement is the committed flow's), with the abstract and
+the SS view of the routed bank. Four clock-tree variants then ran in scratch
+folders from that placed database, with the bank's views written from its
+routed database before the ECO (clock pin to registers 168 to 219 ps at SS),
+and the last one in the build folder. All used 4 threads in the scratch
+folders and 8 in the build folder.
+
+The committed tree script, which cloned the gates at the leaves after the
+tree, stopped on the new placement: the net of a gate's root buffer was not
+found (``cts.tcl`` line 289, ``invalid command name "NULL"``).
+
+6.2 Cause and fix
+-----------------
+
+The 57 clock gates clock 6,321 of the top's 7,568 registers, and a gate's
+registers spread up to 240 by 135 um (``u_input_slice`` and the request
+gates of ``u_dispatcher``). Each gate's registers are now cut into groups of
+at most 20 by halving along the longer side, and each group gets a copy of
+the gate at its centre before the tree is built (356 gates and copies).
+
+The builder then put the copies on a tree of their own, 5 to 6 levels deep
+with 342 um of wire a sink, and inserted 54 delay buffers to balance it
+against the registers' tree. Kept, those buffers and 579 per-copy delay
+buffers put the registers at 568 ps, 153 ps behind the target that the
+banks' registers set (415 ps). With the copies kept off the tree and hung on
+the net above their nearest leaf buffer instead, copies up to 183 um from a
+leaf clocked their registers up to 1,359 ps late. The committed script takes
+the builder's delay buffers out, delays the free registers' tree root to the
+mean of the copies' registers (5 buffers), and then delays early copies one
+by one.
+
+Hold repair at FF with both corners loaded, for the setup guard, stopped
+at its buffer limit (8,594 buffers, RSZ-0060) from -311.1 ps on 2,694
+endpoints, since the divided clock takes the slow latency to its divider
+there. Alone at FF it started from -203.4 ps on 1,965 endpoints; most were
+scan inputs (``u_input_slice`` 286, ``u_register_file`` 170,
+``u_axil_slave`` 132), and the worst the divider register, clocked at 52 ps
+at FF, into the scan input of ``u_reset_gen.stretch_count[0]`` at 285 ps.
+Guarding only the nets into endpoints short of setup let 5 hold buffers in
+at each ``s_axil_wdata`` port, ahead of the input buffer, and setup at SS
+went from +4 to -176.6 ps there. The tree stage now writes every net of
+the worst path into each endpoint with less than 30 ps of SS setup slack
+(1,544 nets), and the hold session leaves them alone.
+
+6.3 Figures
+-----------
+
+Latencies are the registers' rising arrivals at SS, with placement
+parasitics and the clock wires on M5.
+
+====================================  ==================  ================
+Figure                                Scratch (guard on   Build folder
+                                      endpoint nets)      (path nets)
+====================================  ==================  ================
+Gates and copies                      356                 356
+Copies from the free registers (ps)   -5.0 to +82.9       -5.0 to +82.9
+Bank clock pins (ps)                  201 to 220          201 to 220
+Registers on clk, mean (ps)           472                 472
+Setup WNS at SS after tree (ps)       -127.4              -127.4
+Hold WNS at FF before repair (ps)     -203.4              -203.4
+Hold buffers                          6,500               6,127
+Hold WNS at FF after, scan free (ps)  -11.4               -41.6
+Setup WNS at SS after hold (ps)       -176.6              -134.8
+Slew limits broken at SS              451                 451
+====================================  ==================  ================
+
+The worst setup path after the tree launches at ``u_bank3/req_dequeue``
+(423.7 ps after the bank's clock pin in its view), through the dispatcher's
+credit logic and a buffer tree to the enables of the request gate's 16
+copies:
+
+.. code-block:: text
+
+   423.71  636.62 v u_bank3/req_dequeue (hfe_bank)
+    23.8  1267.2 ^ clone13036/Y (BUFx12f_ASAP7_75t_SL)
+     2.0  1269.2 ^ u_dispatcher_g_request_0__u_request_gate_u_cell_copy1/ENA (ICGx4_ASAP7_75t_L)
+                -125.8   slack (VIOLATED)
