@@ -211,3 +211,50 @@ inputs. The wire to the farthest of them adds 72.3 ps at 219.6 ps of slew:
     39   50.1   32.1   42.9  937.6 v u_queue/place2675/Y (BUFx10_ASAP7_75t_SL)
                219.6   72.3 1009.9 v u_queue/_5758_/A2 (AO21x1_ASAP7_75t_SL)
                              -29.6   slack (VIOLATED)
+
+5.3 The bank routed from the committed flow
+-------------------------------------------
+
+``make signoff-bank`` took the bank from the committed flow's global route
+(8 threads) through detailed routing, fill, extraction, the two ECO
+sessions and the final stage.
+
+==========================================  ==========================
+Stage                                       Result
+==========================================  ==========================
+Global route                                no overflow, 23.5% of M2
+                                            to M6, 292,873 um, 1,489 s
+Detailed route                              0 violations, 0 antenna
+                                            violations, 5,492 s
+Fill, extraction                            16 s, 41 s
+Extracted, before the ECO                   setup -21.6 ps at SS (84
+                                            endpoints), hold +1.8 ps at
+                                            FF, 16 slew misses
+ECO repair (copy without wires)             1 slew buffer; setup repair
+                                            of 84 endpoints ended at
+                                            -31.7 ps on its own estimate;
+                                            549 s
+ECO applied                                 258 cells made, 137 masters
+                                            swapped, 278 moved, 5
+                                            removed, 848 nets routed
+                                            again, 0 violations, 3,168 s
+==========================================  ==========================
+
+The detailed route ran beside the top's clock stages and the scratch runs,
+up to 24 threads on 15 cores, so its wall times are longer than alone.
+
+==========================================  ==========================
+Final database, extracted                   Result
+==========================================  ==========================
+Setup WNS / TNS at SS                       -15.1 ps / -153.3 ps
+Hold WNS at FF                              +3.0 ps
+Slew and capacitance misses                 0 and 0
+Clock latency at SS (rise)                  182.2 to 257.4 ps, skew
+                                            75.2 ps
+Cells LVT / RVT / SLVT                      12,461 / 21,264 / 10,640
+                                            (SLVT 24.0%)
+Utilization                                 62.3% of 12,619.5 um2
+==========================================  ==========================
+
+The ECO took setup from -21.6 to -15.1 ps and left hold at +3.0 ps, short
+of its 10 ps margin, since both were repaired on global-route estimates.

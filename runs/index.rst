@@ -25,13 +25,19 @@ bank, no delay cells        placement       -27.2     -126.9      +1.9       -- 
 bank                        clock tree      -21.5     -258.5      +7.6       --        --     23.6% SLVT      bank_routing.rst
 bank                        global route    -60.6     -7,904.8    +9.4       0         --     62.1% of core   bank_routing.rst
 bank, gates placed again    global route    -45.2     -7,539.5    +9.4       0         --     --              bank_routing.rst
-bank                        detailed route  -29.6     --          -0.0       --        0      --              bank_routing.rst
+bank, set aside             detailed route  -29.6     --          -0.0       --        0      --              bank_routing.rst
+bank, committed flow        global route    -35.7     -6,171.6    +10.0      0         --     62.1% of core   bank_routing.rst
+bank, committed flow        detailed route  -21.6     --          +1.8       --        0      --              bank_routing.rst
+bank, committed flow        ECO, final      -15.1     -153.3      +3.0       --        0      62.3% of core   bank_routing.rst
 top, run 1                  placement       -242.4    --          --         --        --     --              top_placement.rst
 top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
 top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst
 top, run 5 (placed bank)    placement       -381.4    -11,631     +11.7      --        --     35.3% of rows   top_placement.rst
 top, run 6 (placed bank)    placement       -166.1    -4,269      +11.7      --        --     --              top_placement.rst
 top, run 7 (placed bank)    placement       +0.2      0           +11.3      --        --     45.5% of rows   top_placement.rst
+top, gates split (scratch)  clock tree      -176.6    --          -11.4      --        --     +6,500 buffers  top_routing.rst
+top, east column on pitch   clock tree      -218.5    -22,501.3   -44.8      --        --     +5,976 buffers  top_routing.rst
+top, east column on pitch   global route    --        --          --         stopped   --     --              top_routing.rst
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================

@@ -328,3 +328,58 @@ copies:
     23.8  1267.2 ^ clone13036/Y (BUFx12f_ASAP7_75t_SL)
      2.0  1269.2 ^ u_dispatcher_g_request_0__u_request_gate_u_cell_copy1/ENA (ICGx4_ASAP7_75t_L)
                 -125.8   slack (VIOLATED)
+
+6.4 Build folder, east column on the M5 pitch
+---------------------------------------------
+
+The first global route in the build folder stopped in pin access: no
+access point for ``bist_done`` of ``u_bank1`` and ``u_bank3`` (DRT-0073).
+The east bank column stood at 151.092 um, on the site grid but 0.75 of an
+M5 pitch off the top's tracks, while the banks' north pins stand on their
+own M5 tracks. The floorplan now snaps the column to the common multiple of
+the site width and the M5 pitch (0.432 um): it stands at 150.768 um and the
+vertical channel is 11.664 um. Pin access on the new power grid stage found
+every bank pin. The top was then placed again (670 s, 4 threads) and its
+clock stages run in the build folder (8 threads), with the bank's views
+from its routed database before the ECO.
+
+================================================  ==============
+Figure (SS setup, FF hold, placement parasitics)  Value
+================================================  ==============
+Gates and copies                                  356
+Builder's delay buffers removed                   33
+Copies from the free registers on clk (ps)        -6.0 to +49.5
+Bank clock pins (ps)                              206.1 to 227.4
+Registers on clk (ps)                             95.4 to 567.2, mean 492.5
+Registers on cfg_clk (ps)                         543.0 to 567.2, mean 552.5
+Setup WNS after the tree (ps)                     -155.9
+Nets guarded from hold repair                     2,723
+Hold WNS before repair, scan enable free (ps)     -100.4 (2,140 endpoints)
+Hold buffers                                      5,976
+Hold WNS after repair, scan enable free (ps)      -44.8
+Setup WNS after hold repair (ps)                  -218.5 (289 endpoints)
+Slew limits broken                                428
+Wall time, tree / hold / check (s)                965 / 208 / 40
+================================================  ==============
+
+The worst setup path after hold repair launches at ``u_bank2/req_dequeue``
+(442.5 ps after the bank's clock pin in its view, at 121.9 ps of slew into
+34.3 fF of wire) and runs through the dispatcher's credit logic to the
+enables of the input slice's skid gate copies. The top's part of it,
+752 ps from the bank pin to the enable, is deeper than the 40% of the
+period that the bank's output budget leaves the top.
+
+.. code-block:: text
+
+   442.5   648.6 v u_bank2/req_dequeue (hfe_bank)
+   151.1   799.7 v wire13042/Y (BUFx16f_ASAP7_75t_SL)
+     1.0  1400.8 ^ u_input_slice_u_skid_gate_u_cell_copy5/ENA (ICGx4_ASAP7_75t_L)
+                -218.5   slack (VIOLATED)
+
+Global routing (M2 to M7, adjustment 0.25) overflowed after its first
+pass and ran extra iterations for 68 minutes of the stage (pin access took
+8 minutes of it) without clearing; it reached iteration 19 of 50 and was
+stopped. A scratch global route of the same database with 5 congestion
+iterations and congestion allowed was started for the congestion map. No
+database was saved after the clock stages, and the top's detailed route,
+GDS and whole sign-off run were not reached.

@@ -16,9 +16,11 @@ the east strip with the four reorder macros.
 
 ## Status
 
-Both levels are placed at the specification's clock and meet setup at SS with
-ideal clocks. Clock trees, routing, GDS and the whole `signoff` run are the
-current stage; they are not finished, and the design is not signed off.
+Both levels are placed at the specification's clock. The bank is routed
+from the committed flow with no router violation and is being taken
+through its ECO stage, final database, GDS, views and its first whole
+`signoff` run. The top's clock tree is built; its global route overflows
+and is not finished. The design is not signed off.
 
 ## Targets and measured results
 
@@ -32,7 +34,10 @@ current stage; they are not finished, and the design is not signed off.
 | `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 38,995 (35,318) | `make bank-synth`, `signoff run --only size` |
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 32,980 (29,864) | `make top-synth`, runs/top_placement.rst |
 | `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -27.2 ps | `make bank-place`, runs/bank_routing.rst |
-| `hfe_bank` clock tree, global route | per the specification | 197 to 285 ps, 80 ps skew, WNS -60.6 ps at global route, no overflow | `make bank-final` stages, runs/bank_routing.rst |
+| `hfe_bank` clock tree, global route | per the specification | 205 to 285 ps, 80 ps skew, WNS -35.7 ps at global route, no overflow | `make signoff-bank` stages, runs/bank_routing.rst section 5 |
+| `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (5,492 s, 8 threads); setup -21.6 ps at SS, hold +1.8 ps at FF, 16 slew misses | same, runs/bank_routing.rst section 5 |
+| `hfe_bank` final database after the ECO, extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -15.1 ps at SS, hold +3.0 ps at FF, no slew miss; tree 182 to 257 ps, 75.2 ps skew; SLVT 24.0% | same, runs/bank_routing.rst section 5.3 |
+| `hfe_top` clock tree | bank pins at most 295 ps; 100 ps skew flat | bank pins 206 to 227 ps; registers 95 to 567 ps; setup -218.5 ps at SS after hold repair | `make` top clock stages, runs/top_routing.rst section 6 |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.2 ps | `make top-place` run 7, runs/top_placement.rst |
 | Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet | |
 
@@ -90,26 +95,36 @@ The Murphi models need the Debian package `rumur`.
 - The top's placed design has 191 slew misses on estimated parasitics, on nets
   that cross a bank and on scan-enable pins; they are left to the repair after
   global routing.
-- The bank's back end is written through GDS and views. Its clock tree,
-  global route and detailed route (no router or antenna violation; setup
-  -29.6 ps at SS and hold -0.0 ps at FF extracted) are recorded
-  (runs/bank_routing.rst). The ECO stage stopped in its incremental global
-  route (RSZ-0074), so the final database, GDS, views and whole `signoff` run
-  are not reached. The setup misses are on `req_valid` into the request queue
-  entries,
-  and its 80 ps of skew leaves the top 20 ps of the specification's 100 ps
-  flat limit.
-- The top's clock tree is written (runs/top_routing.rst) and has run only on
-  estimated bank views: setup -78.7 ps on the lower banks' request pins after
-  the tree, and hold repair that ran out of buffers with both corners loaded.
-  Routing, GDS and the top's whole `signoff` run are not reached.
-- The top's whole `signoff` run needs a typical-corner view of the bank
-  (`[[macro]]` lib `typical`), which the bank's views rule now writes; the
-  configuration will name it once CI builds the bank's views.
+- The bank's routed chain of the previous record could not be rebuilt from
+  the committed flow (its global route read -45.2 ps, the committed flow's
+  -35.7 ps at any thread count), so it was set aside and the bank was routed
+  again (runs/bank_routing.rst section 5). Its remaining setup misses are on
+  `req_valid` into the request queue entries, and its 80 ps of skew leaves
+  the top 20 ps of the specification's 100 ps flat limit.
+- The ECO stage is two sessions (repair on a copy without wires, changes
+  applied to the routed database), since repair in the router's incremental
+  mode stopped on RSZ-0074. Its repair reads the changed nets on global
+  routes: on the bank it took setup from -21.6 to -15.1 ps and left hold at
+  +3.0 ps, short of its 10 ps margin (47 minutes of detailed routing); on the earlier chain it took setup from
+  -29.6 to -25.9 ps and hold from -0.0 to +1.5 ps after extraction, and its
+  detailed route swept the whole die (51 minutes).
+- The top's worst setup paths after the clock tree run from a bank's
+  `req_dequeue` through the dispatcher's credit logic to the clock-gate
+  enables of the request copies and of the input slice (-218.5 ps at SS):
+  the top's part of that path is deeper than the 40% of the period that the
+  bank's output budget leaves it. This may call for an RTL change (a
+  registered credit return), which would have to be judged against the
+  queueing model first.
+- The top's global route overflowed and had not cleared after 19 of its 50
+  extra iterations (68 minutes in the stage); it was stopped, so the top's detailed
+  route, GDS and whole `signoff` run are not reached. Hold repair at FF added
+  5,976 buffers after the tree, most on scan inputs.
+- `make signoff` has not been run from a clean checkout, and RTL freeze is
+  not declared.
 - The IR script's first run on development power (0.1 activity, 47 mW a bank)
   read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
   bank pins against 2.25%, on short row pieces above the timestamp macro and
   on the 1.6 um M8 and M9 straps. The grids have to be checked with the
   workload's power before they are changed.
-- No level has a whole `signoff` run yet, so `signoff/pending` is empty and
-  RTL freeze is not declared.
+- No level has a whole `signoff` run recorded yet, so `signoff/pending` is
+  empty.
