@@ -78,10 +78,10 @@ signoff:
 	scripts/ci_steps.sh "signoff-bank checks-final-bank signoff-top checks-final-top"
 
 signoff-bank: bank-final
-	$(SIGNOFF) run signoff/hfe_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/hfe_bank
+	$(SIGNOFF) run signoff/hfe_bank.toml -j $(SIGNOFF_CORES) --record --out build/signoff/hfe_bank
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --out build/signoff/hfe_top
+	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/hfe_top
 
 checks-final-bank:
 	$(MAKE) --no-print-directory checks-bank CHECK_BANK_NETLIST_STAGE=final CHECK_BANK_CLOCK_STAGE=final

@@ -258,3 +258,42 @@ Utilization                                 62.3% of 12,619.5 um2
 
 The ECO took setup from -21.6 to -15.1 ps and left hold at +3.0 ps, short
 of its 10 ps margin, since both were repaired on global-route estimates.
+
+6. Whole sign-off run
+=====================
+
+``signoff run signoff/hfe_bank.toml -j 8`` ran on the final database, GDS
+and views of section 5.3 in 983 s. Its verdict was SIGNOFF FAIL: 24 checks
+passed, and slack, drc, ir and record failed (record because no run had yet
+been written to ``runs/signoff.csv``). The misses stand in
+``signoff/pending``; the run was then repeated with ``--record``.
+
+=====================================  ==================================
+Item                                   Result
+=====================================  ==================================
+setup/func/SS                          -15.1 ps, 57 of 13,984 endpoints
+                                       (``u_row_index/scaled[0]`` to
+                                       ``hashed[39]``)
+setup at TT and FF, func               +73.7 ps, +110.6 ps
+hold, func and shift, SS / TT / FF     +15.0 / +8.7 / +3.0 ps
+setup, shift, SS                       +2,588.8 ps
+drc                                    55 markers of V1.S.3 (V1 corner
+                                       spacing, 30 nm), on 36 of the
+                                       die's 140 windows; 12,158 markers
+                                       in 14 rules that stock blocks break
+                                       too, not judged
+ir, VDD / VSS                          2.63% (18.4 mV) / 2.52% against
+                                       the specification's 0.6%, at the
+                                       timestamp macro's clock buffer
+power                                  48.2 mW on the workload (macros
+                                       31.0 mW, clock 5.5 mW, leakage
+                                       0.8 mW)
+clock latency, skew (signoff)          215.8 ps, 40.0 ps
+routing, lvs, antenna, grid, macros    pass (antenna: no rule in the kit)
+gatesim, equiv, rtl, bench, mutants    pass
+=====================================  ==================================
+
+The drop is 4.4 times the bank's share, fed over the bank's 51 M6 pin
+shapes a rail. Its worst point is the timestamp macro's clock buffer at
+(129.1, 33.8) um. The voltage map was not read in this session, so the
+cause and the change to the grid are open.

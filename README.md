@@ -17,10 +17,13 @@ the east strip with the four reorder macros.
 ## Status
 
 Both levels are placed at the specification's clock. The bank is routed
-from the committed flow with no router violation and is being taken
-through its ECO stage, final database, GDS, views and its first whole
-`signoff` run. The top's clock tree is built; its global route overflows
-and is not finished. The design is not signed off.
+from the committed flow, through its ECO stage, final database, GDS and
+views, and its first whole `signoff` run ends SIGNOFF OPEN: 24 checks pass,
+and slack (-15.1 ps at SS), drc (55 V1 corner-spacing markers) and ir
+(2.63% against 0.6%) stand in `signoff/pending` (runs/bank_routing.rst
+section 6, runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png).
+The top's clock tree is built; its global route overflows and is not
+finished. The design is not signed off.
 
 ## Targets and measured results
 
@@ -39,7 +42,8 @@ and is not finished. The design is not signed off.
 | `hfe_bank` final database after the ECO, extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -15.1 ps at SS, hold +3.0 ps at FF, no slew miss; tree 182 to 257 ps, 75.2 ps skew; SLVT 24.0% | same, runs/bank_routing.rst section 5.3 |
 | `hfe_top` clock tree | bank pins at most 295 ps; 100 ps skew flat | bank pins 206 to 227 ps; registers 95 to 567 ps; setup -218.5 ps at SS after hold repair | `make` top clock stages, runs/top_routing.rst section 6 |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.2 ps | `make top-place` run 7, runs/top_placement.rst |
-| Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet | |
+| `hfe_bank` whole `signoff` | SIGNOFF PASS | OPEN: slack -15.1 ps, drc 55 markers of V1.S.3, ir 2.63% / 2.52% against 0.6%; lvs, routing, power (48.2 mW), gatesim pass | `signoff run signoff/hfe_bank.toml --record`, runs/bank_routing.rst section 6 |
+| `hfe_top` insertion, skew, IR, DRC, LVS | per the specification | not reached | |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
 estimates. Placed timing uses ideal clocks.
@@ -126,5 +130,7 @@ The Murphi models need the Debian package `rumur`.
   bank pins against 2.25%, on short row pieces above the timestamp macro and
   on the 1.6 um M8 and M9 straps. The grids have to be checked with the
   workload's power before they are changed.
-- No level has a whole `signoff` run recorded yet, so `signoff/pending` is
-  empty.
+- The bank's whole `signoff` run (`--record`, runs/signoff.csv) is OPEN on
+  the three items of `signoff/pending`. Its own checks on the final
+  database (`make checks-final-bank`) were not run in this session, and the
+  top has no whole run.
