@@ -297,3 +297,27 @@ The drop is 4.4 times the bank's share, fed over the bank's 51 M6 pin
 shapes a rail. Its worst point is the timestamp macro's clock buffer at
 (129.1, 33.8) um. The voltage map was not read in this session, so the
 cause and the change to the grid are open.
+
+6.1 Own checks on the final database
+------------------------------------
+
+``make checks-final-bank`` ran the project's own checks on the final
+database (3 threads).
+
+===========================  ============================================
+Check                        Result
+===========================  ============================================
+scan_shift.py                PASS: 8 chains of 832 to 833 flops hold all
+                             6,661 scan flops; 961 shift cycles simulated
+                             on the final netlist in 218 s
+reset_sim.py                 PASS: every control output known from the
+                             first cycle after release, for both resets
+                             together and ``cfg_rst_n`` 1 to 3 cycles
+                             before ``rst_n``
+vt_share.py                  PASS: SLVT 24.0% of cells (19.1% of area),
+                             limit 35%; core utilization 62.3%, rows 59.5%
+clock_tree.tcl               PASS: 6,671 sinks, 238.6 to 287.2 ps at SS,
+                             48.6 ps of skew, limit 300 ps; macros 244.0
+                             to 256.4 ps. This check estimates the wires
+                             from placement, not from the extraction.
+===========================  ============================================

@@ -132,5 +132,6 @@ The Murphi models need the Debian package `rumur`.
   workload's power before they are changed.
 - The bank's whole `signoff` run (`--record`, runs/signoff.csv) is OPEN on
   the three items of `signoff/pending`. Its own checks on the final
-  database (`make checks-final-bank`) were not run in this session, and the
-  top has no whole run.
+  database pass (`make checks-final-bank`: scan shift through all 8 chains,
+  four-state reset, SLVT 24.0%, insertion 287.2 ps on placement-estimated
+  wires; runs/bank_routing.rst section 6.1). The top has no whole run.
