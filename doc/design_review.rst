@@ -219,3 +219,25 @@ specification's expiry flags, in-order ticks and reset rules.
        them, the written netlist drove the port twice.
      - Stitching removes every cell back to the tie.
      - Scan shift simulation of the bank's netlist (``make check-scan-bank``).
+   * - R21
+     - high
+     - The north band was sized for the plan's 15,000 top cells; the top
+       places 37,772. In the 24 um band the global router asks M2 alone for
+       101% of its capacity, and horizontal demand over capacity reaches 2.5
+       in the band's middle.
+     - Open. A 48 um band (die 375.030 x 250.020 um at 1.5:1) took the
+       overflow to a sixth in trials; not yet committed, since it lengthens
+       the register read-data chain across the banks.
+     - Single global routes of placed databases (runs/top_routing.rst
+       section 7).
+   * - R22
+     - high
+     - With M7 as its top layer, the global router takes every M7 gcell over
+       a bank as full, so the plan's route for the lower banks' nets, north
+       over the upper banks on M7, does not exist for it, and those nets run
+       over the banks on M5 as overflow.
+     - Open. M8 in the router's layer range at no capacity, with detailed
+       routing held to M7, opened M7 over the banks in trials (M7 usable
+       resource from 663,783 to 1,073,040 gcell tracks, M8 unused).
+     - Gcell capacity and usage read from the database after global routing
+       (runs/top_routing.rst section 7.2).

@@ -38,6 +38,13 @@ top, run 7 (placed bank)    placement       +0.2      0           +11.3      -- 
 top, gates split (scratch)  clock tree      -176.6    --          -11.4      --        --     +6,500 buffers  top_routing.rst
 top, east column on pitch   clock tree      -218.5    -22,501.3   -44.8      --        --     +5,976 buffers  top_routing.rst
 top, east column on pitch   global route    --        --          --         stopped   --     --              top_routing.rst
+top, 24 um band (scratch)   GR, no repair   --        --          --         558,658   --     37,772 cells    top_routing.rst
+top, 48 um band (scratch)   GR, no repair   --        --          --         177,828   --     36,081 cells    top_routing.rst
+top, 48 um band, M7 open    GR, no repair   --        --          --         76,134    --     36,081 cells    top_routing.rst
+top, 72 um band, M7 open    GR, no repair   --        --          --         69,334    --     37,057 cells    top_routing.rst
+top, 48 um, density 0.40    GR, no repair   --        --          --         116,137   --     37,312 cells    top_routing.rst
+bank, clean checkout        signoff         -15.1     --          +3.0       --        55     62.3% of core   clean_build.rst
+top, clean checkout         placement       -24.2     -74.9       +11.5      --        --     --              clean_build.rst
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================

@@ -383,3 +383,116 @@ stopped. A scratch global route of the same database with 5 congestion
 iterations and congestion allowed was started for the congestion map. No
 database was saved after the clock stages, and the top's detailed route,
 GDS and whole sign-off run were not reached.
+
+7. Global-route congestion: cause
+=================================
+
+7.1 Runs
+--------
+
+Each run below is one global route in a scratch folder (2 threads, about a
+minute each without pin access): layers M2 to M7 at the flow's adjustment of
+0.25, ``-congestion_iterations 0`` and ``-allow_congestion``, with the
+congestion report written and summed by region with
+``scripts/congestion_summary.py`` (the report lists at most 20,000 gcells,
+so its region sums are lower bounds where it is full). The placed databases
+of the wider north bands come from ``make top-place`` with
+``TOP_BAND_HEIGHT`` (and in one run ``TOP_PLACE_DENSITY``) given on the
+command line, in scratch build folders beside the bank's views; the
+committed floorplan was not changed. Capacity and usage per layer and gcell
+were read from the database's gcell grid after each route.
+
+7.2 Cause
+---------
+
+Two causes were found.
+
+The north band is too thin for the top's cells. The band was sized for the
+plan's 15,000 top cells; the top synthesizes to 32,980 and holds 37,772
+after placement (46,346 after the tree and hold repair). In the 24 um band
+M2 alone is asked for 101% of its capacity over the whole die, and the
+horizontal usage over capacity of the overflowing gcells rises from 1.1 at
+the band's ends to 2.5 in its middle (x = 156 um), which is the profile of
+traffic through the band rather than of local crowding.
+
+The global router does not route over the banks on M7. With M7 as the top
+routing layer, the gcell grid shows every M7 gcell over a bank as fully
+used before any net is routed (capacity 9, usage 9 at each point sampled
+across ``u_bank3`` at y = 60 um and over ``u_bank2``), while M7 in the
+channels keeps its capacity (usage 3 of 9 from the adjustment). The bank's
+abstract has obstructions on M1 to M6 only, and the top's M7 straps cover
+14.1 um of the bank column's 139.1 um. Removing the abstract's M6
+obstruction in a scratch session left M7 blocked. With M8 added to the
+router's layers at an adjustment of 1.0 (no capacity), M7 over the banks
+opens (usage 6 of 9 at the same points after routing), M8 takes no demand,
+and M7's usable resource goes from 663,783 to 1,073,040. The lower banks'
+nets, which the plan sends north over the upper banks on M7, were otherwise
+routed over the banks on the blocked M5 (``req_hash[573]`` of ``u_bank2``
+ran on M5 from y = 94.6 to 213.2 um), and made the vertical overflow over
+``u_bank0`` and ``u_bank1``.
+
+7.3 Figures
+-----------
+
+Total overflow is the router's final congestion report (sum over layers);
+the last two columns are region sums of the congestion report.
+
+=====================================  ========  =========  ======  ======  ==========  ==========
+Database, north band, router layers    Cells     Overflow   M2 use  M7 use  Band H      Over banks
+=====================================  ========  =========  ======  ======  ==========  ==========
+after hold repair, 24 um, M2-M7        46,346    583,671    104.1%  9.6%    117,756     39,686
+placed, 24 um, M2-M7                   37,772    558,658    101.2%  7.5%    114,675     39,021
+placed, 48 um, M2-M7                   36,081    177,828    38.7%   0.9%    27,526      27,532
+placed, 24 um, M2-M8, M8 no capacity   37,772    450,045    98.2%   22.0%   108,136     32,405
+placed, 48 um, M2-M8, M8 no capacity   36,081    76,134     38.3%   13.5%   26,165      17,044
+placed, 72 um, M2-M8, M8 no capacity   37,057    69,334     32.3%   10.2%   24,686      16,890
+=====================================  ========  =========  ======  ======  ==========  ==========
+
+A 48 um band makes the die 375.030 x 250.020 um (1.50:1) with an 85.2 um east
+strip; 72 um makes it about 411 x 274 um. Going from 48 to 72 um took the
+overflow down by only 9%: what is left sits along the upper banks' north
+edge. In the 48 um run with M8 at no capacity, the band's horizontal
+overflow is largest in its first 10 um (rows y = 202 to 212 um) and the
+horizontal overflow over the upper banks lies in their last 5 um under the
+north edge (rows y = 196.7 to 201.8 um), where the gcells are cut by the
+bank's edge and have no horizontal capacity. That edge carries the upper
+banks' own pins (about 490 each, on M5, 0.4 um deep) and the lower banks'
+nets coming down from M7.
+
+7.4 Further trials
+------------------
+
+The 48 um band placed at a target density of 0.40 in place of 0.60
+(37,312 cells) spread the cells into the east strip's empty south end but
+lengthened the wires: its overflow with M8 at no capacity was 116,137
+(north band 33,810, over the banks 20,050), against 76,134 at 0.60. A
+routing grid origin of (0, 0.18 um), meant to put a gcell edge on the upper
+banks' north edge, left every figure of the 48 um run unchanged.
+
+Placed slack at SS with ideal clocks (the stage's own report) went from
+-30.5 ps in the build folder's 24 um placement to -188.7 ps with the 48 um
+band (-212.2 ps at 72 um, -74.2 ps at 48 um and density 0.40). The worst
+path in the 48 um run is the register read data of ``u_bank2``
+(``reg_rdata[9]`` at 165.5 ps) through two wire repeaters of 97 and 291 ps
+and the read-data select chain across the banks into
+``u_reg_bridge.response_rdata[9]``.
+
+7.5 Open
+--------
+
+No floorplan or flow change was committed from these runs. What they leave
+for the next run:
+
+- The router has to see M7 over the banks. M8 in the top's global-route
+  layer range at no capacity, with detailed routing held to M7, did that in
+  the trials; it changes the shared global-route stage, which the bank
+  also runs.
+- The north band needs more height than 24 um; 48 um took the overflow from
+  450,045 to 76,134 with M7 open. The die, the bump array's power sources
+  in the top's sign-off configuration and the specification's floorplan
+  section follow from the band height.
+- The remaining overflow sits along the upper banks' north edges, where
+  their own pins and the lower banks' nets coming off M7 meet the band.
+- A taller band lengthens the register read-data select chain across the
+  banks (-188.7 ps placed); that path has to be shortened in the RTL or
+  placed by the banks.

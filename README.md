@@ -23,7 +23,13 @@ and slack (-15.1 ps at SS), drc (55 V1 corner-spacing markers) and ir
 (2.63% against 0.6%) stand in `signoff/pending` (runs/bank_routing.rst
 section 6, runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png).
 The top's clock tree is built; its global route overflows and is not
-finished. The design is not signed off.
+finished. The overflow has two causes (runs/top_routing.rst section 7): the
+24 um north band is too thin for the top's 37,800 placed cells, and the
+global router takes M7 over the banks as blocked when M7 is its top layer,
+so the lower banks' nets cannot cross the upper banks as planned. `make
+signoff` from a clean checkout rebuilt the bank to the same result and
+stopped in the top's stages (runs/clean_build.rst). The design is not signed
+off.
 
 ## Targets and measured results
 
@@ -83,6 +89,7 @@ The Murphi models need the Debian package `rumur`.
 | `flow/`, `mk/` | synthesis settings and the own OpenROAD stages |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review |
+| `scripts/` | own checks (scan shift, four-state reset, Vt share, clock tree, IR at 1.25 times), netlist and congestion report tools |
 | `runs/` | run table and records |
 
 ## Open items
@@ -123,8 +130,19 @@ The Murphi models need the Debian package `rumur`.
   extra iterations (68 minutes in the stage); it was stopped, so the top's detailed
   route, GDS and whole `signoff` run are not reached. Hold repair at FF added
   5,976 buffers after the tree, most on scan inputs.
-- `make signoff` has not been run from a clean checkout, and RTL freeze is
-  not declared.
+- The cause of that overflow was found in single global routes of placed
+  databases (runs/top_routing.rst section 7): M2 alone is asked for 101% of
+  its capacity in the 24 um band, and M7 over the banks has no capacity in
+  the router while M7 is its top layer. With M8 in the router's layers at
+  no capacity (M7 then opens over the banks) and a 48 um band, the
+  overflow fell from 450,045 to 76,134, what is left lying along the upper
+  banks' north edges; the 48 um band also took placed slack from -30.5 to
+  -188.7 ps on the register read-data chain across the banks. Neither
+  change is committed yet.
+- `make signoff` ran from a clean checkout for the bank only (bank rebuilt
+  byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
+  stopped in the clock and routing stages (runs/clean_build.rst). RTL freeze
+  is not declared.
 - The IR script's first run on development power (0.1 activity, 47 mW a bank)
   read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
   bank pins against 2.25%, on short row pieces above the timestamp macro and
