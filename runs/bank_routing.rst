@@ -321,3 +321,34 @@ clock_tree.tcl               PASS: 6,671 sinks, 238.6 to 287.2 ps at SS,
                              to 256.4 ps. This check estimates the wires
                              from placement, not from the extraction.
 ===========================  ============================================
+
+7. Bank grid for the IR limit (trials)
+======================================
+
+The bank's drop in its whole sign-off run is 2.63% (VDD) and 2.52% (VSS)
+against the specification's 0.6%. The project's IR script
+(``make -f mk/checks.mk check-ir-bank``: 1.25 times the sign-off run's
+instance power, every macro at 2.5 mW, limit 0.75%) was run on copies of
+sign-off's exported final database, in a scratch folder, with the grid
+removed and built again by the bank's own grid commands in five variants.
+The signal wires were left as they are, so the trials show the drop of each
+grid and not whether it routes; shorts and lost tracks are not judged.
+
+================================================  ========  ========
+Grid (M6 straps unchanged)                        VDD       VSS
+================================================  ========  ========
+M1 rails, M5 straps at 5.4 um (committed)         3.291%    3.147%
+M1 rails, M5 straps at 2.7 um                     1.438%    1.450%
+M1 and M2 rails, M5 straps at 5.4 um              1.284%    1.024%
+M1 and M2 rails, M5 straps at 3.6 um              0.774%    0.686%
+M1 and M2 rails, M5 straps at 2.7 um              0.549%    0.527%
+================================================  ========  ========
+
+Every worst point is at ``u_stamp_sram_u_macro_clkbuf``. The committed
+variant reads 3.291%, which is sign-off's 2.63% times 1.25. Only M2 rails
+beside the M1 rails together with M5 straps at 2.7 um meet the limit; they
+add an M2 rail at every row edge and put a pair of 0.12 um M5 straps every
+2.7 um in place of every 5.4 um.
+The bank has not been rebuilt with that grid: it changes the bank's grid
+stage and with it every later bank stage, and its routing has to be seen at
+global route first.

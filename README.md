@@ -123,9 +123,10 @@ The Murphi models need the Debian package `rumur`.
   `req_dequeue` through the dispatcher's credit logic to the clock-gate
   enables of the request copies and of the input slice (-218.5 ps at SS):
   the top's part of that path is deeper than the 40% of the period that the
-  bank's output budget leaves it. This may call for an RTL change (a
-  registered credit return), which would have to be judged against the
-  queueing model first.
+  bank's output budget leaves it. The queueing model shows that a
+  registered credit return would need two more request-queue entries a
+  bank (3.467 keys per cycle at the built depth of 11, 3.571 at 13;
+  runs/queue_model.rst section 7), so it was not made.
 - The top's global route overflowed and had not cleared after 19 of its 50
   extra iterations (68 minutes in the stage); it was stopped, so the top's detailed
   route, GDS and whole `signoff` run are not reached. Hold repair at FF added
@@ -143,6 +144,10 @@ The Murphi models need the Debian package `rumur`.
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   stopped in the clock and routing stages (runs/clean_build.rst). RTL freeze
   is not declared.
+- Bank grid trials on copies of the final database (runs/bank_routing.rst
+  section 7): M2 rails beside the M1 rails and M5 straps at 2.7 um take the
+  bank's own IR check from 3.291% to 0.549% at 1.25 times power (limit
+  0.75%); the bank has not been rebuilt with that grid.
 - The IR script's first run on development power (0.1 activity, 47 mW a bank)
   read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
   bank pins against 2.25%, on short row pieces above the timestamp macro and
