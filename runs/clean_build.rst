@@ -50,12 +50,26 @@ unchanged by the run's ``--record``. The open items are those of
 
 The top's synthesis, floorplan, grid, scan and placement ran (890 s; the
 placed slack at SS with ideal clocks is -24.2 ps, TNS -74.9 ps, hold
-+11.5 ps). The top's clock and routing stages were not finished: the run
-was stopped by its process id in the stage given below, since the top's
-global route overflows on the committed floorplan (top_routing.rst
-section 7), so ``signoff-top`` and ``checks-final-top`` did not run.
++11.5 ps), then its clock tree (1,071 s) and hold repair (223 s) on the
+bank's final views. Its global route started at 15:35 and was stopped at
+15:36 UTC, in pin access, by ending the run's process group: that stage
+overflows on the committed floorplan (top_routing.rst section 7), so
+``signoff-top`` and ``checks-final-top`` did not finish and did not report.
 
-STOPPED-AT
+=========================================  ==============================
+Figure after hold repair (stage report)    Value
+=========================================  ==============================
+Bank clock pins (ps)                       200.7 to 218.4
+Registers on clk (ps)                      87.3 to 522.8, mean 460.7
+Registers on cfg_clk (ps)                  497.7 to 522.8, mean 507.6
+Setup WNS at SS (ps)                       -232.2 (451 endpoints)
+Hold WNS at FF, functional (ps)            -28.0 (stage report);
+                                           -42.3 with the scan enable free
+Slew limits broken                         416
+=========================================  ==============================
+
+These are on the bank's final views; the build folder's earlier tree
+(top_routing.rst section 6.4) was built on the views before the bank's ECO.
 
 4. Open
 =======

@@ -45,6 +45,7 @@ top, 72 um band, M7 open    GR, no repair   --        --          --         69,
 top, 48 um, density 0.40    GR, no repair   --        --          --         116,137   --     37,312 cells    top_routing.rst
 bank, clean checkout        signoff         -15.1     --          +3.0       --        55     62.3% of core   clean_build.rst
 top, clean checkout         placement       -24.2     -74.9       +11.5      --        --     --              clean_build.rst
+top, clean checkout         clock tree      -232.2    -31,461.2   -28.0      --        --     --              clean_build.rst
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================

@@ -142,7 +142,8 @@ The Murphi models need the Debian package `rumur`.
   change is committed yet.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
-  stopped in the clock and routing stages (runs/clean_build.rst). RTL freeze
+  ran through the clock tree and hold repair (setup -232.2 ps at SS) and
+  was stopped at the start of global route (runs/clean_build.rst). RTL freeze
   is not declared.
 - Bank grid trials on copies of the final database (runs/bank_routing.rst
   section 7): M2 rails beside the M1 rails and M5 straps at 2.7 um take the
