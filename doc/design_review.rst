@@ -241,3 +241,16 @@ specification's expiry flags, in-order ticks and reset rules.
        resource from 663,783 to 1,073,040 gcell tracks, M8 unused).
      - Gcell capacity and usage read from the database after global routing
        (runs/top_routing.rst section 7.2).
+   * - R23
+     - high
+     - The bank's grid of M1 rails and M5 straps every 5.4 um dropped 2.63%
+       (VDD) and 2.52% (VSS) at the workload's power in the bank's whole
+       sign-off run, against its 0.6% share, at the timestamp macro's clock
+       buffer.
+     - M2 rails beside the M1 rails and M5 straps every 2.7 um: the bank's
+       own IR check on the final database with that grid read 0.549% against
+       0.75% at 1.25 times power (3.291% before). The plan's bank grid gains
+       the M2 rails.
+     - Grid trials (runs/bank_routing.rst section 7); the bank's global route
+       with the new grid has no overflow. The bank's whole sign-off run on
+       the new grid is not yet made.

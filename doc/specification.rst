@@ -540,8 +540,10 @@ Supply enters at a 50 um area array of bumps, alternating VDD and VSS, with its
 origin at the top's lower-left corner. M9 (vertical) and M8 (horizontal) straps
 run in VDD and VSS pairs along every bump column and row. Each bump feeds its
 own rail's strap at points under its footprint. M7 straps drop to the banks'
-M6 straps and the top's M5 and M6. Banks have M1 rails and M5 and M6 straps,
-with the M6 straps as their power pins.
+M6 straps and the top's M5 and M6. Banks have M1 and M2 rails, M5 straps in
+pairs every 2.7 um and M6 straps every 5.4 um, with the M6 straps as their
+power pins. With M1 rails alone and M5 straps every 5.4 um, the bank's drop
+was 2.63% of its 0.6% share (Design review, R23).
 
 The requirement of 3% per rail at 1.25 times the workload's power equals 2.4%
 at its power, because a static solve is linear in current. The specification

@@ -349,6 +349,28 @@ variant reads 3.291%, which is sign-off's 2.63% times 1.25. Only M2 rails
 beside the M1 rails together with M5 straps at 2.7 um meet the limit; they
 add an M2 rail at every row edge and put a pair of 0.12 um M5 straps every
 2.7 um in place of every 5.4 um.
-The bank has not been rebuilt with that grid: it changes the bank's grid
-stage and with it every later bank stage, and its routing has to be seen at
-global route first.
+7.1 The new grid to global route
+--------------------------------
+
+The grid of M2 and M1 rails and M5 straps every 2.7 um was then built into
+the flow (``flow/bank/pdn.tcl``, ``BANK_M5_STRAP_PITCH``), and the bank was
+run from its floorplan to global route in a scratch build folder (8
+threads; synthesis reused, since it does not depend on the grid).
+
+==============================  ============  =============
+Figure                          Old grid      New grid
+==============================  ============  =============
+Placed setup WNS at SS (ps)     -24.6         -33.0
+Clock tree: setup WNS at SS     -21.6         -30.9
+Global route overflow           0             0
+M2 usage at global route        45.8%         48.9%
+Setup WNS at SS, global route   -35.7         -46.6
+Setup TNS at SS (ps)            -6,171.6      -8,158.6
+Hold WNS at FF, global route    +10.0         +7.0
+Global route stage (s)          1,489         959
+==============================  ============  =============
+
+The new grid routes globally without overflow and costs about 11 ps of
+setup at global route. It is committed; the bank's detailed route, ECO,
+final database, views and whole sign-off run with it are not yet made, so
+the figures of sections 5 and 6 are of the old grid.

@@ -18,11 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M1 rails on every row, M5 and M6 straps in VDD and VSS pairs. The M6 straps
-# are the bank's power pins, which the top's M7 straps reach from above.
+# M1 and M2 rails on every row, M5 and M6 straps in VDD and VSS pairs. The
+# M6 straps are the bank's power pins, which the top's M7 straps reach from
+# above. With M1 rails alone and M5 straps every 5.4 um the bank's own IR
+# check read 3.3% at 1.25 times power against its 0.75%; the M2 rails and
+# M5 straps every 2.7 um read 0.55% on the same database.
 define_pdn_grid -name bank -voltage_domains CORE -pins $::env(BANK_POWER_PIN_LAYER)
 
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M5 \
   -width   $::env(BANK_M5_STRAP_WIDTH) \
   -spacing $::env(BANK_M5_STRAP_SPACING) \
@@ -36,7 +40,8 @@ add_pdn_stripe -grid bank -layer M6 \
   -offset  $::env(BANK_M6_STRAP_OFFSET) \
   -extend_to_boundary
 
-add_pdn_connect -grid bank -layers {M1 M5}
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # ----------------------------------------------------------------------------

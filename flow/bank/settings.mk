@@ -40,7 +40,7 @@ BANK_POWER_PIN_LAYER   = M6
 # ----------------------------------------------------------------------------
 BANK_M5_STRAP_WIDTH    = 0.12
 BANK_M5_STRAP_SPACING  = 0.072
-BANK_M5_STRAP_PITCH    = 5.4
+BANK_M5_STRAP_PITCH    = 2.7
 BANK_M5_STRAP_OFFSET   = 0.3
 BANK_M6_STRAP_WIDTH    = 0.288
 BANK_M6_STRAP_SPACING  = 0.096

@@ -145,10 +145,12 @@ The Murphi models need the Debian package `rumur`.
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
   was stopped at the start of global route (runs/clean_build.rst). RTL freeze
   is not declared.
-- Bank grid trials on copies of the final database (runs/bank_routing.rst
-  section 7): M2 rails beside the M1 rails and M5 straps at 2.7 um take the
-  bank's own IR check from 3.291% to 0.549% at 1.25 times power (limit
-  0.75%); the bank has not been rebuilt with that grid.
+- The bank's grid now has M2 rails beside the M1 rails and M5 straps every
+  2.7 um: on a copy of the final database it took the bank's own IR check
+  from 3.291% to 0.549% at 1.25 times power (limit 0.75%), and the bank
+  routes globally with it without overflow at -46.6 ps (runs/bank_routing.rst
+  section 7). The bank's routed database, views, GDS and whole sign-off run
+  in this README are still of the old grid, and have to be made again.
 - The IR script's first run on development power (0.1 activity, 47 mW a bank)
   read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
   bank pins against 2.25%, on short row pieces above the timestamp macro and
