@@ -491,7 +491,20 @@ Bank array        ``u_bank0`` (NW), ``u_bank1`` (NE),         bank pins on each 
 ================  ==========================================  ==============================
 
 Banks route to M6 and the top to M7. The top reaches the lower banks' pins
-over the upper banks on M7. M8 and M9 carry only power.
+over the upper banks on M7. M8 and M9 carry only power. The global router
+counts M8 in its layer range with no capacity, because with M7 as its top
+layer it treats M7 over a hardened block as full; detailed routing stays on
+M2 to M7.
+
+The die is 375.030 x 250.020 um. Banks are 139.104 x 95.040 um; the east bank
+column stands at x = 150.768 um, on a common multiple of the site width and
+the M5 pitch, so the vertical channel is 11.664 um and the horizontal channel
+11.880 um. The north band is 48.06 um high and the east strip 85.158 um wide.
+The band was first 24 um, sized for the plan's 15,000 top cells; the top
+synthesizes to about 33,000 cells, and in a 24 um band its M2 was asked for
+101% of the die's M2 capacity. The band height is the floorplan's setting
+``TOP_BAND_HEIGHT``, and the die follows from it, the bank size and the
+1.5:1 outline.
 
 In a bank, the request pins, result pins and register port lie on the north
 edge, and the five macros stand on the south edge, paired pin edge to pin edge

@@ -146,7 +146,7 @@ BANK_STAGE_COMMON := $(BANK_COMMON) $(HFE_ROOT)/flow/common/stages.tcl
 $(BANK_BUILD)/cts.odb: $(BANK_BUILD)/place_detail.odb $(HFE_ROOT)/flow/common/cts.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,cts,$(HFE_ROOT)/flow/common/cts.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=place_detail)
 
-$(BANK_BUILD)/global_route.odb: $(BANK_BUILD)/cts.odb $(HFE_ROOT)/flow/common/global_route.tcl $(BANK_STAGE_COMMON)
+$(BANK_BUILD)/global_route.odb: $(BANK_BUILD)/cts.odb $(HFE_ROOT)/flow/common/global_route.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,global_route,$(HFE_ROOT)/flow/common/global_route.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=cts)
 
 $(BANK_BUILD)/detail_route.odb: $(BANK_BUILD)/global_route.odb $(HFE_ROOT)/flow/common/detail_route.tcl $(BANK_STAGE_COMMON)
@@ -160,10 +160,10 @@ $(BANK_BUILD)/fill.spef: $(BANK_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.
 
 # The ECO is repaired on a copy without wires, and the changes are then
 # applied to the routed database (flow/common/eco_repair.tcl, eco.tcl).
-$(BANK_BUILD)/eco_changes.txt: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(BANK_STAGE_COMMON)
+$(BANK_BUILD)/eco_changes.txt: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$(BANK_BUILD)/fill.spef HFE_ECO_CHANGES=$@)
 
-$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(BANK_STAGE_COMMON)
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,eco,$(HFE_ROOT)/flow/common/eco.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(BANK_BUILD)/eco_changes.txt)
 
 $(BANK_BUILD)/final.odb: $(BANK_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(BANK_STAGE_COMMON)

@@ -165,7 +165,7 @@ $(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_tree.odb $(TOP_FLOW)/hold.tcl $(TOP_
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW)/cts_check.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts,$(TOP_FLOW)/cts_check.tcl,HFE_FROM_STAGE=cts_hold)
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(HFE_ROOT)/flow/common/global_route.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(HFE_ROOT)/flow/common/global_route.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,global_route,$(HFE_ROOT)/flow/common/global_route.tcl,HFE_FROM_STAGE=cts)
 
 $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(HFE_ROOT)/flow/common/detail_route.tcl $(TOP_STAGE_COMMON)
@@ -177,10 +177,10 @@ $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/fil
 $(TOP_BUILD)/fill.spef: $(TOP_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,extract,$(HFE_ROOT)/flow/common/extract.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$@)
 
-$(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_ECO_CHANGES=$@)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(TOP_BUILD)/eco_changes.txt)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(TOP_STAGE_COMMON)

@@ -77,6 +77,9 @@ sources.VDD = [
   ["M9", 49.0, 144.0],
   ["M9", 49.0, 150.0],
   ["M9", 49.0, 156.0],
+  ["M9", 49.0, 244.0],
+  ["M9", 49.0, 250.0],
+  ["M9", 49.0, 256.0],
   ["M9", 99.0, 94.0],
   ["M9", 99.0, 100.0],
   ["M9", 99.0, 106.0],
@@ -89,6 +92,9 @@ sources.VDD = [
   ["M9", 149.0, 144.0],
   ["M9", 149.0, 150.0],
   ["M9", 149.0, 156.0],
+  ["M9", 149.0, 244.0],
+  ["M9", 149.0, 250.0],
+  ["M9", 149.0, 256.0],
   ["M9", 199.0, 94.0],
   ["M9", 199.0, 100.0],
   ["M9", 199.0, 106.0],
@@ -101,12 +107,24 @@ sources.VDD = [
   ["M9", 249.0, 144.0],
   ["M9", 249.0, 150.0],
   ["M9", 249.0, 156.0],
+  ["M9", 249.0, 244.0],
+  ["M9", 249.0, 250.0],
+  ["M9", 249.0, 256.0],
   ["M9", 299.0, 94.0],
   ["M9", 299.0, 100.0],
   ["M9", 299.0, 106.0],
   ["M9", 299.0, 194.0],
   ["M9", 299.0, 200.0],
   ["M9", 299.0, 206.0],
+  ["M9", 349.0, 44.0],
+  ["M9", 349.0, 50.0],
+  ["M9", 349.0, 56.0],
+  ["M9", 349.0, 144.0],
+  ["M9", 349.0, 150.0],
+  ["M9", 349.0, 156.0],
+  ["M9", 349.0, 244.0],
+  ["M9", 349.0, 250.0],
+  ["M9", 349.0, 256.0],
 ]
 sources.VSS = [
   ["M9", 51.0, 94.0],
@@ -121,6 +139,9 @@ sources.VSS = [
   ["M9", 101.0, 144.0],
   ["M9", 101.0, 150.0],
   ["M9", 101.0, 156.0],
+  ["M9", 101.0, 244.0],
+  ["M9", 101.0, 250.0],
+  ["M9", 101.0, 256.0],
   ["M9", 151.0, 94.0],
   ["M9", 151.0, 100.0],
   ["M9", 151.0, 106.0],
@@ -133,6 +154,9 @@ sources.VSS = [
   ["M9", 201.0, 144.0],
   ["M9", 201.0, 150.0],
   ["M9", 201.0, 156.0],
+  ["M9", 201.0, 244.0],
+  ["M9", 201.0, 250.0],
+  ["M9", 201.0, 256.0],
   ["M9", 251.0, 94.0],
   ["M9", 251.0, 100.0],
   ["M9", 251.0, 106.0],
@@ -145,5 +169,14 @@ sources.VSS = [
   ["M9", 301.0, 144.0],
   ["M9", 301.0, 150.0],
   ["M9", 301.0, 156.0],
+  ["M9", 301.0, 244.0],
+  ["M9", 301.0, 250.0],
+  ["M9", 301.0, 256.0],
+  ["M9", 351.0, 94.0],
+  ["M9", 351.0, 100.0],
+  ["M9", 351.0, 106.0],
+  ["M9", 351.0, 194.0],
+  ["M9", 351.0, 200.0],
+  ["M9", 351.0, 206.0],
 ]
 # <<< power sources

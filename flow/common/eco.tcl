@@ -51,10 +51,8 @@ foreach line $lines {
 }
 
 remove_fillers
-set bottom [hfe_setting MIN_ROUTING_LAYER]
-set top    [hfe_setting MAX_ROUTING_LAYER]
-set_routing_layers -signal $bottom-$top -clock [hfe_setting MIN_CLOCK_LAYER]-$top
-set_global_routing_layer_adjustment $bottom-$top [hfe_setting LAYER_ADJUSTMENT]
+source $::env(HFE_ROOT)/flow/common/route_layers.tcl
+hfe_routing_layers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

@@ -62,10 +62,8 @@ foreach net [$block getNets] {
 }
 puts "HFE-ECO signal wires taken out of $cleared nets in this session"
 
-set bottom [hfe_setting MIN_ROUTING_LAYER]
-set top    [hfe_setting MAX_ROUTING_LAYER]
-set_routing_layers -signal $bottom-$top -clock [hfe_setting MIN_CLOCK_LAYER]-$top
-set_global_routing_layer_adjustment $bottom-$top [hfe_setting LAYER_ADJUSTMENT]
+source $::env(HFE_ROOT)/flow/common/route_layers.tcl
+hfe_routing_layers
 global_route
 estimate_parasitics -global_routing
 hfe_read_spef $::env(HFE_SPEF)

@@ -7,8 +7,10 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 # Height of the north band over the bank array. The east strip follows from
-# the 1.5:1 outline and the bank size.
-TOP_BAND_HEIGHT      = 24.0
+# the 1.5:1 outline and the bank size. At 24 um the band's M2 was asked for
+# 101% of the die's capacity and global routing overflowed along the whole
+# band (the top's routing record, section 7).
+TOP_BAND_HEIGHT      = 48.0
 TOP_ASPECT           = 1.5
 TOP_CHANNEL          = 12.0
 # Gap between the reorder macros and the east edge, for the result pins
