@@ -698,8 +698,13 @@ puts [format "HFE-CTS mux shift input %.1f ps behind %d delay buffers, divider o
 # repaired before the slack. Hold is repaired in the next stage with the
 # fast corner alone, because with both corners loaded the divided clock
 # takes the slow latency up to its divider at the fast corner too, and the
-# repair chased hold misses that sign-off does not see.
+# repair chased hold misses that sign-off does not see. The gate copies
+# share their gate's scan enable net, which reached 1.2 ns of slew, so the
+# mode pins are released while the nets are repaired.
+hfe_release_ports {scan_en test_mode}
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
 
 dict for {bank iterm} $bank_clocks {

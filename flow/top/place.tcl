@@ -12,9 +12,39 @@ set block [ord::get_db_block]
 
 # Scan flops stay available for sizing; plain flops do not come back.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*}
-set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Routing estimates use global routing's layers and capacities, with the
+# ceiling layer that opens M7 over the banks.
+set bottom  $::env(TOP_MIN_ROUTING_LAYER)
+set top     $::env(TOP_MAX_ROUTING_LAYER)
+set ceiling $::env(TOP_GR_CEILING_LAYER)
+set_routing_layers -signal $bottom-$ceiling -clock $bottom-$top
+set_global_routing_layer_adjustment $bottom-$top $::env(TOP_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment $ceiling 1.0
 
 set density $::env(TOP_PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Routing strip over the bank array
+# ----------------------------------------------------------------------------
+# About 2,000 bank nets come up through the band's south edge, most of them
+# off M7, and turn there. With cells in the band's first rows, global
+# routing overflowed along that edge, so those rows get a soft blockage.
+# Repair buffers may still be placed in it.
+set array_top   0.0
+set array_right 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TOP_BANK_MASTER)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set array_top   [expr {max($array_top, [$box yMax])}]
+  set array_right [expr {max($array_right, [$box xMax])}]
+}
+set strip_bottom [expr {$array_top + [hfe_top_dbu $::env(TOP_MACRO_HALO)]}]
+set strip_top    [expr {$strip_bottom + [hfe_top_dbu $::env(TOP_BAND_ROUTING_STRIP)]}]
+set strip [odb::dbBlockage_create $block 0 $strip_bottom $array_right $strip_top]
+$strip setSoft
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -23,7 +53,7 @@ set density $::env(TOP_PLACE_DENSITY)
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 hfe_top_place_pins $block
 
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 hfe_save_stage place_global
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,3 @@ TOP_CTS_GATE_GROUP          = 20
 TOP_HOLD_SETUP_GUARD        = 30
 TOP_HOLD_MAX_BUFFER_PERCENT = 40
 
-# Global routing counts M8 with no capacity, so that M7 keeps its tracks
-# over the banks (flow/common/route_layers.tcl); detailed routing stays on
-# M2 to M7
-TOP_GR_CEILING_LAYER        = M8

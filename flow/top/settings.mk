@@ -46,6 +46,9 @@ TOP_SCAN_SLAB        = 10.0
 # Placement
 # ----------------------------------------------------------------------------
 TOP_PLACE_DENSITY    = 0.60
+# Soft placement blockage over the band's first rows above the bank array,
+# where the banks' nets turn from M7 into the band
+TOP_BAND_ROUTING_STRIP = 4.0
 # Longest wire between repeaters; shorter than about 150 adds delay
 TOP_MAX_WIRE         = 150
 # Legalization search, in um across and up
@@ -96,7 +99,11 @@ TOP_TIE_PORTS          = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L
 TOP_MIN_ROUTING_LAYER  = M2
 TOP_MAX_ROUTING_LAYER  = M7
 TOP_MIN_CLOCK_LAYER    = M4
-TOP_LAYER_ADJUSTMENT   = 0.25
+TOP_LAYER_ADJUSTMENT   = 0.15
+# Global routing counts M8 with no capacity, so that M7 keeps its tracks
+# over the banks (flow/common/route_layers.tcl). Detailed routing stays on
+# M2 to M7.
+TOP_GR_CEILING_LAYER   = M8
 
 # ----------------------------------------------------------------------------
 # Fill
