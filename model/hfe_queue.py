@@ -75,7 +75,7 @@ def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_del
 
     # top pipeline
     input_slice = deque()
-    cross = hash1 = hash2 = None
+    cross = hash1 = hash2 = skid = None
     accepted = 0
     accept_cycle = []
 
@@ -112,11 +112,12 @@ def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_del
             output_cycle.append(output_reads.popleft() + 2)
         read_head = present.get(head, 0) == LANES and len(output_reads) < OUTPUT_STAGE_BEATS
 
-        # dispatch check on the beat in hash stage 2
+        # dispatch check on a held beat, else on the one in hash stage 2
+        candidate = skid if skid is not None else hash2
         dispatched = False
-        if hash2 is not None:
+        if candidate is not None:
             counts = [0] * BANKS
-            for bank in beat_banks[hash2]:
+            for bank in beat_banks[candidate]:
                 counts[bank] += 1
             seen = [0] * BANKS if credit_delay else dequeue_pulse
             if outstanding < TAGS and all(credits[b] + seen[b] >= counts[b] for b in range(BANKS)):
@@ -128,9 +129,9 @@ def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_del
         held_pulse = list(dequeue_pulse)
         new_request = [[] for _ in range(BANKS)]
         if dispatched:
-            for lane, bank in enumerate(beat_banks[hash2]):
+            for lane, bank in enumerate(beat_banks[candidate]):
                 credits[bank] -= 1
-                new_request[bank].append((hash2, lane))
+                new_request[bank].append((candidate, lane))
             outstanding += 1
 
         # banks
@@ -179,9 +180,17 @@ def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_del
             head += 1
             outstanding -= 1
 
-        # top pipeline, stalled as a whole by the dispatcher
+        # top pipeline
+        # It moves whenever no beat is held, and a beat that cannot leave
+        # hash stage 2 is held, so the stall reaches it one cycle late.
+        advance = skid is None
+        if skid is not None:
+            if dispatched:
+                skid = None
+        elif hash2 is not None and not dispatched:
+            skid = hash2
         ready = len(input_slice) < 2
-        if hash2 is None or dispatched:
+        if advance:
             hash2 = hash1
             hash1 = cross
             cross = input_slice.popleft() if input_slice else None

@@ -7,7 +7,6 @@ module hfe_cross_builder (
   input  logic         core_reset_n,
   input  logic         scan_en,
   input  logic         advance,
-  input  logic         slice_valid,
   input  logic         slice_beat,
   input  logic [255:0] slice_fields,
   input  logic [23:0]  slice_time,
@@ -17,7 +16,6 @@ module hfe_cross_builder (
   input  logic [3:0]   lane_pair,
   input  logic [15:0]  lane_feature,
   input  logic [255:0] lane_salt,
-  output logic         cross_valid,
   output logic         cross_beat,
   output logic [255:0] cross_keys,
   output logic [15:0]  cross_features,
@@ -60,11 +58,9 @@ module hfe_cross_builder (
   // item control
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      cross_valid <= 1'b0;
       cross_beat  <= 1'b0;
       cross_ticks <= '0;
     end else if (advance) begin
-      cross_valid <= slice_valid;
       cross_beat  <= slice_beat;
       cross_ticks <= slice_ticks;
     end

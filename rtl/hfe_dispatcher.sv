@@ -8,7 +8,6 @@ module hfe_dispatcher #(
   input  logic          clk,
   input  logic          core_reset_n,
   input  logic          scan_en,
-  input  logic          hash_valid,
   input  logic          hash_beat,
   input  logic [255:0]  hash_values,
   input  logic [15:0]   hash_features,
@@ -33,7 +32,24 @@ module hfe_dispatcher #(
   logic            tag_available;
   logic            beat_ready;
   logic            dispatched;
-  logic            fire;
+  logic [7:0]      hash_banks;
+  logic            skid_valid;
+  logic [7:0]      skid_banks;
+  logic            skid_clk;
+  logic            head_beat;
+  logic [7:0]      head_banks;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign hash_banks[2*lane +: 2] = hash_values[64*lane +: 2];
+  end
+
+  // head beat
+  // A beat that has to wait is held in the skid, and the stages behind it
+  // move once more, so their enables come from skid_valid alone and never
+  // see req_dequeue. Only its bank selects are kept, because its data
+  // already stands in the request registers of the banks it sends keys to.
+  assign head_beat  = skid_valid | hash_beat;
+  assign head_banks = skid_valid ? skid_banks : hash_banks;
 
   // credit check
   // Each bank's key count is taken as thresholds (at least 1, 2, 3 or 4
@@ -52,7 +68,7 @@ module hfe_dispatcher #(
 
     always_comb begin
       for (int lane = 0; lane < 4; lane++)
-        lane_hit[lane] = hash_beat & (hash_values[64*lane +: 2] == 2'(bank));
+        lane_hit[lane] = head_beat & (head_banks[2*lane +: 2] == 2'(bank));
       for (int level = 1; level <= 4; level++)
         credit_at_least[level] = (credits[bank] >= 4'(level));
     end
@@ -97,13 +113,31 @@ module hfe_dispatcher #(
   end
 
   // dispatch decision
-  // A tick bubble needs neither credits nor a tag.
   assign tag_available  = !tags_in_flight[7];
   assign beat_ready     = (&bank_ready) & tag_available;
-  assign dispatched     = hash_valid & hash_beat & beat_ready;
-  assign dispatch_stall = hash_valid & hash_beat & !beat_ready;
-  assign advance        = !dispatch_stall;
-  assign fire           = hash_valid & (!hash_beat | beat_ready);
+  assign dispatched     = head_beat & beat_ready;
+  assign dispatch_stall = head_beat & !beat_ready;
+
+  // skid
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= dispatch_stall;
+  end
+
+  hfe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_banks <= hash_banks;
+  end
+
+  assign advance = !skid_valid;
 
   // tags
   always_ff @(posedge clk) begin
@@ -118,6 +152,10 @@ module hfe_dispatcher #(
   end
 
   // request valids and ticks
+  // An item's ticks leave in the cycle in which it comes from the hash
+  // stage, alone if its beat has to wait. Every earlier key has left by
+  // then, so the ticks still reach each bank between the same keys, and
+  // they need neither a credit nor req_dequeue.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       req_valid <= '0;
@@ -125,28 +163,30 @@ module hfe_dispatcher #(
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int lane = 0; lane < 4; lane++)
-          req_valid[4*bank+lane] <= dispatched & (hash_values[64*lane +: 2] == 2'(bank));
-        if (fire)
-          req_ticks[4*bank +: 4] <= hash_ticks;
-        else
+          req_valid[4*bank+lane] <= dispatched & (head_banks[2*lane +: 2] == 2'(bank));
+        if (skid_valid)
           req_ticks[4*bank +: 4] <= 4'd0;
+        else
+          req_ticks[4*bank +: 4] <= hash_ticks;
       end
     end
   end
 
   // request data, one copy per bank
-  // A bank's copy is clocked only when the beat sends it a key, since the
-  // bank reads these fields only under a valid slot. The four copies are on
-  // their own gated clocks, so synthesis keeps them apart and each stands
-  // near its bank's pins.
+  // A bank's copy loads when a beat that sends it a key reaches the head
+  // from the hash stage, whether or not the beat leaves in that cycle. The
+  // bank reads these fields only under a valid slot, and a waiting beat
+  // keeps them until its request, so the gate enables never see
+  // req_dequeue. The four copies are on their own gated clocks, so
+  // synthesis keeps them apart and each stands near its bank's pins.
   logic [3:0] bank_load;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_load[bank] = 1'b0;
       for (int lane = 0; lane < 4; lane++)
-        bank_load[bank] = bank_load[bank] | (hash_values[64*lane +: 2] == 2'(bank));
-      bank_load[bank] = bank_load[bank] & dispatched;
+        bank_load[bank] = bank_load[bank] | (hash_banks[2*lane +: 2] == 2'(bank));
+      bank_load[bank] = bank_load[bank] & hash_beat & !skid_valid;
     end
   end
 

@@ -7,13 +7,11 @@ module hfe_hash (
   input  logic         core_reset_n,
   input  logic         scan_en,
   input  logic         advance,
-  input  logic         cross_valid,
   input  logic         cross_beat,
   input  logic [255:0] cross_keys,
   input  logic [15:0]  cross_features,
   input  logic [23:0]  cross_time,
   input  logic [3:0]   cross_ticks,
-  output logic         hash_valid,
   output logic         hash_beat,
   output logic [255:0] hash_values,
   output logic [15:0]  hash_features,
@@ -24,7 +22,6 @@ module hfe_hash (
   localparam logic [63:0] MIX_C0 = 64'h9E37_79B9_7F4A_7C15;
   localparam logic [63:0] MIX_C1 = 64'hC2B2_AE3D_27D4_EB4F;
 
-  logic         first_valid;
   logic         first_beat;
   logic [255:0] first_values;
   logic [15:0]  first_features;
@@ -52,11 +49,9 @@ module hfe_hash (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      first_valid <= 1'b0;
       first_beat  <= 1'b0;
       first_ticks <= '0;
     end else if (advance) begin
-      first_valid <= cross_valid;
       first_beat  <= cross_beat;
       first_ticks <= cross_ticks;
     end
@@ -89,11 +84,9 @@ module hfe_hash (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      hash_valid <= 1'b0;
       hash_beat  <= 1'b0;
       hash_ticks <= '0;
     end else if (advance) begin
-      hash_valid <= first_valid;
       hash_beat  <= first_beat;
       hash_ticks <= first_ticks;
     end

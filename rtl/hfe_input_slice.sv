@@ -14,13 +14,13 @@ module hfe_input_slice (
   input  logic         stamp_tick,
   input  logic         advance,
   output logic         accepted,
-  output logic         slice_valid,
   output logic         slice_beat,
   output logic [255:0] slice_fields,
   output logic [23:0]  slice_time,
   output logic [3:0]   slice_ticks
 );
 
+  logic         slice_valid;
   logic         skid_valid;
   logic [255:0] skid_fields;
   logic [23:0]  skid_time;

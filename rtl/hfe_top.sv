@@ -217,18 +217,15 @@ module hfe_top (
   logic [4:0]   active_epoch_shift;
   logic         advance;
   logic         beat_accepted;
-  logic         slice_valid;
   logic         slice_beat;
   logic [255:0] slice_fields;
   logic [23:0]  slice_time;
   logic [3:0]   slice_ticks;
-  logic         cross_valid;
   logic         cross_beat;
   logic [255:0] cross_keys;
   logic [15:0]  cross_features;
   logic [23:0]  cross_time;
   logic [3:0]   cross_ticks;
-  logic         hash_valid;
   logic         hash_beat;
   logic [255:0] hash_values;
   logic [15:0]  hash_features;
@@ -260,7 +257,6 @@ module hfe_top (
     .stamp_tick    (stamp_tick),
     .advance       (advance),
     .accepted      (beat_accepted),
-    .slice_valid   (slice_valid),
     .slice_beat    (slice_beat),
     .slice_fields  (slice_fields),
     .slice_time    (slice_time),
@@ -272,7 +268,6 @@ module hfe_top (
     .core_reset_n   (core_reset_n),
     .scan_en        (scan_en),
     .advance        (advance),
-    .slice_valid    (slice_valid),
     .slice_beat     (slice_beat),
     .slice_fields   (slice_fields),
     .slice_time     (slice_time),
@@ -282,7 +277,6 @@ module hfe_top (
     .lane_pair      (lane_pair),
     .lane_feature   (lane_feature),
     .lane_salt      (lane_salt),
-    .cross_valid    (cross_valid),
     .cross_beat     (cross_beat),
     .cross_keys     (cross_keys),
     .cross_features (cross_features),
@@ -295,13 +289,11 @@ module hfe_top (
     .core_reset_n   (core_reset_n),
     .scan_en        (scan_en),
     .advance        (advance),
-    .cross_valid    (cross_valid),
     .cross_beat     (cross_beat),
     .cross_keys     (cross_keys),
     .cross_features (cross_features),
     .cross_time     (cross_time),
     .cross_ticks    (cross_ticks),
-    .hash_valid     (hash_valid),
     .hash_beat      (hash_beat),
     .hash_values    (hash_values),
     .hash_features  (hash_features),
@@ -337,7 +329,6 @@ module hfe_top (
     .clk            (clk),
     .core_reset_n   (core_reset_n),
     .scan_en        (scan_en),
-    .hash_valid     (hash_valid),
     .hash_beat      (hash_beat),
     .hash_values    (hash_values),
     .hash_features  (hash_features),
