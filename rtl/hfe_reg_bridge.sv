@@ -5,6 +5,7 @@
 module hfe_reg_bridge (
   input  logic         clk,
   input  logic         register_port_reset_n,
+  input  logic         scan_en,
   input  logic         cfg_phase,
   input  logic         request_toggle,
   input  logic         request_write,
@@ -23,17 +24,19 @@ module hfe_reg_bridge (
   input  logic [127:0] reg_rdata
 );
 
-  logic       seen_toggle;
-  logic       issue;
-  logic [2:0] stage;
-  logic       access_local;
-  logic [1:0] read_bank;
-  logic [31:0] selected_rdata;
+  logic         seen_toggle;
+  logic         issue;
+  logic [4:0]   stage;
+  logic         access_local;
+  logic         capture_clk;
+  logic [127:0] captured_rdata;
+  logic [31:0]  selected_rdata;
 
   // issue
   // An access starts at the edge where cfg_clk rises, so the banks answer
-  // two cycles later in a core cycle that follows a cfg_clk edge, which is
-  // when a transfer register may load.
+  // two cycles later in a core cycle that follows a cfg_clk edge. A
+  // transfer register may load only in such a cycle, which is why the
+  // response below waits two cycles after the capture and not one.
   assign issue = (request_toggle != seen_toggle) & !cfg_phase;
 
   always_ff @(posedge clk) begin
@@ -44,7 +47,7 @@ module hfe_reg_bridge (
     end else begin
       if (issue)
         seen_toggle <= request_toggle;
-      stage <= {stage[1:0], issue};
+      stage <= {stage[3:0], issue};
       if (issue & !request_local)
         reg_valid <= request_banks;
       else
@@ -60,34 +63,41 @@ module hfe_reg_bridge (
       reg_wdata    <= request_wdata;
       access_local <= request_local;
       local_index  <= request_address[5:0];
-      if (request_banks[0])
-        read_bank <= 2'd0;
-      else if (request_banks[1])
-        read_bank <= 2'd1;
-      else if (request_banks[2])
-        read_bank <= 2'd2;
-      else
-        read_bank <= 2'd3;
     end
   end
 
-  assign selected_rdata = reg_rdata[32*read_bank +: 32];
+  // read data capture
+  // Every bank's answer is registered on its own, so that the wire from a
+  // lower bank's pins gets a cycle to itself. A read goes to one bank, and
+  // a bank drives reg_rdata to 0 for a write and in every other cycle, so
+  // an OR of the four is the answer.
+  hfe_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    captured_rdata <= reg_rdata;
+  end
+
+  assign selected_rdata = captured_rdata[31:0] | captured_rdata[63:32]
+                        | captured_rdata[95:64] | captured_rdata[127:96];
 
   // transfer registers to cfg_clk
   always_ff @(posedge clk) begin
     if (!register_port_reset_n) begin
       response_toggle <= 1'b0;
-    end else if (stage[2]) begin
+    end else if (stage[4]) begin
       response_toggle <= seen_toggle;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
+    if (stage[4]) begin
       if (access_local)
         response_rdata <= local_rdata;
-      else if (reg_write)
-        response_rdata <= '0;
       else
         response_rdata <= selected_rdata;
     end

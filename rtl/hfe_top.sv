@@ -189,6 +189,7 @@ module hfe_top (
   hfe_reg_bridge u_reg_bridge (
     .clk                   (clk),
     .register_port_reset_n (register_port_reset_n),
+    .scan_en               (scan_en),
     .cfg_phase             (cfg_phase),
     .request_toggle        (request_toggle),
     .request_write         (request_write),
