@@ -254,3 +254,35 @@ specification's expiry flags, in-order ticks and reset rules.
      - Grid trials (runs/bank_routing.rst section 7); the bank's global route
        with the new grid has no overflow. The bank's whole sign-off run on
        the new grid is not yet made.
+   * - R24
+     - high
+     - Each bank's ``req_dequeue`` arrives about 440 ps after the bank's
+       clock pin and selected the credit check, whose outcome enabled the
+       input slice, cross builder and hash unit (clock-gate enables over
+       about 600 registers) and the four request-copy gates. After the top's
+       clock tree at SS, ``u_bank2/req_dequeue`` missed the input slice's
+       skid gate enable by 218 ps and the request gates by 126 ps, with about
+       750 ps of top logic and wire against the 40% of the period that the
+       bank's output budget leaves.
+     - The upstream stages advance on a registered enable. A beat that has to
+       wait moves to a one-entry skid of its bank selects, while its data
+       stays in the request copies, which now load when a beat reaches the
+       head whether or not it leaves, and its ticks are sent at that point.
+       ``req_dequeue`` reaches only the credits, tags, request valids and the
+       skid flag. Queue depth, latency and the bank are unchanged.
+     - ``test=workload`` (3.583 keys per cycle), ``test=peak`` (4.0, latency
+       17, no dispatch stall), ``test=time`` and ``test=backpressure`` (ticks
+       of waiting beats); queueing model with the skid. Timing of the top is
+       to be checked at its next placement and clock tree.
+   * - R25
+     - high
+     - A lower bank's registered ``reg_rdata`` crossed about 250 um to the
+       bridge through the read-bank select into the response register in one
+       cycle, which missed by 189 ps at placement with a 48 um north band.
+     - Each bank's read data is registered in the top before an OR of the
+       four (a bank drives 0 outside a read's answer), and the response
+       registers load two cycles later, keeping the ``cfg_clk`` phase rule.
+       A bank access takes one ``cfg_clk`` cycle longer.
+     - ``test=resets`` (accesses across each reset at 14 offsets),
+       ``test=config`` and every register check of the bench. Placement of
+       the top is to be repeated.

@@ -83,7 +83,7 @@ Port                   Width  Dir   Description
 ``reg_addr``           8      in    word address inside the bank
 ``reg_wdata``          32     in    write data
 ``reg_rvalid``         1      out   one-cycle pulse, two cycles after ``reg_valid``
-``reg_rdata``          32     out   read data, valid with ``reg_rvalid`` (0 for a write)
+``reg_rdata``          32     out   read data with ``reg_rvalid`` (0 for a write), else 0
 ``bist_run``           1      in    memory BIST request, held high for the whole run
 ``bist_done``          1      out   high once the run has ended, while ``bist_run`` is high
 ``bist_fail``          5      out   fail per macro: rows 0 to 3, then the timestamp table
@@ -96,7 +96,11 @@ A request slot whose ``req_valid`` bit is low carries no key. The bank enqueues
 the valid slots of one request in lane order. The keys of one request come from
 one input beat, so they share one tag and one timestamp. ``req_hash``,
 ``req_feature``, ``req_tag`` and ``req_time`` are read only where a slot is
-valid; the top loads them only for a request that carries a key. While ``rst_n`` is low or
+valid. The top changes them only to the data of a beat that sends the bank a
+key, which can happen one or more cycles before that beat's request, with no
+slot valid in between. ``req_ticks`` can likewise come alone, ahead of the
+request of the beat whose ticks they are. The top relies on ``reg_rdata``
+being 0 in every cycle but a read's answer. While ``rst_n`` is low or
 ``bist_run`` is high the bank drops every key and pending tick, clears its
 expiry flags and statistics, and holds ``res_valid`` and ``req_dequeue`` low.
 The register port is reset only by ``cfg_rst_n``, and ``reg_rvalid`` follows

@@ -236,7 +236,7 @@ Stage                Level   Cycles  Work
 Input slice          top     1       two-entry register slice, ``s_axis_tready`` from a flop
 Cross builder        top     1       per lane: field or pair, XOR lane salt
 Hash unit            top     2       the mix of section 2.4
-Dispatcher           top     1       whole-beat credit and tag check, request register
+Dispatcher           top     1       whole-beat credit and tag check, request register, skid
 Request queue        bank    1       four enqueue ports, one dequeue, ``REQ_QUEUE_DEPTH`` entries
 Row hash             bank    2       five seeded hashes on the fold
 Read-modify-write    bank    1       read data, forward, flags, decay, increment, write
@@ -252,6 +252,16 @@ Total                        17      three cycles spare
 The row-index multiply may start as early as the row hash stage, because it
 needs only ``h`` and the feature. The stage boundaries above fix the latency,
 not where each gate sits.
+
+The input slice, cross builder and hash unit advance together on one
+registered enable. A beat that cannot be dispatched from the hash stage is
+moved to a one-entry skid at the dispatcher, and the stages behind it advance
+once more and then wait until the skid is empty. The skid holds only the
+beat's four bank selects, because its data is already in the request
+registers (section 3.2). The stall therefore reaches the upstream stages one
+cycle after the credit check, and ``req_dequeue`` reaches only the
+dispatcher's credits, tags, request valids and skid flag. A beat that is not
+stalled passes the skid by, so the latency and the peak rate are unchanged.
 
 3.2 Request bus and credits
 ---------------------------
@@ -274,10 +284,19 @@ time              24     once: ``T`` modulo 2\ :sup:`24`
 The four slots make 276 bits and the shared fields 31. The tag and time are
 sent once because every key of a request comes from one beat; one pin for
 each keeps the top's driver of a lower bank to one load. Each bank's copy of
-the request data loads only when the beat sends that bank a key, so the four
-copies stay apart in synthesis and each stands near its own bank. ``req_ticks`` (4 bits, epoch tick count in bits
-1:0 and stamp tick count in bits 3:2) rides with every request, with or
-without keys, and applies ahead of the request's keys.
+the request data loads when a beat that sends that bank a key comes from the
+hash stage to the head of the dispatcher, whether or not the beat is
+dispatched in that cycle, so the four copies stay apart in synthesis and each
+stands near its own bank. A beat that waits keeps its copies unchanged until
+it is dispatched, since no other beat reaches the head before it. The copy's
+clock-gate enable therefore does not depend on the credit check.
+
+``req_ticks`` (4 bits, epoch tick count in bits 1:0 and stamp tick count in
+bits 3:2) is sent in the cycle in which an item comes from the hash stage to
+the head: with the beat's keys when it is dispatched in that cycle, and alone
+when it has to wait. Every earlier key has been dispatched by then, so the
+ticks reach each bank between the same keys as they would with the beat, and
+they apply ahead of its keys.
 
 The credit loop is three cycles. The credit check runs in the dispatch cycle,
 the request register loads at its end, the queue entry is written one cycle
@@ -465,6 +484,16 @@ events are. The register map and the rules for concurrent accesses are in the
 interface specification. Registers that change results are written only while
 ``STATUS.idle`` reads 1 (nothing accepted and not yet returned).
 
+The bridge starts a bank access in the core cycle that ends at a rising
+``cfg_clk`` edge, and the bank answers two cycles later. Each bank's
+``reg_rdata`` is registered in the top at that answer, near the bank's pins,
+because a lower bank's pins are about 250 um from the bridge. A read goes to
+one bank and every other bank drives 0, so the four registers are joined by an
+OR. The response registers that ``cfg_clk`` samples load two cycles after the
+capture, in a core cycle that follows a ``cfg_clk`` edge (section 4.1), so a
+bank access takes one ``cfg_clk`` cycle longer than with the read data taken
+straight from the bank's pins.
+
 7. Floorplan, clocking and power
 ================================
 
@@ -552,10 +581,10 @@ shares it as 1.8% at the top and 0.6% in a bank.
 8. Throughput model
 ===================
 
-The project's cycle-level queueing model follows the RTL's credit loop, bank
-queue, bank result credit, ``res_ready`` rule, lane queues and reorder output
-cycle for cycle. Its figures for each ``REQ_QUEUE_DEPTH`` are recorded with the
-runs, and the depth is set from them.
+The project's cycle-level queueing model follows the RTL's dispatcher skid,
+credit loop, bank queue, bank result credit, ``res_ready`` rule, lane queues
+and reorder output cycle for cycle. Its figures for each ``REQ_QUEUE_DEPTH``
+are recorded with the runs, and the depth is set from them.
 
 8.1 Protocol models
 -------------------

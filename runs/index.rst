@@ -48,6 +48,7 @@ top, clean checkout         placement       -24.2     -74.9       +11.5      -- 
 top, clean checkout         clock tree      -232.2    -31,461.2   -28.0      --        --     --              clean_build.rst
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
+top, stall RTL              synthesis       --        --          --         --        --     32,519 cells    top_stall_rtl.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

@@ -41,7 +41,7 @@ off.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` in CI, runs/bench.rst |
 | Line and branch coverage | at least 90% | 100% at both levels | `make coverage` in CI, runs/bench.rst |
 | `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 38,995 (35,318) | `make bank-synth`, `signoff run --only size` |
-| `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 32,980 (29,864) | `make top-synth`, runs/top_placement.rst |
+| `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 32,519 (29,436) | `make top-synth`, record "Dispatch stall and register read data" |
 | `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -27.2 ps | `make bank-place`, runs/bank_routing.rst |
 | `hfe_bank` clock tree, global route | per the specification | 205 to 285 ps, 80 ps skew, WNS -35.7 ps at global route, no overflow | `make signoff-bank` stages, runs/bank_routing.rst section 5 |
 | `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (5,492 s, 8 threads); setup -21.6 ps at SS, hold +1.8 ps at FF, 16 slew misses | same, runs/bank_routing.rst section 5 |
@@ -97,7 +97,7 @@ The Murphi models need the Debian package `rumur`.
 - The bank is 38,995 cells after synthesis against a planned 24,000. The
   expiry flags (2,048 flip-flops, about 9,000 cells) and the 16-entry feature
   table account for most of the difference. Nothing was padded or cut.
-- The top's own logic is 29,864 cells against a ceiling of 30,000, with little
+- The top's own logic is 29,436 cells against a ceiling of 30,000, with little
   room for RTL change.
 - Four mutants survive (runs/bench.rst). One (`top_index[2]`) is equivalent,
   and three cannot be seen at the ports: the BIST read enable, bit 30 of
@@ -119,14 +119,18 @@ The Murphi models need the Debian package `rumur`.
   +3.0 ps, short of its 10 ps margin (47 minutes of detailed routing); on the earlier chain it took setup from
   -29.6 to -25.9 ps and hold from -0.0 to +1.5 ps after extraction, and its
   detailed route swept the whole die (51 minutes).
-- The top's worst setup paths after the clock tree run from a bank's
+- The top's worst setup paths after the clock tree ran from a bank's
   `req_dequeue` through the dispatcher's credit logic to the clock-gate
-  enables of the request copies and of the input slice (-218.5 ps at SS):
-  the top's part of that path is deeper than the 40% of the period that the
-  bank's output budget leaves it. The queueing model shows that a
-  registered credit return would need two more request-queue entries a
-  bank (3.467 keys per cycle at the built depth of 11, 3.571 at 13;
-  runs/queue_model.rst section 7), so it was not made.
+  enables of the request copies and of the input slice (-218.5 ps at SS),
+  deeper than the 40% of the period that the bank's output budget leaves
+  the top. A registered credit return would need two more request-queue
+  entries a bank (runs/queue_model.rst section 7). The RTL now holds a
+  waiting beat in a skid at the dispatcher instead, so `req_dequeue`
+  reaches only the dispatcher's own registers, and it registers each bank's
+  read data before the bridge's select (record "Dispatch stall and register
+  read data"). The top
+  has not been placed or given its clock tree since, so neither path is
+  measured yet.
 - The top's global route overflowed and had not cleared after 19 of its 50
   extra iterations (68 minutes in the stage); it was stopped, so the top's detailed
   route, GDS and whole `signoff` run are not reached. Hold repair at FF added
@@ -138,8 +142,8 @@ The Murphi models need the Debian package `rumur`.
   no capacity (M7 then opens over the banks) and a 48 um band, the
   overflow fell from 450,045 to 76,134, what is left lying along the upper
   banks' north edges; the 48 um band also took placed slack from -30.5 to
-  -188.7 ps on the register read-data chain across the banks. Neither
-  change is committed yet.
+  -188.7 ps on the register read-data chain across the banks, which the
+  RTL now registers per bank. Neither change is committed yet.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
