@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. top_stall_rtl.rst : dispatch stall and register read data taken off bank pins
+.. top_stall_rtl.rst : dispatch stall and register read data off bank pins
 .. ===========================================================================
 
 =========================================
@@ -9,8 +9,8 @@ Dispatch stall and register read data
 1. Cause
 ========
 
-The top's clock tree run at SS (top routing record, section 6.4) failed on
-paths that start at a bank output and end deep in the top. A bank's
+The top's clock tree runs at SS (top routing record, sections 6.3 and 6.4)
+failed on paths that start at a bank output and end deep in the top. A bank's
 ``req_dequeue`` is registered in the bank but reaches its pin about 440 ps
 after the bank's clock pin. It selected the dispatcher's credit check, whose
 outcome was both the enable of every upstream stage (``advance``, about 600
@@ -107,10 +107,40 @@ survivor appeared, so no test was added.
 
 The RTL adds 139 flip-flops (128 read-data registers, nine in the skid and
 two in the bridge's stage counter) and removes five (three valid flags and
-two read-bank bits). The netlist holds 133 more, and logic fell by 428
-cells. The netlist is flat, so the count gives no split by module. The likely cause is that the mapper no longer has
+two read-bank bits). The netlist holds 133 more, because synthesis merges
+the statistics' stall event register with ``skid_valid``, which takes the
+same value. Logic fell by 428 cells. The netlist is flat, so the count gives no split by module. The likely cause is that the mapper no longer has
 to speed up the path from ``req_dequeue`` to the stage enables, which it
 upsized and duplicated before.
+
+``scripts/fanout_cone.py`` lists the register and clock-gate pins that a net
+reaches through logic alone in the synthesized netlist. Run on both
+netlists with the SS Liberty files, it gives:
+
+=========================================  ===================  ===================
+Nets traced                                Before               After
+=========================================  ===================  ===================
+``req_dequeue[3:0]``, register D pins      86, in 5 modules     48, dispatcher only
+``req_dequeue[3:0]``, clock-gate enables   9                    0
+``reg_rdata[127:0]``, endpoints            32 response bits     128 capture bits
+=========================================  ===================  ===================
+
+Before, the pulse reached the gates of the input slice, cross builder, hash
+unit and request copies and every tick and valid register of those stages.
+After, it ends at the credits (16), request valids (16), tag counter (8),
+next tag (7) and ``skid_valid``. Each ``reg_rdata`` bit now goes straight
+to the D pin of its capture register, with no logic between.
+
+.. code-block:: text
+
+   python3 scripts/fanout_cone.py build/hfe_top/synth.v req_dequeue \
+       --liberty '$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*'
+       16  DFF  D     u_dispatcher.credits*
+       16  DFF  D     u_dispatcher.req_valid*
+        8  DFF  D     u_dispatcher.tags_in_flight*
+        7  DFF  D     u_dispatcher.next_tag*
+        1  DFF  D     u_dispatcher.skid_valid
+       48  endpoints from 4 nets
 
 4. Not run
 ==========

@@ -89,7 +89,7 @@ The Murphi models need the Debian package `rumur`.
 | `flow/`, `mk/` | synthesis settings and the own OpenROAD stages |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review |
-| `scripts/` | own checks (scan shift, four-state reset, Vt share, clock tree, IR at 1.25 times), netlist and congestion report tools |
+| `scripts/` | own checks (scan shift, four-state reset, Vt share, clock tree, IR at 1.25 times), netlist, fan-out cone and congestion report tools |
 | `runs/` | run table and records |
 
 ## Open items
