@@ -225,20 +225,22 @@ specification's expiry flags, in-order ticks and reset rules.
        places 37,772. In the 24 um band the global router asks M2 alone for
        101% of its capacity, and horizontal demand over capacity reaches 2.5
        in the band's middle.
-     - Open. A 48 um band (die 375.030 x 250.020 um at 1.5:1) took the
-       overflow to a sixth in trials; not yet committed, since it lengthens
-       the register read-data chain across the banks.
+     - The band is 48 um (die 375.030 x 250.020 um at 1.5:1), with a soft
+       placement blockage over its first 4 um above the bank array, where
+       the bank nets turn into the band. The register read data, which the
+       taller band lengthened, is registered beside the banks (R25).
      - Single global routes of placed databases (runs/top_routing.rst
-       section 7).
+       sections 7 and 8).
    * - R22
      - high
      - With M7 as its top layer, the global router takes every M7 gcell over
        a bank as full, so the plan's route for the lower banks' nets, north
        over the upper banks on M7, does not exist for it, and those nets run
        over the banks on M5 as overflow.
-     - Open. M8 in the router's layer range at no capacity, with detailed
-       routing held to M7, opened M7 over the banks in trials (M7 usable
-       resource from 663,783 to 1,073,040 gcell tracks, M8 unused).
+     - M8 is in the global router's layer range at no capacity, and
+       detailed routing is held to M7 (the top's ``TOP_GR_CEILING_LAYER``).
+       In trials this opened M7 over the banks (M7 usable resource from
+       663,783 to 1,073,040 gcell tracks, M8 unused).
      - Gcell capacity and usage read from the database after global routing
        (runs/top_routing.rst section 7.2).
    * - R23
@@ -251,9 +253,8 @@ specification's expiry flags, in-order ticks and reset rules.
        own IR check on the final database with that grid read 0.549% against
        0.75% at 1.25 times power (3.291% before). The plan's bank grid gains
        the M2 rails.
-     - Grid trials (runs/bank_routing.rst section 7); the bank's global route
-       with the new grid has no overflow. The bank's whole sign-off run on
-       the new grid is not yet made.
+     - The bank's whole sign-off run on the new grid: 0.44% (VDD) and 0.47%
+       (VSS) against 0.6% (runs/bank_routing.rst section 8).
    * - R24
      - high
      - Each bank's ``req_dequeue`` arrives about 440 ps after the bank's

@@ -374,3 +374,76 @@ The new grid routes globally without overflow and costs about 11 ps of
 setup at global route. It is committed; the bank's detailed route, ECO,
 final database, views and whole sign-off run with it are not yet made, so
 the figures of sections 5 and 6 are of the old grid.
+
+8. The new grid to GDS and sign-off
+===================================
+
+8.1 Run
+-------
+
+The bank was taken from the global route of section 7.1 through detailed
+route, fill, extraction, the ECO stage, the final database, the three timing
+views (one session a corner), the GDS and the picture in a second checkout of
+the same flow, 8 threads, and the result was placed in the build folder.
+Global route was run again first, with the routing layers now set by
+``flow/common/route_layers.tcl``; the bank names no ceiling layer, and the
+stage read exactly as before (-46.6 ps, no overflow, 919 s). The whole
+``signoff run signoff/hfe_bank.toml --record`` then ran on it (8 cores,
+1,538 s), followed by the own checks on the final database.
+
+8.2 Figures
+-----------
+
+The table compares the committed old-grid chain (sections 5 and 6) with the
+new grid.
+
+=======================================  ==================  ==================
+Figure                                   Old grid            New grid
+=======================================  ==================  ==================
+Detailed route (s), violations           5,492, 0            6,685, 0
+Extracted before the ECO, setup at SS    -21.6 ps            -29.0 ps
+Extracted before the ECO, hold at FF     +1.8 ps             +5.6 ps
+ECO stage (repair and route, s)          --                  670 + 4,269
+Final setup WNS at SS (sign-off)         -15.1 ps, 57 ends   -53.9 ps, 280 ends
+Final hold WNS (sign-off)                +3.0 ps             +6.8 ps
+IR drop, VDD / VSS (sign-off)            2.63% / 2.52%       0.44% / 0.47%
+DRC markers (sign-off deck)              55 (V1.S.3)         0
+Power, workload at TT                    48.2 mW             48.4 mW
+Clock tree (own check), skew             182 to 257, 75.2    234 to 287, 52.9
+SLVT share (own check)                   24.0%               24.5%
+Core utilization (own check)             62.3%               62.4%
+=======================================  ==================  ==================
+
+The grid clears both IR rows and the V1 corner-spacing markers. The first
+sign-off run on the new grid ended SIGNOFF FAIL only because the pending
+rows for ir and drc no longer had a miss under them; those rows were
+removed and the run repeated (1,512 s): SIGNOFF OPEN, 26 checks pass and
+slack is open (runs/hfe_bank_signoff.txt). The own IR check at 1.25 times
+the workload's power with each macro at 2.5 mW (``make check-ir-bank``)
+then read 0.552% (VDD) and 0.592% (VSS) against the bank's 0.75%.
+
+.. code-block:: text
+
+   PASS  ir  drop/VDD: 0.44186 % (at most 0.6), 3.09 mV at u_stamp_sram_u_macro_clkbuf
+   PASS  ir  drop/VSS: 0.47386 % (at most 0.6), 3.32 mV at u_stamp_sram_u_macro_clkbuf
+   OPEN  slack  setup/func/SS: -0.053913 ns, req_valid[0] to u_queue/g_entry[3].stored[23]$_DFF_P_/D;
+                280 of 13984 endpoints miss
+
+8.3 Setup
+---------
+
+Setup is worse on the new grid. The worst path runs from ``req_valid[0]``
+through the queue's write select into the entries, where a BUFx24 drives 45
+loads and one AO222 input sees 172 ps of wire.
+
+.. code-block:: text
+
+   45   57.9   19.2   35.4  894.0 v u_queue/place3020/Y (BUFx24_ASAP7_75t_L)
+    1    0.7   30.0  172.5 1066.5 v u_queue/_4475_/Y (AO222x2_ASAP7_75t_SL)
+                           -50.8   slack (VIOLATED)
+
+The M2 rails take a track from every row edge, and the detailed route took
+22% longer. The ECO repairs on global-route estimates and judged its result
+at -55.1 ps there; the extracted result is -53.9 ps. A second ECO round on
+extracted parasitics, or a split of the write select's fan-out, is the next
+step. The miss stands in ``signoff/pending``.

@@ -46,6 +46,17 @@ top, 48 um, density 0.40    GR, no repair   --        --          --         116
 bank, clean checkout        signoff         -15.1     --          +3.0       --        55     62.3% of core   clean_build.rst
 top, clean checkout         placement       -24.2     -74.9       +11.5      --        --     --              clean_build.rst
 top, clean checkout         clock tree      -232.2    -31,461.2   -28.0      --        --     --              clean_build.rst
+bank, new grid              global route    -46.6     -8,158.6    +7.0       0         --     62.2% of core   bank_routing.rst
+bank, new grid              detailed route  -29.0     --          +5.6       --        0      --              bank_routing.rst
+bank, new grid              signoff         -53.9     --          +6.8       --        0      62.4% of core   bank_routing.rst
+top, 48 um band, M8 (t48)   clock tree      -187.7    -25,070.3   +4.5       --        --     +5,131 buffers  top_routing.rst
+top, 48 um band, M8 (t48)   GR, no repair   --        --          --         89,170    --     --              top_routing.rst
+top, strip (t48h)           GR, no repair   --        --          --         13,499    --     --              top_routing.rst
+top, committed (t48c)       placement       -168.5    -3,829.1    +11.5      --        --     --              top_routing.rst
+top, committed (t48c)       clock tree      -287.3    -62,470.1   -24.5      --        --     +6,477 buffers  top_routing.rst
+top, committed (t48c)       GR, no repair   --        --          --         25,754    --     --              top_routing.rst
+top, skid RTL (t48n)        placement       -33.9     -395.0      +11.6      --        --     32,519 cells    top_routing.rst
+top, skid RTL (t48n)        clock tree      -68.8     -3,125.2    -34.5      --        --     +6,469 buffers  top_routing.rst
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 top, stall RTL              synthesis       --        --          --         --        --     32,519 cells    top_stall_rtl.rst

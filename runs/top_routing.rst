@@ -496,3 +496,93 @@ for the next run:
 - A taller band lengthens the register read-data select chain across the
   banks (-188.7 ps placed); that path has to be shortened in the RTL or
   placed by the banks.
+
+8. Taller band, M7 opened, routing strip
+========================================
+
+8.1 Changes
+-----------
+
+The north band is now 48 um (``TOP_BAND_HEIGHT``), which makes the die
+375.030 x 250.020 um, and the bump feed points of the top's sign-off
+configuration were written again from the new bump sites. Global routing
+counts M8 with no capacity (``TOP_GR_CEILING_LAYER``, applied by
+``flow/common/route_layers.tcl`` in the global route and ECO stages), and
+detailed routing stays on M2 to M7. Placement estimates its routes on the
+same layers and is routability-driven, and a soft placement blockage covers
+the band's first 4 um above the bank array (``TOP_BAND_ROUTING_STRIP``), so
+that the bank nets arriving off M7 can turn there. The layer adjustment is
+0.15 in place of 0.25. The clock stage releases the mode pins while it
+repairs nets, because the gate copies shared their gate's scan-enable net
+at up to 1,233 ps of slew (344 slew misses after the tree, 54 after).
+
+8.2 Single global routes
+------------------------
+
+Each figure below is the total overflow of one global route with
+``-congestion_iterations 0`` and ``-allow_congestion`` (2 threads, scratch
+folders), M8 at no capacity. "Per layer" is 0.25 on M2, 0.15 on M3 and 0.10
+on M4 to M7.
+
+=================================================  ==============  =========
+Database                                           Adjustment      Overflow
+=================================================  ==============  =========
+48 um band, placed (section 7)                     0.25            76,134
+same, after the tree and 5,131 hold buffers        0.25            89,170
+same, after the tree and hold buffers              per layer       51,467
+routability-driven placement                       0.25            69,545
+routability-driven placement                       per layer       38,084
+routability-driven, 4 um strip                     per layer       14,493
+routability-driven, 4 um strip                     0.15            13,499
+committed flow, after the tree and hold buffers    0.15            25,754
+=================================================  ==============  =========
+
+The lower adjustment adds about 13% of horizontal capacity on M4 and M6.
+The strip removed most of the overflow along the upper banks' north edge.
+In the committed flow's database after the tree, 16,047 of the overflow is
+in the band, mostly between x = 48 and 144 um (input slice, cross builder,
+hash unit and the request copies of ``u_bank0`` and ``u_bank2``) and
+between y = 192 and 224 um. The rest is single gcells over ``u_bank0`` and
+``u_bank1``, where M7 columns under the top's straps hold 3 tracks.
+
+8.3 Runs of the committed flow
+------------------------------
+
+Three chains ran in scratch build folders on the views of the bank routed
+with its old grid (bank routing record, sections 5 and 7): the 48 um band with
+only the ceiling layer (``t48``), the committed flow on the RTL of the time
+(``t48c``), and the committed flow on the RTL with the dispatcher skid and
+registered register read data (``t48n``, dispatch stall record). Placement
+ran on 3 or 4 threads and the clock stages on 6 or 4.
+
+=========================================  ============  ============  ============
+Figure (SS setup, FF hold)                 t48           t48c          t48n
+=========================================  ============  ============  ============
+Placed setup WNS (ideal clocks)            -188.7 ps     -168.5 ps     -33.9 ps
+Setup WNS after the clock stages           -187.7 ps     -287.3 ps     -68.8 ps
+Endpoints missing setup                    318           881           167
+Hold WNS after repair                      +4.5 ps       -24.5 ps      -34.5 ps
+Hold buffers                               5,131         6,477         6,469
+Bank clock pins                            251 to 277    262 to 299    255 to 290
+Registers on clk                           189 to 569    212 to 589    158 to 606
+Registers on cfg_clk                       550 to 569    575 to 589    572 to 591
+Slew misses after the clock stages         344           54            48
+=========================================  ============  ============  ============
+
+With the old RTL the worst paths are the ones the skid removes
+(``u_bank3/req_dequeue`` to the request gate copies, -287.3 ps). With the
+new RTL the worst path ends at the dispatcher's own registers:
+
+.. code-block:: text
+
+   Startpoint: u_bank3 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_dispatcher.credits[1]$_SDFFE_PN1P_
+                               -68.8   slack (VIOLATED)
+
+``u_bank3``'s clock pin at 299.2 ps in ``t48c`` breaks the specification's
+295 ps, and in ``t48n`` the latest registers reach 605.7 ps against 595 ps.
+Both are on the bank's old views, whose clock pin takes 156 ps of slew from
+the top's trunk.
+
+The global route of ``t48`` ran more than 30 of its 50 extra iterations in
+an hour without reporting an end and was stopped.

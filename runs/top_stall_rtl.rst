@@ -153,3 +153,23 @@ the next clock-tree run. The ``size`` check of ``signoff`` needs the bank's
 views, which this build folder does not have, and was not run. Gate-level
 simulation, the four-state reset simulation and the scan shift simulation
 were not run on the new netlist.
+
+5. Measured after placement and the clock tree
+==============================================
+
+The new RTL was then synthesized, placed and given its clock stages by the
+committed top flow in a scratch build folder (chain ``t48n`` of the top
+routing record, section 8.3, on the views of the bank routed with its old
+grid). Against the same flow on the earlier RTL (chain ``t48c``):
+
+=========================================  ==============  ==============
+Figure (SS setup, FF hold)                 Earlier RTL     Skid RTL
+=========================================  ==============  ==============
+Placed setup WNS, ideal clocks             -168.5 ps       -33.9 ps
+Placed setup TNS                           -3,829.1 ps     -395.0 ps
+Setup WNS after the clock stages           -287.3 ps       -68.8 ps
+Endpoints missing setup                    881             167
+=========================================  ==============  ==============
+
+The worst path after the clock stages now ends at the dispatcher's own
+credit registers, from ``u_bank3/req_dequeue``, as expected above.

@@ -17,19 +17,20 @@ the east strip with the four reorder macros.
 ## Status
 
 Both levels are placed at the specification's clock. The bank is routed
-from the committed flow, through its ECO stage, final database, GDS and
-views, and its first whole `signoff` run ends SIGNOFF OPEN: 24 checks pass,
-and slack (-15.1 ps at SS), drc (55 V1 corner-spacing markers) and ir
-(2.63% against 0.6%) stand in `signoff/pending` (runs/bank_routing.rst
-section 6, runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png).
-The top's clock tree is built; its global route overflows and is not
-finished. The overflow has two causes (runs/top_routing.rst section 7): the
-24 um north band is too thin for the top's 37,800 placed cells, and the
-global router takes M7 over the banks as blocked when M7 is its top layer,
-so the lower banks' nets cannot cross the upper banks as planned. `make
-signoff` from a clean checkout rebuilt the bank to the same result and
-stopped in the top's stages (runs/clean_build.rst). The design is not signed
-off.
+from the committed flow with its new power grid (M2 rails beside the M1
+rails, M5 straps every 2.7 um), through its ECO stage, final database, GDS
+and views, and its whole `signoff` run ends SIGNOFF OPEN: IR (0.44% and
+0.47% against 0.6%) and DRC (0 markers) now pass, and setup misses by
+53.9 ps at SS on 280 endpoints, which stands in `signoff/pending`
+(runs/bank_routing.rst section 8, runs/hfe_bank_signoff.txt, picture
+runs/hfe_bank_routed.png). The top's floorplan now has a 48 um north band, a
+routing strip over the bank array and M7 opened over the banks for global
+routing, and its RTL holds a stalled beat in a skid so that `req_dequeue`
+reaches only the dispatcher's registers: placed setup went from -168.5 to
+-33.9 ps and setup after the clock tree from -287.3 to -68.8 ps
+(runs/top_routing.rst section 8). The top's global route and everything
+after it are not finished, so the top has no whole `signoff` run. The
+design is not signed off.
 
 ## Targets and measured results
 
@@ -44,11 +45,11 @@ off.
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 32,519 (29,436) | `make top-synth`, record "Dispatch stall and register read data" |
 | `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -27.2 ps | `make bank-place`, runs/bank_routing.rst |
 | `hfe_bank` clock tree, global route | per the specification | 205 to 285 ps, 80 ps skew, WNS -35.7 ps at global route, no overflow | `make signoff-bank` stages, runs/bank_routing.rst section 5 |
-| `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (5,492 s, 8 threads); setup -21.6 ps at SS, hold +1.8 ps at FF, 16 slew misses | same, runs/bank_routing.rst section 5 |
-| `hfe_bank` final database after the ECO, extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -15.1 ps at SS, hold +3.0 ps at FF, no slew miss; tree 182 to 257 ps, 75.2 ps skew; SLVT 24.0% | same, runs/bank_routing.rst section 5.3 |
-| `hfe_top` clock tree | bank pins at most 295 ps; 100 ps skew flat | bank pins 206 to 227 ps; registers 95 to 567 ps; setup -218.5 ps at SS after hold repair | `make` top clock stages, runs/top_routing.rst section 6 |
-| `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.2 ps | `make top-place` run 7, runs/top_placement.rst |
-| `hfe_bank` whole `signoff` | SIGNOFF PASS | OPEN: slack -15.1 ps, drc 55 markers of V1.S.3, ir 2.63% / 2.52% against 0.6%; lvs, routing, power (48.2 mW), gatesim pass | `signoff run signoff/hfe_bank.toml --record`, runs/bank_routing.rst section 6 |
+| `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,685 s, 8 threads); setup -29.0 ps at SS, hold +5.6 ps at FF, 21 slew misses | bank chain with the new grid, runs/bank_routing.rst section 8 |
+| `hfe_bank` final database after the ECO, extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
+| `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 255 to 290 ps; registers 158 to 606 ps; setup -68.8 ps at SS after hold repair, hold -34.5 ps at FF | chain `t48n` (scratch, old-grid bank views), runs/top_routing.rst section 8.3 |
+| `hfe_top` placed setup WNS at SS | no worse than -45 ps | -33.9 ps | chain `t48n`, runs/top_routing.rst section 8.3 |
+| `hfe_bank` whole `signoff` | SIGNOFF PASS | OPEN: slack -53.9 ps on 280 endpoints; ir 0.44% / 0.47% against 0.6%, drc 0 markers, lvs, routing, power (48.4 mW), gatesim pass | `signoff run signoff/hfe_bank.toml --record`, runs/bank_routing.rst section 8 |
 | `hfe_top` insertion, skew, IR, DRC, LVS | per the specification | not reached | |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
@@ -121,47 +122,36 @@ The Murphi models need the Debian package `rumur`.
   detailed route swept the whole die (51 minutes).
 - The top's worst setup paths after the clock tree ran from a bank's
   `req_dequeue` through the dispatcher's credit logic to the clock-gate
-  enables of the request copies and of the input slice (-218.5 ps at SS),
-  deeper than the 40% of the period that the bank's output budget leaves
-  the top. A registered credit return would need two more request-queue
-  entries a bank (runs/queue_model.rst section 7). The RTL now holds a
-  waiting beat in a skid at the dispatcher instead, so `req_dequeue`
-  reaches only the dispatcher's own registers, and it registers each bank's
-  read data before the bridge's select (record "Dispatch stall and register
-  read data"). The top
-  has not been placed or given its clock tree since, so neither path is
-  measured yet.
-- The top's global route overflowed and had not cleared after 19 of its 50
-  extra iterations (68 minutes in the stage); it was stopped, so the top's detailed
-  route, GDS and whole `signoff` run are not reached. Hold repair at FF added
-  5,976 buffers after the tree, most on scan inputs.
-- The cause of that overflow was found in single global routes of placed
-  databases (runs/top_routing.rst section 7): M2 alone is asked for 101% of
-  its capacity in the 24 um band, and M7 over the banks has no capacity in
-  the router while M7 is its top layer. With M8 in the router's layers at
-  no capacity (M7 then opens over the banks) and a 48 um band, the
-  overflow fell from 450,045 to 76,134, what is left lying along the upper
-  banks' north edges; the 48 um band also took placed slack from -30.5 to
-  -188.7 ps on the register read-data chain across the banks, which the
-  RTL now registers per bank. Neither change is committed yet.
+  enables of the request copies and of the input slice (-287.3 ps at SS in
+  chain `t48c`). The RTL now holds a waiting beat in a skid at the
+  dispatcher, so `req_dequeue` reaches only the dispatcher's own registers,
+  and it registers each bank's read data before the bridge's select (record
+  "Dispatch stall and register read data"). On that RTL the top read
+  -33.9 ps placed and -68.8 ps after the clock stages (chain `t48n`), the
+  worst path ending at the dispatcher's credit registers.
+- The top's global route does not end. With the committed floorplan it
+  starts from 25,754 overflow after the clock stages (from 89,170 with the
+  48 um band alone), most of it in the band's west half between the input
+  slice, cross builder, hash unit and the request copies; the router's extra
+  iterations run for over an hour (runs/top_routing.rst section 8). The
+  top's detailed route, GDS and whole `signoff` run are not reached. Hold
+  repair at FF adds about 6,500 buffers after the tree, most on scan inputs.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
   was stopped at the start of global route (runs/clean_build.rst). RTL freeze
   is not declared.
-- The bank's grid now has M2 rails beside the M1 rails and M5 straps every
-  2.7 um: on a copy of the final database it took the bank's own IR check
-  from 3.291% to 0.549% at 1.25 times power (limit 0.75%), and the bank
-  routes globally with it without overflow at -46.6 ps (runs/bank_routing.rst
-  section 7). The bank's routed database, views, GDS and whole sign-off run
-  in this README are still of the old grid, and have to be made again.
+- The bank's new grid cleared its IR and V1.S.3 rows, but its setup after
+  the ECO went from -15.1 to -53.9 ps (280 endpoints, the request queue's
+  write select); a second ECO round on extracted parasitics is the next
+  step (runs/bank_routing.rst section 8.3).
 - The IR script's first run on development power (0.1 activity, 47 mW a bank)
   read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
   bank pins against 2.25%, on short row pieces above the timestamp macro and
   on the 1.6 um M8 and M9 straps. The grids have to be checked with the
   workload's power before they are changed.
 - The bank's whole `signoff` run (`--record`, runs/signoff.csv) is OPEN on
-  the three items of `signoff/pending`. Its own checks on the final
-  database pass (`make checks-final-bank`: scan shift through all 8 chains,
-  four-state reset, SLVT 24.0%, insertion 287.2 ps on placement-estimated
-  wires; runs/bank_routing.rst section 6.1). The top has no whole run.
+  the one item of `signoff/pending`. Its own checks on the final database
+  pass (`make checks-final-bank`: scan shift through all 8 chains,
+  four-state reset, SLVT 24.5%, insertion 287.2 ps on placement-estimated
+  wires; runs/bank_routing.rst section 8). The top has no whole run.
