@@ -585,4 +585,21 @@ Both are on the bank's old views, whose clock pin takes 156 ps of slew from
 the top's trunk.
 
 The global route of ``t48`` ran more than 30 of its 50 extra iterations in
-an hour without reporting an end and was stopped.
+an hour without reporting an end and was stopped. That of ``t48c`` (6
+threads) ran all 50 extra iterations in 2 h 40 min and did not clear: the
+router then took the non-default rule off one clock net and began another
+50 iterations.
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 49/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_input_slice_u_main_gate_u_cell_copy14_gclk
+   [INFO GRT-0102] Start extra iteration 1/50
+
+The global route of ``t48n`` was at its 30th extra iteration at the same
+time. Both were left running when this record was written, so no top
+database has been routed, and the top's detailed route, GDS and whole
+sign-off run are not reached. The overflow that the iterations cannot clear
+sits in the band's west half (section 8.2), where the input slice, cross
+builder and hash unit share the band with the request copies of the west
+bank column; that region needs less logic or more room before the next run.

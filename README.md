@@ -133,7 +133,8 @@ The Murphi models need the Debian package `rumur`.
   starts from 25,754 overflow after the clock stages (from 89,170 with the
   48 um band alone), most of it in the band's west half between the input
   slice, cross builder, hash unit and the request copies; the router's extra
-  iterations run for over an hour (runs/top_routing.rst section 8). The
+  iterations did not clear it in 50 rounds (2 h 40 min), and the router
+  went on to a second set (runs/top_routing.rst section 8.3). The
   top's detailed route, GDS and whole `signoff` run are not reached. Hold
   repair at FF adds about 6,500 buffers after the tree, most on scan inputs.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
