@@ -225,12 +225,14 @@ specification's expiry flags, in-order ticks and reset rules.
        places 37,772. In the 24 um band the global router asks M2 alone for
        101% of its capacity, and horizontal demand over capacity reaches 2.5
        in the band's middle.
-     - The band is 48 um (die 375.030 x 250.020 um at 1.5:1), with a soft
+     - The band is 60 um (die 393.282 x 262.170 um at 1.5:1), with a soft
        placement blockage over its first 4 um above the bank array, where
-       the bank nets turn into the band. The register read data, which the
+       the bank nets turn into the band. Hold repair no longer adds cells
+       that sign-off does not ask for. The register read data, which the
        taller band lengthened, is registered beside the banks (R25).
      - Single global routes of placed databases (runs/top_routing.rst
-       sections 7 and 8).
+       sections 7 and 8); the committed flow's global route, no overflow
+       (section 9).
    * - R22
      - high
      - With M7 as its top layer, the global router takes every M7 gcell over

@@ -525,15 +525,17 @@ counts M8 in its layer range with no capacity, because with M7 as its top
 layer it treats M7 over a hardened block as full; detailed routing stays on
 M2 to M7.
 
-The die is 375.030 x 250.020 um. Banks are 139.104 x 95.040 um; the east bank
+The die is 393.282 x 262.170 um. Banks are 139.104 x 95.040 um; the east bank
 column stands at x = 150.768 um, on a common multiple of the site width and
 the M5 pitch, so the vertical channel is 11.664 um and the horizontal channel
-11.880 um. The north band is 48.06 um high and the east strip 85.158 um wide.
-The band was first 24 um, sized for the plan's 15,000 top cells; the top
+11.880 um. The north band is 60.21 um high and the east strip 103.410 um wide.
+The band was first 24 um, sized for the plan's 15,000 top cells. The top
 synthesizes to about 33,000 cells, and in a 24 um band its M2 was asked for
-101% of the die's M2 capacity. The band height is the floorplan's setting
-``TOP_BAND_HEIGHT``, and the die follows from it, the bank size and the
-1.5:1 outline.
+101% of the die's M2 capacity. At 48 um the band's west half, which holds the
+input slice, cross builder and hash unit beside the west banks' request
+copies, still overflowed in global routing after the clock tree and hold
+repair. The band height is the floorplan's setting ``TOP_BAND_HEIGHT``, and
+the die follows from it, the bank size and the 1.5:1 outline.
 
 In a bank, the request pins, result pins and register port lie on the north
 edge, and the five macros stand on the south edge, paired pin edge to pin edge

@@ -125,11 +125,11 @@ top: top-place top-image
 # ============================================================================
 # Clock tree, routing, ECO and final database
 # ============================================================================
-# The routing stages are shared with the bank in flow/common and take the
-# top's values from settings.mk under the TOP_ prefix. The bank's timing
-# views come in beside the kit's at both corners. When the bank's views or
-# GDS change, the top is run again from its first stage that reads them
-# (the clock tree, or the stream).
+# The routing stages after global routing are shared with the bank in
+# flow/common and take the top's values from settings.mk under the TOP_
+# prefix. The bank's timing views come in beside the kit's at both corners.
+# When the bank's views or GDS change, the top is run again from its first
+# stage that reads them (the clock tree, or the stream).
 TOP_ROUTE_STAGES := cts global_route detail_route fill eco final
 TOP_BANK_LIBS    := $(TOP_BANK_VIEWS)/hfe_bank_ss.lib $(TOP_BANK_VIEWS)/hfe_bank_ff.lib
 TOP_BANK_GDS     := $(HFE_BUILD)/hfe_bank/final.gds
@@ -159,14 +159,17 @@ endef
 $(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb $(TOP_BANK_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts_tree,$(TOP_FLOW)/cts.tcl,HFE_FROM_STAGE=place)
 
-$(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_tree.odb $(TOP_FLOW)/hold.tcl $(TOP_STAGE_COMMON)
-	$(call top_stage,cts_hold,$(TOP_FLOW)/hold.tcl,HFE_FROM_STAGE=cts_tree)
+$(TOP_BUILD)/cts_hold_scan.odb: $(TOP_BUILD)/cts_tree.odb $(TOP_FLOW)/hold.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,cts_hold_scan,$(TOP_FLOW)/hold.tcl,HFE_FROM_STAGE=cts_tree HFE_HOLD_PASS=scan HFE_HOLD_STAGE=cts_hold_scan)
+
+$(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_hold_scan.odb $(TOP_FLOW)/hold.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,cts_hold,$(TOP_FLOW)/hold.tcl,HFE_FROM_STAGE=cts_hold_scan HFE_HOLD_PASS=data HFE_HOLD_STAGE=cts_hold)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW)/cts_check.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts,$(TOP_FLOW)/cts_check.tcl,HFE_FROM_STAGE=cts_hold)
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(HFE_ROOT)/flow/common/global_route.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
-	$(call top_stage,global_route,$(HFE_ROOT)/flow/common/global_route.tcl,HFE_FROM_STAGE=cts)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/global_route.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,global_route,$(TOP_FLOW)/global_route.tcl,HFE_FROM_STAGE=cts)
 
 $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(HFE_ROOT)/flow/common/detail_route.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,detail_route,$(HFE_ROOT)/flow/common/detail_route.tcl,HFE_FROM_STAGE=global_route)
@@ -177,8 +180,8 @@ $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/fil
 $(TOP_BUILD)/fill.spef: $(TOP_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,extract,$(HFE_ROOT)/flow/common/extract.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$@)
 
-$(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
-	$(call top_stage,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_ECO_CHANGES=$@)
+$(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_FLOW)/eco.sdc $(TOP_STAGE_COMMON)
+	$(call top_stage,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_ECO_CHANGES=$@ HFE_SDC=$(TOP_FLOW)/eco.sdc)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(TOP_BUILD)/eco_changes.txt)

@@ -417,7 +417,10 @@ $mux_clock connect [[$mux_buffer findITerm Y] getNet]
 # ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
+# Parasitics first: the SDC's port budgets count from the register clock
+# pin nearest the mean arrival when it is read.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -placement
 sta::worst_slack_cmd max

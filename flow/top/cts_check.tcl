@@ -17,7 +17,10 @@ hfe_set_rc
 # Clock wires as the tree was built, on the layer that routes them
 set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
 
+# Parasitics first: the SDC's port budgets count from the register clock
+# pin nearest the mean arrival when it is read.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -placement
 

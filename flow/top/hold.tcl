@@ -22,7 +22,13 @@ set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
 
 set_dont_use $::env(HFE_DONT_USE)
 
+# The SDC's port budgets count from the register clock pin nearest the
+# registers' mean arrival, chosen when the SDC is read, so the parasitics are
+# estimated first. Read on an unloaded tree, it picked a pin 40 to 60 ps
+# early at this corner, and every input port took that much of hold repair
+# that sign-off does not ask for (the top's routing record, section 9).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -placement
 
@@ -51,6 +57,27 @@ if {[llength $guarded] > 0} {
 }
 puts "HFE-HOLD [llength $guarded] nets on setup-critical paths left alone"
 
+# The stage runs twice. The scan pass repairs scan inputs alone, with the
+# kit's delay cells (HOLD_CELLS) freed: they give several buffers' delay in
+# one cell, and a scan input fed by a register never binds setup. On data
+# paths they cost about four times their fast-corner delay at SS, where this
+# session cannot look, so the data pass uses buffers.
+if {$::env(HFE_HOLD_PASS) eq "scan"} {
+  set data_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      lappend data_pins $pin
+    }
+  }
+  foreach pin [get_pins u_bank*/*] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend data_pins $pin
+    }
+  }
+  set_false_path -hold -to [concat $data_pins [all_outputs]]
+  set_false_path -hold -from [all_inputs]
+  unset_dont_use [get_lib_cells [hfe_setting HOLD_CELLS]]
+}
 repair_timing -hold -hold_margin [hfe_setting HOLD_MARGIN] -max_buffer_percent [hfe_setting HOLD_MAX_BUFFER_PERCENT]
 if {[llength $guarded] > 0} {
   unset_dont_touch $guarded
@@ -67,4 +94,4 @@ set_case_analysis 0 [get_ports scan_en]
 puts [format "HFE-HOLD after repair, functional: hold WNS %.1f ps, setup WNS %.1f ps at the fast corner" \
   [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
 
-hfe_save_stage cts_hold
+hfe_save_stage $::env(HFE_HOLD_STAGE)

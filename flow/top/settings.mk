@@ -9,8 +9,11 @@
 # Height of the north band over the bank array. The east strip follows from
 # the 1.5:1 outline and the bank size. At 24 um the band's M2 was asked for
 # 101% of the die's capacity and global routing overflowed along the whole
-# band (the top's routing record, section 7).
-TOP_BAND_HEIGHT      = 48.0
+# band (the top's routing record, section 7). At 48 um the band's west half
+# still overflowed after the tree and hold repair; at 60 um the placed
+# design routed globally without overflow in 10 of the router's iterations
+# (section 9).
+TOP_BAND_HEIGHT      = 60.0
 TOP_ASPECT           = 1.5
 TOP_CHANNEL          = 12.0
 # Gap between the reorder macros and the east edge, for the result pins
@@ -88,7 +91,12 @@ TOP_MACRO_CLOCK_PINS   = rclk wclk
 # Timing repair
 # ----------------------------------------------------------------------------
 TOP_SETUP_MARGIN       = 10
-TOP_HOLD_MARGIN        = 10
+# Most of the top's hold endpoints are scan inputs a few ps short, so the
+# margin sets most of the repair: 10 ps took 3,135 cells and 4 ps 2,101 on
+# one tree (the top's routing record, section 9).
+TOP_HOLD_MARGIN        = 4
+# Delay cells for the scan inputs' hold repair (RVT and LVT, outside the SLVT share)
+TOP_HOLD_CELLS         = */HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing
