@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : own checks of scan, reset, timing and power
+# checks.mk : own checks of scan, reset, BIST, timing and power
 # ============================================================================
 
 CHECKS_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -133,6 +133,30 @@ check-reset-fault: $(CHECK_CELL_MODELS)
 	found=$$(grep -m1 '^FAIL.*unknown after cycle' $(CHECKS_BUILD)/reset_sim/reset_cut.log); \
 	test -n "$$found" || { echo "FAIL  reset_sim.py missed the planted reset_cut"; exit 1; }; \
 	echo "ok    reset_cut: $${found#FAIL  }"
+
+# ============================================================================
+# Memory BIST through the TAP
+# ============================================================================
+MBIST_SIM := $(PYTHON) $(HFE_ROOT)/scripts/mbist_sim.py --models $(CHECK_MODELS) --jobs $(CHECKS_THREADS)
+
+.PHONY: check-mbist-top check-mbist-fault
+check-mbist-top: check-top-netlist check-bank-netlist $(CHECK_CELL_MODELS)
+	$(MBIST_SIM) --netlist $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) --work $(CHECKS_BUILD)/mbist_sim/hfe_top
+
+# The top over a bank whose bist_run port reaches nothing must fail.
+MBIST_FAULT := $(CHECKS_CASES)/mbist_sim/run_cut.tcl
+
+check-mbist-fault: check-top-netlist $(CHECK_CELL_MODELS)
+	@netlist=$(CHECKS_BUILD)/mbist_sim/run_cut/hfe_bank.v; \
+	$(MAKE) --no-print-directory -f $(HFE_ROOT)/mk/checks.mk check-fault-netlist \
+	    CHECK_FAULT=$(MBIST_FAULT) CHECK_FAULT_NETLIST=$$netlist || exit 1; \
+	if $(MBIST_SIM) --netlist $(CHECK_TOP_NETLIST) $$netlist --work $(CHECKS_BUILD)/mbist_sim/run_cut \
+	    > $(CHECKS_BUILD)/mbist_sim/run_cut.log 2>&1; then \
+	    echo "FAIL  mbist_sim.py passed the planted run_cut"; exit 1; \
+	fi; \
+	found=$$(grep -m1 '^FAIL  clean run: MBIST_STATUS.* read x' $(CHECKS_BUILD)/mbist_sim/run_cut.log); \
+	test -n "$$found" || { echo "FAIL  mbist_sim.py missed the planted run_cut"; tail -n 5 $(CHECKS_BUILD)/mbist_sim/run_cut.log; exit 1; }; \
+	echo "ok    run_cut: $${found#FAIL  }"
 
 # ============================================================================
 # Threshold flavours and utilization
@@ -388,7 +412,7 @@ check-ir-case:
 # ============================================================================
 .PHONY: checks-bank checks-top checks-faults
 checks-bank: check-scan-bank check-reset-bank check-vt-bank check-clock-bank
-checks-top: check-scan-top check-reset-top check-vt-top check-clock-top check-clock-flat \
+checks-top: check-scan-top check-reset-top check-mbist-top check-vt-top check-clock-top check-clock-flat \
             check-flat-timing check-ir
-checks-faults: check-scan-faults check-reset-fault check-vt-fault check-clock-faults \
+checks-faults: check-scan-faults check-reset-fault check-mbist-fault check-vt-fault check-clock-faults \
                check-flat-timing-faults check-ir-faults
