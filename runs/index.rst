@@ -60,6 +60,9 @@ top, skid RTL (t48n)        clock tree      -68.8     -3,125.2    -34.5      -- 
 queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
 bench and mutants           RTL             --        --          --         --        --     --              bench.rst
 top, stall RTL              synthesis       --        --          --         --        --     32,519 cells    top_stall_rtl.rst
+top, 60 um band             placement       +0.3      0           +11.4      --        --     15.6% of rows   top_routing.rst
+top, 60 um band             clock tree      -51.5     -2,514.7    -25.7      --        --     +2,772 cells    top_routing.rst
+top, 60 um band             global route    --        --          --         0         --     --              top_routing.rst
 ==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

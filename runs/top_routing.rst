@@ -603,3 +603,136 @@ sign-off run are not reached. The overflow that the iterations cannot clear
 sits in the band's west half (section 8.2), where the input slice, cross
 builder and hash unit share the band with the request copies of the west
 bank column; that region needs less logic or more room before the next run.
+
+9. Hold repair sized, 60 um band
+================================
+
+9.1 Cause
+---------
+
+The hold stage of ``t48n`` inserted 6,469 buffers, most of them in the
+band's west half, which is where global routing could not clear its
+overflow. A fast-corner session on its tree database (scan enable released,
+as in the stage) split the endpoints short of hold into three groups.
+
+- The stream input ports. The SDC's port budgets count from the register
+  clock pin nearest the registers' mean arrival, which ``at_mean_arrival``
+  picks when the SDC is read. The tree and hold stages read the SDC before
+  they estimated parasitics, so the pin was picked on an unloaded tree and
+  stood 264.1 ps into a clock whose registers sit near 300 ps. Every
+  ``s_axis_tdata`` bit lost that difference on its two capture registers
+  (``s_axis_tdata[177]`` to ``u_input_slice.skid_fields[177]``: -63.1 ps
+  as the stage read it, -49.1 ps with the SDC read after the estimate). The
+  rest of that figure is real, because the locked input budget has a
+  minimum of 0 and the capture registers stand about 48 ps after the mean.
+- Scan inputs, 2,268 endpoints. Most of them are a few ps short, so the
+  margin of 10 ps made up about half of the repair's total.
+- Register file scan inputs fed from the clock domain (up to -97 ps),
+  because the divided clock's registers sit about 140 ps after the core
+  clock's at SS.
+
+9.2 Fixes
+---------
+
+The tree, hold and global-route stages of the top now estimate parasitics
+before they read the SDC. The top has its own global-route stage for this
+(``flow/top/global_route.tcl``), so that the bank's routed database stays
+current. The hold margin is 4 ps in place of 10. The repairs below ran on
+the same tree database of ``t48n`` at the fast corner alone, one at a time.
+
+=====================================================  ============  ==============
+Hold repair on the ``t48n`` tree                       Hold buffers  Hold WNS after
+=====================================================  ============  ==============
+stage as committed (SDC first, margin 10, buffers)     6,469         -37.0 ps
+SDC after the estimate, margin 10, delay cells         3,135         -37.0 ps
+SDC after the estimate, margin 4, buffers              4,441         -37.0 ps
+SDC after the estimate, margin 4, delay cells          2,101         -37.0 ps
+=====================================================  ============  ==============
+
+The -37.0 ps left in each is a scan input (``u_lane_merge``
+``g_lane[1].g_entry[0].stored[65]``) whose net is on a path short of setup
+at SS, which the stage leaves alone.
+
+The kit's delay cells (``HB1xp67`` to ``HB4xp67``) do the most per cell,
+but on the first run of the new floorplan they cost setup at SS, where the
+hold session cannot look. An ``HB4xp67`` takes 165.7 ps there, and two of
+them on the lane merge's write data into ``u_reorder_sram1`` gave -177.9 ps
+(29 of 161 endpoints short of setup at SS had delay cells on their path).
+The hold stage therefore runs twice. The scan pass repairs only scan inputs
+fed by registers, whose paths never bind setup, with the delay cells
+freed. The data pass repairs the rest with buffers. A hold repair with both
+corners loaded, which would see SS, is no way out: the divided clock then
+takes the slow latency up to its divider at the fast corner as well, and
+hold between the two clocks read 117 ps worse (-297.8 ps against -180.3
+ps) and took 3,158 buffers to a WNS of -124.1 ps. For the same reason the
+top's global-route stage and its ECO repair leave hold between the core and
+divided clocks out of their two-corner sessions (``flow/top/eco.sdc``).
+
+==========================================  ============  ================  ============
+Hold repair on the new floorplan's tree     Hold cells    Hold WNS at FF    SS setup WNS
+==========================================  ============  ================  ============
+one pass, delay cells everywhere            1,761         -25.7 ps          -177.9 ps
+scan pass, delay cells                      1,129         -25.7 ps          --
+then data pass, buffers                     +1,643        -25.7 ps          -51.5 ps
+==========================================  ============  ================  ============
+
+The SS setup WNS is the clock stage's report at the slow corner alone. The
+-51.5 ps is the path from ``u_bank3/req_dequeue`` into the dispatcher's tag
+and credit registers, which was -68.8 ps in ``t48n``.
+
+The band is now 60 um (die 393.282 x 262.170 um, east strip 103.410 um).
+Single global routes of the placed ``t60n`` database (scratch, 2 threads,
+before the tree) with M8 at no capacity gave the following.
+
+=========================================  ==========  ========  ========
+Layer adjustment                           Iterations  Overflow  Runtime
+=========================================  ==========  ========  ========
+0.15 on M2 to M7                           0           10,850    17 s
+0.15 on M2, 0.05 on M3 to M7               0           6,253     15 s
+0 on M2 to M7                              0           1,111     16 s
+0.15 on M2 to M7                           10          0         9 min 54 s
+=========================================  ==========  ========  ========
+
+The 48 um band's placed database gave 13,499 with the first setting
+(section 8.2). The committed adjustment of 0.15 stays.
+9.3 Run of the committed flow
+-----------------------------
+
+The top ran again in the build folder on the bank's views from its new-grid
+routed database (bank routing record, section 8), with 8 threads from the
+clock tree on. Synthesis gave the same 32,519 cells. The stages' own
+reports give the following.
+
+=========================================  ===================
+Figure                                     Value
+=========================================  ===================
+Placed setup WNS at SS (ideal clocks)      +0.3 ps
+Row utilization of the top region          15.6%
+Setup WNS at SS after the clock stages     -51.5 ps, 145 ends
+Hold WNS at FF after the hold stage        -25.7 ps
+Hold cells (delay cells, buffers)          1,129, 1,643
+Bank clock pins                            281.2 to 307.0 ps
+Registers on clk                           161.9 to 594.8 ps
+Registers on cfg_clk                       575.1 to 594.8 ps
+Global-route overflow                      0 after 12 extra iterations
+Global-route runtime                       10 min 29 s
+=========================================  ===================
+
+Placement took 1,060 s, the tree 883 s, the two hold passes 170 s and 125 s.
+The global route ended without overflow at 21.95% use, against the 25,754
+that the 48 um band started from after its tree. The same route on the
+first hold repair of this floorplan (1,761 cells) also ended without
+overflow, in 10 extra iterations; that stage then stopped on EST-0104,
+because the parasitics had been estimated from placement before the
+global route in the same session, and the stage now reads the SDC after
+the routes' estimate.
+
+Three of the bank clock pins are later than the specification's 295 ps.
+The balance brings every pin to the latest, ``u_bank2`` at 284.6 ps, and
+its delay buffers overshoot by up to 25 ps. Two groups of paths are short
+of setup at SS after the tree. The bank's ``req_dequeue`` into the
+dispatcher's tag and credit registers reads -51.5 ps. The AXI4-Lite inputs
+read up to -28.1 ps, because their budget counts from the divided clock's
+registers (586.9 ps mean) and they are captured on the core clock up to
+140 ps earlier. The divider's clock buffer (``clk_divider``, BUFx4) takes
+124.7 ps at SS, most of the divided clock's lateness.

@@ -23,14 +23,13 @@ and views, and its whole `signoff` run ends SIGNOFF OPEN: IR (0.44% and
 0.47% against 0.6%) and DRC (0 markers) now pass, and setup misses by
 53.9 ps at SS on 280 endpoints, which stands in `signoff/pending`
 (runs/bank_routing.rst section 8, runs/hfe_bank_signoff.txt, picture
-runs/hfe_bank_routed.png). The top's floorplan now has a 48 um north band, a
-routing strip over the bank array and M7 opened over the banks for global
-routing, and its RTL holds a stalled beat in a skid so that `req_dequeue`
-reaches only the dispatcher's registers: placed setup went from -168.5 to
--33.9 ps and setup after the clock tree from -287.3 to -68.8 ps
-(runs/top_routing.rst section 8). The top's global route and everything
-after it are not finished, so the top has no whole `signoff` run. The
-design is not signed off.
+runs/hfe_bank_routed.png). The top's floorplan now has a 60 um north band
+(die 393.282 x 262.170 um), its hold repair is sized to what sign-off asks
+(the SDC read after the parasitics' estimate, a 4 ps margin, delay cells on
+scan inputs alone), and its global route ends without overflow
+(runs/top_routing.rst section 9). The top's detailed route, GDS and whole
+`signoff` run are not finished, so the top has no whole `signoff` run yet.
+The design is not signed off.
 
 ## Targets and measured results
 
@@ -47,8 +46,9 @@ design is not signed off.
 | `hfe_bank` clock tree, global route | per the specification | 205 to 285 ps, 80 ps skew, WNS -35.7 ps at global route, no overflow | `make signoff-bank` stages, runs/bank_routing.rst section 5 |
 | `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,685 s, 8 threads); setup -29.0 ps at SS, hold +5.6 ps at FF, 21 slew misses | bank chain with the new grid, runs/bank_routing.rst section 8 |
 | `hfe_bank` final database after the ECO, extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
-| `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 255 to 290 ps; registers 158 to 606 ps; setup -68.8 ps at SS after hold repair, hold -34.5 ps at FF | chain `t48n` (scratch, old-grid bank views), runs/top_routing.rst section 8.3 |
-| `hfe_top` placed setup WNS at SS | no worse than -45 ps | -33.9 ps | chain `t48n`, runs/top_routing.rst section 8.3 |
+| `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 281.2 to 307.0 ps; registers 161.9 to 594.8 ps; setup -51.5 ps at SS after hold repair, hold -25.7 ps at FF | `make top-cts`, runs/top_routing.rst section 9.3 |
+| `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.3 ps | `make top-place`, runs/top_routing.rst section 9.3 |
+| `hfe_top` global route | no overflow | 0 after 12 extra iterations | `make top-global_route`, runs/top_routing.rst section 9.3 |
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | OPEN: slack -53.9 ps on 280 endpoints; ir 0.44% / 0.47% against 0.6%, drc 0 markers, lvs, routing, power (48.4 mW), gatesim pass | `signoff run signoff/hfe_bank.toml --record`, runs/bank_routing.rst section 8 |
 | `hfe_top` insertion, skew, IR, DRC, LVS | per the specification | not reached | |
 
@@ -70,8 +70,9 @@ and `scripts/vt_share.py` on their planted bad inputs. The Murphi models
 (`make model`) run outside CI.
 
 `make signoff` takes both levels to GDS and runs their whole `signoff` and
-the own checks (`mk/checks.mk`: scan shift, four-state reset, Vt share and
-utilization, insertion delay and skew) on the final databases.
+the own checks (`mk/checks.mk`: scan shift, four-state reset, memory BIST
+through the TAP, Vt share and utilization, insertion delay and skew) on the
+final databases.
 
 ## Tools
 
@@ -90,7 +91,7 @@ The Murphi models need the Debian package `rumur`.
 | `flow/`, `mk/` | synthesis settings and the own OpenROAD stages |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review |
-| `scripts/` | own checks (scan shift, four-state reset, Vt share, clock tree, IR at 1.25 times), netlist, fan-out cone and congestion report tools |
+| `scripts/` | own checks (scan shift, four-state reset, memory BIST through the TAP, Vt share, clock tree, IR at 1.25 times), netlist, fan-out cone and congestion report tools |
 | `runs/` | run table and records |
 
 ## Open items
@@ -129,14 +130,14 @@ The Murphi models need the Debian package `rumur`.
   "Dispatch stall and register read data"). On that RTL the top read
   -33.9 ps placed and -68.8 ps after the clock stages (chain `t48n`), the
   worst path ending at the dispatcher's credit registers.
-- The top's global route does not end. With the committed floorplan it
-  starts from 25,754 overflow after the clock stages (from 89,170 with the
-  48 um band alone), most of it in the band's west half between the input
-  slice, cross builder, hash unit and the request copies; the router's extra
-  iterations did not clear it in 50 rounds (2 h 40 min), and the router
-  went on to a second set (runs/top_routing.rst section 8.3). The
-  top's detailed route, GDS and whole `signoff` run are not reached. Hold
-  repair at FF adds about 6,500 buffers after the tree, most on scan inputs.
+- The top's global route ends without overflow on the 60 um band after
+  12 extra iterations (10 min 29 s), once hold repair stopped adding about
+  4,000 cells that sign-off does not ask for (runs/top_routing.rst
+  section 9). After the clock stages, three bank clock pins are later than
+  295 ps (up to 307.0 ps), the divided clock's registers are about 70 ps
+  later than the core clock's, which leaves the AXI4-Lite inputs up to
+  28.1 ps short of setup, and `req_dequeue` into the dispatcher is 51.5 ps
+  short.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
