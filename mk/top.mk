@@ -186,8 +186,12 @@ $(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(TOP_BUILD)/eco_changes.txt)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(TOP_STAGE_COMMON)
-	$(call top_stage,final,$(HFE_ROOT)/flow/common/final.tcl,HFE_FROM_STAGE=eco)
+# TOP_FINAL_FROM = fill writes the final database from the filled route
+# without the ECO stage, for a first sign-off run of a new route.
+TOP_FINAL_FROM ?= eco
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(HFE_ROOT)/flow/common/final.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,final,$(HFE_ROOT)/flow/common/final.tcl,HFE_FROM_STAGE=$(TOP_FINAL_FROM))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 

@@ -736,3 +736,24 @@ read up to -28.1 ps, because their budget counts from the divided clock's
 registers (586.9 ps mean) and they are captured on the core clock up to
 140 ps earlier. The divider's clock buffer (``clk_divider``, BUFx4) takes
 124.7 ps at SS, most of the divided clock's lateness.
+
+9.4 Repair after global routing
+-------------------------------
+
+The stage's repair on the routes' parasitics, as in the bank's stage, ran on
+the route of section 9.3 and took 65 minutes: repair_design fixed 522 slew
+misses with 808 buffers and 215 resized cells, setup repair (both corners
+in one session) took the worst of 856 endpoints from -166.3 to -72.8 ps,
+and hold repair left -41.0 ps at ``u_bank0/req_hash[179]``. The
+incremental route that closes the repair then failed.
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: global_route.tcl, 63 GRT-0116
+   global_route 4731.40 s 3136176 kB
+
+The top's global-route stage now routes, repairs antennas and stops, and
+the top's timing repair after the tree is left to the ECO stage on
+extracted parasitics. Its two-corner figures above carry the divided
+clock's mixed latencies, so they are not the slow corner's alone.

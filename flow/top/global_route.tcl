@@ -1,12 +1,11 @@
 # ============================================================================
-# global_route.tcl : hfe_top global routing, repair on its parasitics,
-# antennas
+# global_route.tcl : hfe_top global routing and antennas
 # ============================================================================
-# The bank's stage (flow/common/global_route.tcl) with two differences for
-# the top: the SDC is read once the routes' parasitics are estimated,
-# because its port budgets count from the register clock pin nearest the
-# registers' mean arrival when it is read, and hold between the core and
-# divided clocks is left to the tree's hold stage.
+# The bank's stage (flow/common/global_route.tcl) without its repair on the
+# routes' parasitics. At the top that repair took 65 minutes, and the
+# incremental route that followed it ended with congestion (GRT-0116) where
+# the route before it had none, so the top's repair waits for the ECO stage
+# on extracted parasitics (the top's routing record, section 9.4).
 
 source $::env(HFE_ROOT)/flow/common/stages.tcl
 
@@ -38,31 +37,6 @@ pin_access
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
 
 # ----------------------------------------------------------------------------
-# Repair on routed parasitics
-# ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-hfe_read_sdc $::env(HFE_SDC)
-estimate_parasitics -global_routing
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
-
-# Hold is repaired with the scan enable released, so that scan inputs are
-# repaired as well as data inputs. With both corners loaded, the divided
-# clock takes the slow latency up to its divider at the fast corner too, so
-# hold between the two clocks reads up to 120 ps short where sign-off, one
-# corner at a time, finds it met. Those paths were repaired in the tree's
-# hold stage at the fast corner alone and are left out here.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-hfe_release_ports scan_en
-repair_timing -hold -hold_margin [hfe_setting HOLD_MARGIN]
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
-
-# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 repair_antennas -iterations 5
@@ -70,6 +44,8 @@ check_antennas -report_file [file join $reports antenna_global_route.txt]
 check_placement -verbose
 global_connect
 
+estimate_parasitics -global_routing
+hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -global_routing
 hfe_stage_report global_route
 hfe_save_stage global_route
