@@ -757,3 +757,21 @@ The top's global-route stage now routes, repairs antennas and stops, and
 the top's timing repair after the tree is left to the ECO stage on
 extracted parasitics. Its two-corner figures above carry the divided
 clock's mixed latencies, so they are not the slow corner's alone.
+
+9.5 Guides on the ceiling layer
+-------------------------------
+
+The first detailed route of the stage's database stopped while reading the
+guides.
+
+.. code-block:: text
+
+   [ERROR DRT-0155] Guide in net s_axil_araddr[3] uses layer M8 (16) that is outside the allowed routing range [M2 (4), M7 (14)] with via access on [M1 (2)].
+
+Twenty-two nets had one guide each on M8, all of them north-edge ports
+(``s_axil_*``, ``scan_out``, ``test_mode``), whose pins are on M7. Each M8
+guide covers the one gcell of the pin, which the net also has on M7. The
+global-route stage now removes guides above M7 before it saves the
+database. The same code was applied to the stage's saved database of this
+run, which took out the same 22 guides, and detailed routing started again
+from it.

@@ -44,6 +44,26 @@ check_antennas -report_file [file join $reports antenna_global_route.txt]
 check_placement -verbose
 global_connect
 
+# ----------------------------------------------------------------------------
+# Guides above the top routing layer
+# ----------------------------------------------------------------------------
+# The ceiling layer keeps no capacity, but the router still stacks a guide
+# on it over each north-edge port's M7 pin (22 nets), and detailed routing
+# stops on those (DRT-0155). Each sits in a gcell that its net also has on
+# M7, so it is taken out.
+set block     [ord::get_db_block]
+set top_level [[[[ord::get_db] getTech] findLayer [hfe_setting MAX_ROUTING_LAYER]] getRoutingLevel]
+set removed   0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      odb::dbGuide_destroy $guide
+      incr removed
+    }
+  }
+}
+puts "HFE-ROUTE $removed guides above [hfe_setting MAX_ROUTING_LAYER] removed"
+
 estimate_parasitics -global_routing
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -global_routing
