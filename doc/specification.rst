@@ -40,6 +40,12 @@ Memories                               24 ``fakeregfile_128x64`` (1R1W)
 Test                                   full scan, 8 chains, MBIST by a TAP
 =====================================  ======================================
 
+The RTL is frozen at the dispatcher skid and the registered register read
+data (the bench's 3.583 keys per cycle, peak 4.0, latency 17, with 100% line
+and branch coverage at both levels). It changes from here on only for a
+reason from a report, a review or a failing test, and each change gives that
+reason in its commit and in the run records.
+
 2. Function
 ===========
 

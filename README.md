@@ -16,6 +16,11 @@ the east strip with the four reorder macros.
 
 ## Status
 
+The RTL is frozen (specification, section 1): it changes only for a reason
+from a report, a review or a failing test, given in the commit and the run
+records. CI runs signoff's coverage check (90% of lines and branches; 100%
+at both levels in the last CI run).
+
 Both levels are placed at the specification's clock. The bank is routed
 from the committed flow with its new power grid (M2 rails beside the M1
 rails, M5 straps every 2.7 um), through its ECO stage, final database, GDS
@@ -141,8 +146,8 @@ The Murphi models need the Debian package `rumur`.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
-  was stopped at the start of global route (runs/clean_build.rst). RTL freeze
-  is not declared.
+  was stopped at the start of global route (runs/clean_build.rst). It has
+  not been run again from a clean checkout since.
 - The bank's new grid cleared its IR and V1.S.3 rows, but its setup after
   the ECO went from -15.1 to -53.9 ps (280 endpoints, the request queue's
   write select); a second ECO round on extracted parasitics is the next
