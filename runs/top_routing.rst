@@ -775,3 +775,23 @@ global-route stage now removes guides above M7 before it saves the
 database. The same code was applied to the stage's saved database of this
 run, which took out the same 22 guides, and detailed routing started again
 from it.
+
+9.6 Reorder macros off the M4 tracks
+------------------------------------
+
+The second detailed route stopped in its first iteration beside the top
+reorder macro.
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_reorder_sram3.read_data\[22\] in worker of routeBox ( 375060 215460 ) ( 379050 219450 ).
+
+The macro's signal pins are M4 stubs on its west edge at multiples of the
+M4 pitch (0.048 um) from its origin, and the floorplan put the origins on
+the row grid alone (y = 15.930, 81.270, 146.880 and 212.490 um), so three of
+the four macros had every pin between two M4 tracks. The floorplan stage now
+moves each origin to the nearest multiple of the M4 pitch. The same move
+(+6, -6, 0 and +6 nm) was applied by script to the global-route database of
+this run, whose cells stand at least the 2 um halo away, and detailed
+routing started again from it. The power grid's M4 to M5 vias on the macros'
+0.096 um rails were left where they were, 6 nm off the rails' centres.

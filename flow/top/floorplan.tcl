@@ -121,10 +121,15 @@ set macro_width  [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set macro_x      [hfe_top_snap_down [expr {$die_width - $east_gap - $macro_width}] $site_width]
 
+# The macro's pins are M4 stubs on its west edge at multiples of the M4
+# pitch, so its origin goes to the nearest multiple too. On the row grid
+# alone the detailed router found no path to them (DRT-0255).
+set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set lane 0
 foreach inst $reorder_macros {
   set centre [expr {($lane + 0.5) * $die_height / 4.0}]
   set y [hfe_top_snap_down [expr {$centre - $macro_height / 2.0}] $row_height]
+  set y [expr {round($y / $m4_pitch) * $m4_pitch}]
   $inst setOrient R0
   $inst setOrigin [hfe_top_dbu $macro_x] [hfe_top_dbu $y]
   $inst setPlacementStatus FIRM
