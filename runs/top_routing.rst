@@ -795,3 +795,56 @@ moves each origin to the nearest multiple of the M4 pitch. The same move
 this run, whose cells stand at least the 2 um halo away, and detailed
 routing started again from it. The power grid's M4 to M5 vias on the macros'
 0.096 um rails were left where they were, 6 nm off the rails' centres.
+
+9.7 Timing on the global routes
+-------------------------------
+
+With the repair after global routing taken out, the stage's database was
+timed at SS alone on the routes' parasitics (scratch session, the SDC read
+after the estimate). Setup reads -290.0 ps on 672 endpoints, and 1,825 pins
+miss the 320 ps slew limit.
+
+=============================================  ============================
+Figure at SS on global routes                  Value
+=============================================  ============================
+Setup WNS, TNS                                 -290.0 ps, -25,295.5 ps
+Endpoints short of setup                       672
+Slew misses (pins)                             1,825
+Slew misses by module (first six)              dispatcher 256, hash 135,
+                                               input slice 131, register
+                                               bridge 72, AXI4-Lite slave 49,
+                                               cross builder 42
+=============================================  ============================
+
+The worst paths leave ``u_bank2`` by its BIST outputs (``bist_fail[0]``,
+426.7 ps from its clock pin into 55.2 fF at 265.5 ps of slew), whose first
+wire buffer stands beyond ``u_bank0`` after about 100 um of M7. The request
+bits into the lower banks leave the dispatcher from single inverters
+(``INVx1``) over the same distance. The clock trunk reaches the lower banks'
+drivers at 694 ps of slew (``clk_delay2/A``, ``u_bank2_clkbuf/A``). The
+stage's repair before its removal fixed 522 slew misses with 808 buffers
+(section 9.4), so the next run needs that repair back on this route, with an
+incremental route that converges, and a trunk that drives each bank branch
+from its own buffer.
+
+9.8 First detailed route, in progress
+-------------------------------------
+
+The third start of the detailed route (8 threads) from the global route of
+section 9.3, with the guides and macros of sections 9.5 and 9.6 fixed, was
+still in its first iteration when this record was written. Its own progress
+lines give the following.
+
+=====================  ==============  ==============
+Share of iteration 0   Violations      Elapsed
+=====================  ==============  ==============
+50%                    16,093          23 min 32 s
+60%                    20,300          32 min 31 s
+70%                    23,385          37 min 52 s
+80%                    25,871          53 min 56 s
+=====================  ==============  ==============
+
+Memory had reached 17.4 GB. The top's detailed route, its GDS and its whole
+sign-off run are not reached in this record, and where the violations lie
+was not read. The next run starts from the floorplan, because the macro origins
+changed, with the repair after global routing back (section 9.7).

@@ -143,6 +143,23 @@ The Murphi models need the Debian package `rumur`.
   later than the core clock's, which leaves the AXI4-Lite inputs up to
   28.1 ps short of setup, and `req_dequeue` into the dispatcher is 51.5 ps
   short.
+- The repair after global routing was taken out of the top's stage: it took
+  65 minutes and the incremental route after it ended with congestion
+  (GRT-0116). Without it the global routes read -290.0 ps of setup at SS and
+  1,825 slew misses, from the lower banks' BIST outputs and request bits
+  crossing the upper banks on M7 unbuffered and from the clock trunk's
+  694 ps of slew at the lower banks' drivers (runs/top_routing.rst sections
+  9.4 and 9.7). That repair has to come back with an incremental route that
+  converges.
+- The top's first detailed route stopped twice and was restarted from the
+  same global route after each fix: on guides that the router stacks on M8
+  over north-edge port pins (DRT-0155, now removed in the stage) and on the
+  reorder macros' M4 pins between tracks (DRT-0255, origins now on the M4
+  pitch; the run's database had its macros moved by script by up to 6 nm).
+  Its third start was still in its first iteration when this was written
+  (section 9.8), so the top has no detailed route, GDS or whole `signoff`
+  run. The floorplan change means the next top run starts from its
+  floorplan.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
