@@ -11,62 +11,62 @@ TNS and hold are at SS with ideal clocks up to placement. From the clock tree
 on, clocks are propagated, setup is at SS and hold at FF. DRC is not reached
 before detailed routing.
 
-==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
-Run                         Stage           WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area            Record
-==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
-bank, first RTL             synthesis       --        --          --         --        --     48,907 cells    bank_synthesis.rst
-bank, second RTL            synthesis       --        --          --         --        --     39,767 cells    bank_synthesis.rst
-bank, first RTL             placement       -166      --          --         --        --     --              bank_placement.rst
-bank, second RTL            placement       -120      --          --         --        --     --              bank_placement.rst
-bank, third RTL             placement       -5.5      -20.9       -16.7      --        --     57.3% of core   bank_placement.rst
-bank, depth 11 (CI clone)   placement       -7.0      -23.0       -17.5      --        --     57.2% of core   bank_placement.rst
-bank, one tag and time      placement       -4.1      -22.5       +23.8      --        --     57.8% of core   top_placement.rst
-bank, no delay cells        placement       -27.2     -126.9      +1.9       --        --     --              bank_routing.rst
-bank                        clock tree      -21.5     -258.5      +7.6       --        --     23.6% SLVT      bank_routing.rst
-bank                        global route    -60.6     -7,904.8    +9.4       0         --     62.1% of core   bank_routing.rst
-bank, gates placed again    global route    -45.2     -7,539.5    +9.4       0         --     --              bank_routing.rst
-bank, set aside             detailed route  -29.6     --          -0.0       --        0      --              bank_routing.rst
-bank, committed flow        global route    -35.7     -6,171.6    +10.0      0         --     62.1% of core   bank_routing.rst
-bank, committed flow        detailed route  -21.6     --          +1.8       --        0      --              bank_routing.rst
-bank, committed flow        ECO, final      -15.1     -153.3      +3.0       --        0      62.3% of core   bank_routing.rst
-top, run 1                  placement       -242.4    --          --         --        --     --              top_placement.rst
-top, run 2                  placement       -176.7    -257,600    --         --        --     --              top_placement.rst
-top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --     --              top_placement.rst
-top, run 5 (placed bank)    placement       -381.4    -11,631     +11.7      --        --     35.3% of rows   top_placement.rst
-top, run 6 (placed bank)    placement       -166.1    -4,269      +11.7      --        --     --              top_placement.rst
-top, run 7 (placed bank)    placement       +0.2      0           +11.3      --        --     45.5% of rows   top_placement.rst
-top, gates split (scratch)  clock tree      -176.6    --          -11.4      --        --     +6,500 buffers  top_routing.rst
-top, east column on pitch   clock tree      -218.5    -22,501.3   -44.8      --        --     +5,976 buffers  top_routing.rst
-top, east column on pitch   global route    --        --          --         stopped   --     --              top_routing.rst
-top, 24 um band (scratch)   GR, no repair   --        --          --         558,658   --     37,772 cells    top_routing.rst
-top, 48 um band (scratch)   GR, no repair   --        --          --         177,828   --     36,081 cells    top_routing.rst
-top, 48 um band, M7 open    GR, no repair   --        --          --         76,134    --     36,081 cells    top_routing.rst
-top, 72 um band, M7 open    GR, no repair   --        --          --         69,334    --     37,057 cells    top_routing.rst
-top, 48 um, density 0.40    GR, no repair   --        --          --         116,137   --     37,312 cells    top_routing.rst
-bank, clean checkout        signoff         -15.1     --          +3.0       --        55     62.3% of core   clean_build.rst
-top, clean checkout         placement       -24.2     -74.9       +11.5      --        --     --              clean_build.rst
-top, clean checkout         clock tree      -232.2    -31,461.2   -28.0      --        --     --              clean_build.rst
-bank, new grid              global route    -46.6     -8,158.6    +7.0       0         --     62.2% of core   bank_routing.rst
-bank, new grid              detailed route  -29.0     --          +5.6       --        0      --              bank_routing.rst
-bank, new grid              signoff         -53.9     --          +6.8       --        0      62.4% of core   bank_routing.rst
-top, 48 um band, M8 (t48)   clock tree      -187.7    -25,070.3   +4.5       --        --     +5,131 buffers  top_routing.rst
-top, 48 um band, M8 (t48)   GR, no repair   --        --          --         89,170    --     --              top_routing.rst
-top, strip (t48h)           GR, no repair   --        --          --         13,499    --     --              top_routing.rst
-top, committed (t48c)       placement       -168.5    -3,829.1    +11.5      --        --     --              top_routing.rst
-top, committed (t48c)       clock tree      -287.3    -62,470.1   -24.5      --        --     +6,477 buffers  top_routing.rst
-top, committed (t48c)       GR, no repair   --        --          --         25,754    --     --              top_routing.rst
-top, skid RTL (t48n)        placement       -33.9     -395.0      +11.6      --        --     32,519 cells    top_routing.rst
-top, skid RTL (t48n)        clock tree      -68.8     -3,125.2    -34.5      --        --     +6,469 buffers  top_routing.rst
-queue model, depths 4-16    model           --        --          --         --        --     --              queue_model.rst
-bench and mutants           RTL             --        --          --         --        --     --              bench.rst
-top, stall RTL              synthesis       --        --          --         --        --     32,519 cells    top_stall_rtl.rst
-top, 60 um band             placement       +0.3      0           +11.4      --        --     15.6% of rows   top_routing.rst
-top, 60 um band             clock tree      -51.5     -2,514.7    -25.7      --        --     +2,772 cells    top_routing.rst
-top, 60 um band             global route    --        --          --         0         --     --              top_routing.rst
-top, 60 um band, GR repair  global route    -72.8     -7,474.5    -41.0      GRT-0116  --     +863 cells      top_routing.rst
-top, 60 um band, no repair  global route    -290.0    -25,295.5   --         0         --     1,825 slews     top_routing.rst
-top, 60 um band             DR iter 0, 80%  --        --          --         --        25,871 --              top_routing.rst
-==========================  ==============  ========  ==========  =========  ========  =====  ==============  ==============================
+==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
+Run                         Stage           WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC     Area            Record
+==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
+bank, first RTL             synthesis       --        --          --         --        --      48,907 cells    bank_synthesis.rst
+bank, second RTL            synthesis       --        --          --         --        --      39,767 cells    bank_synthesis.rst
+bank, first RTL             placement       -166      --          --         --        --      --              bank_placement.rst
+bank, second RTL            placement       -120      --          --         --        --      --              bank_placement.rst
+bank, third RTL             placement       -5.5      -20.9       -16.7      --        --      57.3% of core   bank_placement.rst
+bank, depth 11 (CI clone)   placement       -7.0      -23.0       -17.5      --        --      57.2% of core   bank_placement.rst
+bank, one tag and time      placement       -4.1      -22.5       +23.8      --        --      57.8% of core   top_placement.rst
+bank, no delay cells        placement       -27.2     -126.9      +1.9       --        --      --              bank_routing.rst
+bank                        clock tree      -21.5     -258.5      +7.6       --        --      23.6% SLVT      bank_routing.rst
+bank                        global route    -60.6     -7,904.8    +9.4       0         --      62.1% of core   bank_routing.rst
+bank, gates placed again    global route    -45.2     -7,539.5    +9.4       0         --      --              bank_routing.rst
+bank, set aside             detailed route  -29.6     --          -0.0       --        0       --              bank_routing.rst
+bank, committed flow        global route    -35.7     -6,171.6    +10.0      0         --      62.1% of core   bank_routing.rst
+bank, committed flow        detailed route  -21.6     --          +1.8       --        0       --              bank_routing.rst
+bank, committed flow        ECO, final      -15.1     -153.3      +3.0       --        0       62.3% of core   bank_routing.rst
+top, run 1                  placement       -242.4    --          --         --        --      --              top_placement.rst
+top, run 2                  placement       -176.7    -257,600    --         --        --      --              top_placement.rst
+top, run 3 (bank estimate)  placement       -23.0     -23.4       +10.9      --        --      --              top_placement.rst
+top, run 5 (placed bank)    placement       -381.4    -11,631     +11.7      --        --      35.3% of rows   top_placement.rst
+top, run 6 (placed bank)    placement       -166.1    -4,269      +11.7      --        --      --              top_placement.rst
+top, run 7 (placed bank)    placement       +0.2      0           +11.3      --        --      45.5% of rows   top_placement.rst
+top, gates split (scratch)  clock tree      -176.6    --          -11.4      --        --      +6,500 buffers  top_routing.rst
+top, east column on pitch   clock tree      -218.5    -22,501.3   -44.8      --        --      +5,976 buffers  top_routing.rst
+top, east column on pitch   global route    --        --          --         stopped   --      --              top_routing.rst
+top, 24 um band (scratch)   GR, no repair   --        --          --         558,658   --      37,772 cells    top_routing.rst
+top, 48 um band (scratch)   GR, no repair   --        --          --         177,828   --      36,081 cells    top_routing.rst
+top, 48 um band, M7 open    GR, no repair   --        --          --         76,134    --      36,081 cells    top_routing.rst
+top, 72 um band, M7 open    GR, no repair   --        --          --         69,334    --      37,057 cells    top_routing.rst
+top, 48 um, density 0.40    GR, no repair   --        --          --         116,137   --      37,312 cells    top_routing.rst
+bank, clean checkout        signoff         -15.1     --          +3.0       --        55      62.3% of core   clean_build.rst
+top, clean checkout         placement       -24.2     -74.9       +11.5      --        --      --              clean_build.rst
+top, clean checkout         clock tree      -232.2    -31,461.2   -28.0      --        --      --              clean_build.rst
+bank, new grid              global route    -46.6     -8,158.6    +7.0       0         --      62.2% of core   bank_routing.rst
+bank, new grid              detailed route  -29.0     --          +5.6       --        0       --              bank_routing.rst
+bank, new grid              signoff         -53.9     --          +6.8       --        0       62.4% of core   bank_routing.rst
+top, 48 um band, M8 (t48)   clock tree      -187.7    -25,070.3   +4.5       --        --      +5,131 buffers  top_routing.rst
+top, 48 um band, M8 (t48)   GR, no repair   --        --          --         89,170    --      --              top_routing.rst
+top, strip (t48h)           GR, no repair   --        --          --         13,499    --      --              top_routing.rst
+top, committed (t48c)       placement       -168.5    -3,829.1    +11.5      --        --      --              top_routing.rst
+top, committed (t48c)       clock tree      -287.3    -62,470.1   -24.5      --        --      +6,477 buffers  top_routing.rst
+top, committed (t48c)       GR, no repair   --        --          --         25,754    --      --              top_routing.rst
+top, skid RTL (t48n)        placement       -33.9     -395.0      +11.6      --        --      32,519 cells    top_routing.rst
+top, skid RTL (t48n)        clock tree      -68.8     -3,125.2    -34.5      --        --      +6,469 buffers  top_routing.rst
+queue model, depths 4-16    model           --        --          --         --        --      --              queue_model.rst
+bench and mutants           RTL             --        --          --         --        --      --              bench.rst
+top, stall RTL              synthesis       --        --          --         --        --      32,519 cells    top_stall_rtl.rst
+top, 60 um band             placement       +0.3      0           +11.4      --        --      15.6% of rows   top_routing.rst
+top, 60 um band             clock tree      -51.5     -2,514.7    -25.7      --        --      +2,772 cells    top_routing.rst
+top, 60 um band             global route    --        --          --         0         --      --              top_routing.rst
+top, 60 um band, GR repair  global route    -72.8     -7,474.5    -41.0      GRT-0116  --      +863 cells      top_routing.rst
+top, 60 um band, no repair  global route    -290.0    -25,295.5   --         0         --      1,825 slews     top_routing.rst
+top, 60 um band             DR iter 0, 80%  --        --          --         --        25,871  --              top_routing.rst
+==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the
 ``res_ready`` limit of four; the depth-11 row is for the RTL with four tags and
