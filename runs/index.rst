@@ -65,7 +65,7 @@ top, 60 um band             clock tree      -51.5     -2,514.7    -25.7      -- 
 top, 60 um band             global route    --        --          --         0         --      --              top_routing.rst
 top, 60 um band, GR repair  global route    -72.8     -7,474.5    -41.0      GRT-0116  --      +863 cells      top_routing.rst
 top, 60 um band, no repair  global route    -290.0    -25,295.5   --         0         --      1,825 slews     top_routing.rst
-top, 60 um band             DR iter 0, 80%  --        --          --         --        25,871  --              top_routing.rst
+top, 60 um band             DR iteration 0  --        --          --         --        36,985  --              top_routing.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

@@ -827,13 +827,12 @@ stage's repair before its removal fixed 522 slew misses with 808 buffers
 incremental route that converges, and a trunk that drives each bank branch
 from its own buffer.
 
-9.8 First detailed route, in progress
--------------------------------------
+9.8 First detailed route
+------------------------
 
 The third start of the detailed route (8 threads) from the global route of
-section 9.3, with the guides and macros of sections 9.5 and 9.6 fixed, was
-still in its first iteration when this record was written. Its own progress
-lines give the following.
+section 9.3, with the guides and macros of sections 9.5 and 9.6 fixed, gave
+the following progress lines in its first iteration.
 
 =====================  ==============  ==============
 Share of iteration 0   Violations      Elapsed
@@ -844,7 +843,21 @@ Share of iteration 0   Violations      Elapsed
 80%                    25,871          53 min 56 s
 =====================  ==============  ==============
 
-Memory had reached 17.4 GB. The top's detailed route, its GDS and its whole
+The iteration ended after 1 h 19 min (10 h of CPU, 18.3 GB at its peak)
+with 36,985 violations, most of them on M2 to M4.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36985.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    664      0    348      0    119      0     22      0
+   EOL                  0   1903      0    633      0    469      0     54      0     16      0      7
+   Metal Spacing       51   1003      0   2675      0   1464      0    168      0     83      0     19
+   Short                0   4527    223   1432     18   1604     49    203     37    339     12     25
+   eolKeepOut           0   8433      0   2168      0   2620      0    255      0     75      0     24
+
+The run was stopped at the start of its second iteration, since it could not
+end within the session. The top's detailed route, its GDS and its whole
 sign-off run are not reached in this record, and where the violations lie
 was not read. The next run starts from the floorplan, because the macro origins
 changed, with the repair after global routing back (section 9.7).

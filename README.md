@@ -156,9 +156,9 @@ The Murphi models need the Debian package `rumur`.
   over north-edge port pins (DRT-0155, now removed in the stage) and on the
   reorder macros' M4 pins between tracks (DRT-0255, origins now on the M4
   pitch; the run's database had its macros moved by script by up to 6 nm).
-  Its third start was still in its first iteration when this was written
-  (section 9.8), so the top has no detailed route, GDS or whole `signoff`
-  run. The floorplan change means the next top run starts from its
+  Its third start ended its first iteration after 1 h 19 min with 36,985
+  violations, most on M2 to M4, and was stopped (section 9.8), so the top
+  has no detailed route, GDS or whole `signoff` run. The floorplan change means the next top run starts from its
   floorplan.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
