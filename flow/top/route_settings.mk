@@ -13,3 +13,8 @@ TOP_CTS_GATE_GROUP          = 20
 TOP_HOLD_SETUP_GUARD        = 30
 TOP_HOLD_MAX_BUFFER_PERCENT = 40
 
+# Detailed routing ends after this optimization iteration (0 is the
+# first); empty leaves the router's own limit. The first pass through
+# sign-off routes with two iterations, about 80 minutes each on 8
+# threads, and takes the violations that remain to sign-off as misses.
+TOP_DETAIL_ROUTE_END_ITER ?= 1
