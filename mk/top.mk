@@ -140,15 +140,19 @@ TOP_STAGE_ENV    := HFE_LEVEL=TOP HFE_SDC=$(HFE_ROOT)/constraints/hfe_top.func.s
                     HFE_FF_BLOCK_LIBS=$(TOP_BANK_VIEWS)/hfe_bank_ff.lib
 
 # The stages from the clock tree on run on a fixed number of threads of
-# their own, since repair and routing repeat exactly only at one count.
-TOP_ROUTE_THREADS ?= 8
+# their own, since repair and routing repeat exactly only at one count:
+# six for the clock tree, global route and ECO, so that a detailed route
+# of eight threads can run beside them, and eight for the detailed route.
+TOP_ROUTE_THREADS        ?= 6
+TOP_DETAIL_ROUTE_THREADS ?= 8
+TOP_THREADS_detail_route  = $(TOP_DETAIL_ROUTE_THREADS)
 
 # $(1): stage, $(2): script, $(3): more environment
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs
-	cd $(TOP_BUILD) && HFE_STAGE_DIR=$(TOP_BUILD) HFE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE_ENV) $(3) \
+	cd $(TOP_BUILD) && HFE_STAGE_DIR=$(TOP_BUILD) HFE_THREADS=$(or $(TOP_THREADS_$(1)),$(TOP_ROUTE_THREADS)) $(TOP_STAGE_ENV) $(3) \
 	    /usr/bin/time -f "$(1) %e s %M kB" -o logs/$(1).time \
-	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit $(2) \
+	    $(OPENROAD) -no_init -no_splash -threads $(or $(TOP_THREADS_$(1)),$(TOP_ROUTE_THREADS)) -exit $(2) \
 	    > logs/$(1).log 2>&1 || { tail -n 40 logs/$(1).log; exit 1; }
 	tail -n 3 $(TOP_BUILD)/logs/$(1).log
 endef

@@ -414,6 +414,66 @@ set mux_buffer [hfe_top_clock_buffer [hfe_setting CTS_DELAY_BUFFER] clk_divider_
   [[$divider_buffer findITerm Y] getNet] $divider_x $divider_y]
 $mux_clock connect [[$mux_buffer findITerm Y] getNet]
 
+# Trunk repeaters. The port stands near the die's north-east corner, and
+# the trunk net reached the west banks' drivers 285 um away: unrepeated it
+# read 389 ps of slew there on placement estimates and 694 ps on global
+# routes. The trunk's loads are taken nearest first; each joins the
+# nearest trunk tap (the trunk buffer or a repeater) within CTS_TRUNK_REACH,
+# or gets repeaters of the trunk's master from the nearest tap toward it,
+# along x first and then y, one every CTS_TRUNK_REACH at most, which later
+# loads may use as taps in turn.
+proc hfe_top_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach   [expr {round([hfe_setting CTS_TRUNK_REACH] * $dbu)}]
+set taps    [list [concat [list $trunk] [hfe_top_centre $trunk]]]
+set repeats 0
+set trunk_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [hfe_top_centre [$iterm getInst]] x y
+    lassign [hfe_top_centre $trunk] trunk_cx trunk_cy
+    lappend trunk_loads [list [expr {abs($x - $trunk_cx) + abs($y - $trunk_cy)}] [[$iterm getInst] getName] $iterm $x $y]
+  }
+}
+foreach load [lsort -integer -index 0 [lsort -index 1 $trunk_loads]] {
+  lassign $load - name iterm x y
+  set nearest {}
+  foreach tap $taps {
+    lassign $tap tap_inst tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+      set nearest [list $tap_inst $distance $tap_x $tap_y]
+    }
+  }
+  lassign $nearest tap_inst distance tap_x tap_y
+  set steps [expr {($distance + $reach - 1) / $reach - 1}]
+  for {set step_index 1} {$step_index <= $steps} {incr step_index} {
+    # A point step_index * distance / (steps + 1) along the L path
+    set along [expr {$distance * $step_index / ($steps + 1)}]
+    set run_x [expr {abs($x - $tap_x)}]
+    if {$along <= $run_x} {
+      set point_x [expr {$tap_x + ($x >= $tap_x ? $along : -$along)}]
+      set point_y $tap_y
+    } else {
+      set point_x $x
+      set point_y [expr {$tap_y + ($y >= $tap_y ? $along - $run_x : $run_x - $along)}]
+    }
+    set repeater [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_trunk_repeat[incr repeats] \
+      [[$tap_inst findITerm Y] getNet] $point_x $point_y]
+    lappend taps [list $repeater $point_x $point_y]
+    set tap_inst $repeater
+  }
+  if {$tap_inst ne $trunk} {
+    $iterm disconnect
+    $iterm connect [[$tap_inst findITerm Y] getNet]
+  }
+  puts [format "HFE-CTS trunk load %s %.1f um from its tap, %d repeaters, fed by %s" \
+    $name [expr {double($distance) / $dbu}] $steps [$tap_inst getName]]
+}
+puts "HFE-CTS $repeats trunk repeaters of at most [hfe_setting CTS_TRUNK_REACH] um"
+
 # ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------

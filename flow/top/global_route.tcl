@@ -1,11 +1,12 @@
 # ============================================================================
-# global_route.tcl : hfe_top global routing and antennas
+# global_route.tcl : hfe_top global routing, repair and antennas
 # ============================================================================
-# The bank's stage (flow/common/global_route.tcl) without its repair on the
-# routes' parasitics. At the top that repair took 65 minutes, and the
-# incremental route that followed it ended with congestion (GRT-0116) where
-# the route before it had none, so the top's repair waits for the ECO stage
-# on extracted parasitics (the top's routing record, section 9.4).
+# Tie cells, global routing, repair on the routes' parasitics and antennas.
+# Hold is repaired in the clock stages alone, since a session with both
+# corners mixes the divided clock's latencies. The repair's incremental
+# route may end with congestion (GRT-0116 stopped an earlier start, whose
+# trunk and placement differed): it is allowed here, and its congestion
+# report, if written, is left for the detailed route's cause.
 
 source $::env(HFE_ROOT)/flow/common/stages.tcl
 
@@ -66,6 +67,18 @@ puts "HFE-ROUTE $removed guides above [hfe_setting MAX_ROUTING_LAYER] removed"
 
 estimate_parasitics -global_routing
 hfe_read_sdc $::env(HFE_SDC)
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on the routes' parasitics
+# ----------------------------------------------------------------------------
+# Without it the top read -290.0 ps of setup at SS and 1,825 slew misses on
+# its global routes (the top's routing record, section 9.7).
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
 estimate_parasitics -global_routing
 hfe_stage_report global_route
 hfe_save_stage global_route

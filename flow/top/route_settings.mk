@@ -18,3 +18,7 @@ TOP_HOLD_MAX_BUFFER_PERCENT = 40
 # sign-off routes with two iterations, about 80 minutes each on 8
 # threads, and takes the violations that remain to sign-off as misses.
 TOP_DETAIL_ROUTE_END_ITER ?= 1
+
+# Longest reach of one trunk net, in um, between the trunk buffer, its
+# repeaters and the bank, divider and register tree drivers
+TOP_CTS_TRUNK_REACH ?= 80
