@@ -289,3 +289,16 @@ specification's expiry flags, in-order ticks and reset rules.
      - ``test=resets`` (accesses across each reset at 14 offsets),
        ``test=config`` and every register check of the bench. Placement of
        the top is to be repeated.
+   * - R26
+     - medium
+     - The top's clock trunk was one net from the trunk buffer at the port,
+       near the die's north-east corner, to the four bank drivers, the
+       register tree's root and the divider's branch, 285 um long to the
+       west banks' drivers. It read 389 ps of slew at those drivers on
+       placement estimates and 694 ps on global routes, against a limit of
+       320 ps.
+     - Trunk repeaters of the trunk buffer's size at most 80 um apart
+       (specification, section 7.2).
+     - ``make top-global_route`` (the top's routing record, section 10): the
+       bank clock pins read 279.8 to 287.2 ps after the clock stages, and no
+       trunk pin is among the global route's slew misses.

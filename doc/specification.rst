@@ -558,6 +558,16 @@ macro pin and 714 ps through the divider, with at most 100 ps of skew over all
 core-clock sinks, flat. The bank's own tree takes at most 300 ps from its clock
 pin and the top's path to each bank's clock pin at most 295 ps.
 
+At the top, the clock port on the north edge, near the die's north-east
+corner, feeds one trunk buffer. The trunk drives the register tree's root,
+one driver for each bank's clock pin (in the north band above the pin) and
+the divider's branch, through repeaters of the trunk buffer's size at most
+80 um apart (``TOP_CTS_TRUNK_REACH``). Unrepeated, the trunk net ran 285 um
+to the west banks' drivers and read 694 ps of slew on global routes. A lower
+bank's driver net crosses the upper bank on M7. Delay buffers then bring the
+bank pins to the latest of them, and the register tree to the banks'
+registers: the bank's latest latency in its Liberty, less 20 ps.
+
 7.3 Bank port budgets
 ---------------------
 

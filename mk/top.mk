@@ -191,8 +191,12 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_R
 	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(TOP_BUILD)/eco_changes.txt)
 
 # TOP_FINAL_FROM = fill writes the final database from the filled route
-# without the ECO stage, for a first sign-off run of a new route.
-TOP_FINAL_FROM ?= eco
+# without the ECO stage, for a first sign-off run of a new route. It is the
+# default while the detailed route ends after a set iteration
+# (TOP_DETAIL_ROUTE_END_ITER): the ECO stage's own detailed route has no
+# such end and would rework every violation left in the route. With
+# TOP_FINAL_FROM = eco the ECO stage comes in.
+TOP_FINAL_FROM ?= fill
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(HFE_ROOT)/flow/common/final.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,final,$(HFE_ROOT)/flow/common/final.tcl,HFE_FROM_STAGE=$(TOP_FINAL_FROM))
