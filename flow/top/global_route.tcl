@@ -45,26 +45,6 @@ check_antennas -report_file [file join $reports antenna_global_route.txt]
 check_placement -verbose
 global_connect
 
-# ----------------------------------------------------------------------------
-# Guides above the top routing layer
-# ----------------------------------------------------------------------------
-# The ceiling layer keeps no capacity, but the router still stacks a guide
-# on it over each north-edge port's M7 pin (22 nets), and detailed routing
-# stops on those (DRT-0155). Each sits in a gcell that its net also has on
-# M7, so it is taken out.
-set block     [ord::get_db_block]
-set top_level [[[[ord::get_db] getTech] findLayer [hfe_setting MAX_ROUTING_LAYER]] getRoutingLevel]
-set removed   0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
-      odb::dbGuide_destroy $guide
-      incr removed
-    }
-  }
-}
-puts "HFE-ROUTE $removed guides above [hfe_setting MAX_ROUTING_LAYER] removed"
-
 estimate_parasitics -global_routing
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -global_routing
@@ -79,6 +59,28 @@ repair_design
 repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
+
+# ----------------------------------------------------------------------------
+# Guides above the top routing layer
+# ----------------------------------------------------------------------------
+# The ceiling layer keeps no capacity, but the router still stacks a guide
+# on it over each north-edge port's M7 pin (22 nets), and detailed routing
+# stops on those (DRT-0155). Each sits in a gcell that its net also has on
+# M7, so it is taken out. This comes after the repair's incremental route,
+# which stacked such guides again on 16 repaired port nets.
+set block     [ord::get_db_block]
+set top_level [[[[ord::get_db] getTech] findLayer [hfe_setting MAX_ROUTING_LAYER]] getRoutingLevel]
+set removed   0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      odb::dbGuide_destroy $guide
+      incr removed
+    }
+  }
+}
+puts "HFE-ROUTE $removed guides above [hfe_setting MAX_ROUTING_LAYER] removed"
+
 estimate_parasitics -global_routing
 hfe_stage_report global_route
 hfe_save_stage global_route
