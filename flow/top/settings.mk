@@ -116,4 +116,8 @@ TOP_GR_CEILING_LAYER   = M8
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-TOP_FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Every flavour, since each gap is filled in the implant of the cells beside
+# it: with the L fillers alone, filler placement stopped on DPL-0050 (no
+# fillers for RVTN)
+TOP_FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
