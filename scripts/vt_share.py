@@ -26,7 +26,9 @@ SLVT_LIMIT = 35.0
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    # extend: a second --lef adds to the first list instead of replacing it
+    parser.add_argument("--lef", nargs="+", action="extend", required=True,
+                        help="technology, cell and macro LEFs; may be given more than once")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT, help="percent of the cells")
     options = parser.parse_args()
 
@@ -85,10 +87,13 @@ def main():
                 max(row[2] for row in rows), max(row[3] for row in rows))
         core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
         row_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in rows) / units ** 2
-        print(f"core utilization {100 * (cell_area + macro_area) / core_area:.1f}% "
-              f"(cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 over a core of {core_area:.1f} um2)")
-        print(f"row utilization {100 * cell_area / row_area:.1f}% "
-              f"(cells over {row_area:.1f} um2 of rows)")
+        if core_area <= 0 or row_area <= 0:
+            failures.append("the rows have no area (is the site's LEF among the LEFs?)")
+        else:
+            print(f"core utilization {100 * (cell_area + macro_area) / core_area:.1f}% "
+                  f"(cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 over a core of {core_area:.1f} um2)")
+            print(f"row utilization {100 * cell_area / row_area:.1f}% "
+                  f"(cells over {row_area:.1f} um2 of rows)")
 
     for failure in failures:
         print(f"FAIL  {failure}")

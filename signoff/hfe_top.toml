@@ -58,9 +58,18 @@ reason = "the TAP is oversampled on clk through two-stage synchronizers"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis; each bank's scan inputs are tied low in the synthesized netlist and take the top's chain segments at stitching"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2) only (Harlanbrook-HFE interface, section 4.1 Transfers), so bit 0 of each is always 0"
 
 # ----------------------------------------------------------------------------
 # Power
