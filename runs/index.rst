@@ -66,6 +66,11 @@ top, 60 um band             global route    --        --          --         0  
 top, 60 um band, GR repair  global route    -72.8     -7,474.5    -41.0      GRT-0116  --      +863 cells      top_routing.rst
 top, 60 um band, no repair  global route    -290.0    -25,295.5   --         0         --      1,825 slews     top_routing.rst
 top, 60 um band             DR iteration 0  --        --          --         --        36,985  --              top_routing.rst
+top, 60 um band             DR, 2 iter.     --        --          --         --        9,956   --              top_routing.rst
+top, 60 um band             final, no ECO   -320.0    -46,051.8   -124.4     --        9,956   3,043 slews     top_routing.rst
+top, 60 um band             signoff         -320.0    --          -59.0      --        FAIL    16 DRC rules    top_routing.rst
+top, trunk, GR repair       placement       -61.2     -61.2       +11.4      --        --      --              top_routing.rst
+top, trunk, GR repair       global route    -52.4     -349.7      --         0         --      76 slews        top_routing.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

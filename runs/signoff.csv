@@ -14,3 +14,19 @@ hfe_bank,setup_slack_ns,-0.053913
 hfe_bank,synth_cells,38990
 hfe_bank,timed_endpoints,28212
 hfe_bank,wire_length_um,218428
+hfe_top,bench_conflict_free_latency_cycles,17
+hfe_top,bench_keys_per_cycle,3.583
+hfe_top,bench_peak_keys_per_cycle,4
+hfe_top,cell_area_um2,6971.22
+hfe_top,core_area_um2,102894
+hfe_top,die_area_um2,103107
+hfe_top,excepted_endpoints,10
+hfe_top,exceptions,14
+hfe_top,hold_slack_ns,-0.097673
+hfe_top,max_delays_ns,0.8889
+hfe_top,period_ns,0.8889
+hfe_top,power_mw,252.764
+hfe_top,setup_slack_ns,-0.319953
+hfe_top,synth_cells,32511
+hfe_top,timed_endpoints,35748
+hfe_top,wire_length_um,1.07999e+06

@@ -8,11 +8,11 @@ counts them in four hardened count-min sketch banks (`hfe_bank`, instances
 count and age per key in beat order. Configuration uses AXI4-Lite on a divided
 clock, and all 24 SRAM macros have memory BIST behind a TAP.
 
-![hfe_top placed](runs/hfe_top_placed.png)
+![hfe_top routed](runs/hfe_top_routed.png)
 
-The placed top level (run 7 of `make top-place`, banks from the bank's placed
-abstract): four banks in a 2 x 2 array with 12 um channels, the north band and
-the east strip with the four reorder macros.
+The first routed top level (runs/top_routing.rst section 10, GDS with the
+banks' own layout): four banks in a 2 x 2 array with 12 um channels, the
+north band and the east strip with the four reorder macros.
 
 ## Status
 
@@ -28,13 +28,17 @@ and views, and its whole `signoff` run ends SIGNOFF OPEN: IR (0.44% and
 0.47% against 0.6%) and DRC (0 markers) now pass, and setup misses by
 53.9 ps at SS on 280 endpoints, which stands in `signoff/pending`
 (runs/bank_routing.rst section 8, runs/hfe_bank_signoff.txt, picture
-runs/hfe_bank_routed.png). The top's floorplan now has a 60 um north band
-(die 393.282 x 262.170 um), its hold repair is sized to what sign-off asks
-(the SDC read after the parasitics' estimate, a 4 ps margin, delay cells on
-scan inputs alone), and its global route ends without overflow
-(runs/top_routing.rst section 9). The top's detailed route, GDS and whole
-`signoff` run are not finished, so the top has no whole `signoff` run yet.
-The design is not signed off.
+runs/hfe_bank_routed.png). The top's floorplan has a 60 um north band (die 393.282 x 262.170 um). The
+top is routed once, with its detailed route ended after two iterations
+(9,956 router violations), and its whole `signoff` run on that database
+ends SIGNOFF FAIL: 18 checks pass, and routing, DRC, LVS (695 shorts),
+slack (setup -320.0 ps at SS), electrical, clocks, IR (9.9% and 11.8%
+against 1.8%), rtl, equiv and structure fail, each row in
+`signoff/pending` (runs/top_routing.rst section 10,
+runs/hfe_top_signoff.txt). A second top run with clock trunk repeaters and
+repair after global routing reads -52.4 ps at SS on its global routes with
+no overflow (section 10.4); its detailed route was not finished in the
+session. The design is not signed off.
 
 ## Targets and measured results
 
@@ -55,7 +59,13 @@ The design is not signed off.
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.3 ps | `make top-place`, runs/top_routing.rst section 9.3 |
 | `hfe_top` global route | no overflow | 0 after 12 extra iterations | `make top-global_route`, runs/top_routing.rst section 9.3 |
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | OPEN: slack -53.9 ps on 280 endpoints; ir 0.44% / 0.47% against 0.6%, drc 0 markers, lvs, routing, power (48.4 mW), gatesim pass | `signoff run signoff/hfe_bank.toml --record`, runs/bank_routing.rst section 8 |
-| `hfe_top` insertion, skew, IR, DRC, LVS | per the specification | not reached | |
+| `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
+| `hfe_top` detailed route | no violation | 9,956 after two iterations (8,953 s, 8 threads) | `make top-detail_route`, runs/top_routing.rst section 10.1 |
+| `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -320.0 ps at SS, hold -59.0 ps at FF, 3,035 slew misses, IR 9.9% / 11.8% against 1.8%, 695 LVS shorts, 16 DRC rules; power 252.8 mW | `signoff run signoff/hfe_top.toml --record`, runs/top_routing.rst section 10.2 |
+| `hfe_top` insertion and skew (own script, final database) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider | 250.6 to 689.2 ps; bank pins 435.0 to 492.3 ps; divider 686.9 ps | `make check-clock-top`, runs/top_routing.rst section 10.3 |
+| `hfe_top` SLVT share, utilization | at most 35% | 5.5%; rows 17.4% | `make check-vt-top`, section 10.3 |
+| `hfe_top` MBIST through the TAP, reset (final netlist) | pass | both pass | `make check-mbist-top check-reset-top`, section 10.3 |
+| `hfe_top` scan shift (final netlist) | every chain flushes | time-out after 1,800 s, not judged | `make check-scan-top`, section 10.3 |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
 estimates. Placed timing uses ideal clocks.
@@ -143,28 +153,41 @@ The Murphi models need the Debian package `rumur`.
   later than the core clock's, which leaves the AXI4-Lite inputs up to
   28.1 ps short of setup, and `req_dequeue` into the dispatcher is 51.5 ps
   short.
-- The repair after global routing was taken out of the top's stage: it took
-  65 minutes and the incremental route after it ended with congestion
-  (GRT-0116). Without it the global routes read -290.0 ps of setup at SS and
-  1,825 slew misses, from the lower banks' BIST outputs and request bits
-  crossing the upper banks on M7 unbuffered and from the clock trunk's
-  694 ps of slew at the lower banks' drivers (runs/top_routing.rst sections
-  9.4 and 9.7). That repair has to come back with an incremental route that
-  converges.
-- The top's first detailed route stopped twice and was restarted from the
-  same global route after each fix: on guides that the router stacks on M8
-  over north-edge port pins (DRT-0155, now removed in the stage) and on the
-  reorder macros' M4 pins between tracks (DRT-0255, origins now on the M4
-  pitch; the run's database had its macros moved by script by up to 6 nm).
-  Its third start ended its first iteration after 1 h 19 min with 36,985
-  violations, most on M2 to M4, and was stopped (section 9.8), so the top
-  has no detailed route, GDS or whole `signoff` run. The floorplan change means the next top run starts from its
-  floorplan.
+- The repair after global routing is back in the top's stage, with clock
+  trunk repeaters at most 80 um apart (review R26): on a second chain its
+  incremental route ended without overflow and the global routes read
+  -52.4 ps at SS with 76 slew misses, on nets that cross `u_bank1` on M7
+  from the vertical channel's mouth to the east strip (runs/top_routing.rst
+  section 10.4). That chain's detailed route was still in its second
+  iteration when the session's runs ended; the recorded sign-off run is on
+  the earlier chain, without that repair or the repeaters.
+- The top's detailed route ends after two iterations by setting
+  (`TOP_DETAIL_ROUTE_END_ITER`, about 80 minutes each on 8 threads), and
+  its final database comes from the filled route without the ECO stage,
+  whose own detailed route has no such end. Its 9,956 violations lie in the
+  band (5,999) and the east strip (3,957), densest at the band's west end
+  under the 256-bit stream input's pins and between the middle reorder
+  macros; the pins' spread and the strip's congestion are the next causes
+  to work on (section 10.1).
+- The top's clock tree is balanced on M5 estimates. The own script on the
+  final database (platform clock RC) reads core-clock sinks up to 689.2 ps
+  and bank pins up to 492.3 ps against 595 ps and 295 ps, and sign-off
+  reads 109.1 ps of port skew and 200.1 ps of clock slew at TT.
+- The top's IR reads 9.9% (VDD) and 11.8% (VSS) at `u_bank2` against
+  1.8%; its grid is unchanged.
+- Synthesis re-encodes the AXI4-Lite slave's state as one-hot, which fails
+  sign-off's rtl check on 389 registers; the encoding has to be kept in the
+  top's synthesis (section 10.2).
+- The top's scan shift simulation ran past its 1,800 s time-out (219,166
+  cells, chains of 4,295 flops), so the top's chains are not judged; the
+  flat timing and IR scripts were not run on the top's sign-off outputs.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
-  was stopped at the start of global route (runs/clean_build.rst). It has
-  not been run again from a clean checkout since.
+  was stopped at the start of global route (runs/clean_build.rst). At
+  today's stage times (bank about 4 hours to its views, top about 5 hours
+  with its bounded detailed route and sign-off) a whole clean run does not
+  fit one session; it has not been run again.
 - The bank's new grid cleared its IR and V1.S.3 rows, but its setup after
   the ECO went from -15.1 to -53.9 ps (280 endpoints, the request queue's
   write select); a second ECO round on extracted parasitics is the next
@@ -178,4 +201,4 @@ The Murphi models need the Debian package `rumur`.
   the one item of `signoff/pending`. Its own checks on the final database
   pass (`make checks-final-bank`: scan shift through all 8 chains,
   four-state reset, SLVT 24.5%, insertion 287.2 ps on placement-estimated
-  wires; runs/bank_routing.rst section 8). The top has no whole run.
+  wires; runs/bank_routing.rst section 8). The top's whole run is in section 10 of runs/top_routing.rst.
