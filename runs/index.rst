@@ -71,6 +71,8 @@ top, 60 um band             final, no ECO   -320.0    -46,051.8   -124.4     -- 
 top, 60 um band             signoff         -320.0    --          -59.0      --        FAIL    16 DRC rules    top_routing.rst
 top, trunk, GR repair       placement       -61.2     -61.2       +11.4      --        --      --              top_routing.rst
 top, trunk, GR repair       global route    -52.4     -349.7      --         0         --      76 slews        top_routing.rst
+top, trunk, GR repair       DR, 2 iter.     --        --          --         --        9,374   --              top_routing.rst
+top, trunk, GR repair       final, no ECO   -99.8     -2,835.3    --         --        9,374   828 slews       top_routing.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

@@ -37,8 +37,9 @@ against 1.8%), rtl, equiv and structure fail, each row in
 `signoff/pending` (runs/top_routing.rst section 10,
 runs/hfe_top_signoff.txt). A second top run with clock trunk repeaters and
 repair after global routing reads -52.4 ps at SS on its global routes with
-no overflow (section 10.4); its detailed route was not finished in the
-session. The design is not signed off.
+no overflow, and -99.8 ps on its final database after a bounded detailed
+route (section 10.4); it has no sign-off run yet. The design is not
+signed off.
 
 ## Targets and measured results
 
@@ -158,8 +159,9 @@ The Murphi models need the Debian package `rumur`.
   incremental route ended without overflow and the global routes read
   -52.4 ps at SS with 76 slew misses, on nets that cross `u_bank1` on M7
   from the vertical channel's mouth to the east strip (runs/top_routing.rst
-  section 10.4). That chain's detailed route was still in its second
-  iteration when the session's runs ended; the recorded sign-off run is on
+  section 10.4). Its bounded detailed route left 9,374 violations, and its
+  final database reads setup -99.8 ps at SS with 828 slew misses on the
+  flow's own extraction. It has no sign-off run yet: the recorded run is on
   the earlier chain, without that repair or the repeaters.
 - The top's detailed route ends after two iterations by setting
   (`TOP_DETAIL_ROUTE_END_ITER`, about 80 minutes each on 8 threads), and
