@@ -176,7 +176,8 @@ The Murphi models need the Debian package `rumur`.
   and bank pins up to 492.3 ps against 595 ps and 295 ps, and sign-off
   reads 109.1 ps of port skew and 200.1 ps of clock slew at TT.
 - The top's IR reads 9.9% (VDD) and 11.8% (VSS) at `u_bank2` against
-  1.8%; its grid is unchanged.
+  1.8% in sign-off, and the own check at 1.25 times power reads 8.4% and
+  9.8% with the bank's own drop against 3%; its grid is unchanged.
 - Synthesis re-encodes the AXI4-Lite slave's state as one-hot, which fails
   sign-off's rtl check on 389 registers; the encoding has to be kept in the
   top's synthesis (section 10.2).
