@@ -41,6 +41,13 @@ $(CHECK_CELL_MODELS): $(HFE_ROOT)/scripts/cell_models.py
 	mkdir -p $(@D)
 	$(PYTHON) $< --liberty $(HFE_TT_LIBS) --empty $(CHECK_PHYSICAL) --macros $(HFE_MACRO) --output $@
 
+# Verilator has no unknown value, so the scan shift reads plain flops.
+CHECK_TWO_STATE_MODELS := $(CHECKS_BUILD)/models/asap7_cells_two_state.v
+
+$(CHECK_TWO_STATE_MODELS): $(HFE_ROOT)/scripts/cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) $< --liberty $(HFE_TT_LIBS) --empty $(CHECK_PHYSICAL) --macros $(HFE_MACRO) --two-state --output $@
+
 # ============================================================================
 # Netlists and DEF from the stage databases
 # ============================================================================
@@ -70,22 +77,24 @@ check-top-netlist:
 # ============================================================================
 # Scan shift
 # ============================================================================
-SCAN_SHIFT := $(PYTHON) $(HFE_ROOT)/scripts/scan_shift.py --models $(CHECK_MODELS)
+# Verilator builds the shift simulation on CHECKS_THREADS jobs. Icarus took
+# over 1,800 s for the routed top, whose chains are about 4,300 flops long.
+SCAN_SHIFT := $(PYTHON) $(HFE_ROOT)/scripts/scan_shift.py --models $(CHECK_TWO_STATE_MODELS) --jobs $(CHECKS_THREADS)
 
 .PHONY: check-scan-bank check-scan-top check-scan-faults
-check-scan-bank: check-bank-netlist $(CHECK_CELL_MODELS)
+check-scan-bank: check-bank-netlist $(CHECK_TWO_STATE_MODELS)
 	$(SCAN_SHIFT) --top hfe_bank --netlist $(CHECK_BANK_NETLIST) --work $(CHECKS_BUILD)/scan_shift/hfe_bank
 
 # Top chain k runs through the top's segment and then bank chain k of each
 # bank, so the top is simulated with the bank's netlist under every copy.
-check-scan-top: check-top-netlist check-bank-netlist $(CHECK_CELL_MODELS)
+check-scan-top: check-top-netlist check-bank-netlist $(CHECK_TWO_STATE_MODELS)
 	$(SCAN_SHIFT) --top hfe_top --netlist $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
 	    --work $(CHECKS_BUILD)/scan_shift/hfe_top
 
 # Each planted fault of the bank's chains must fail.
 SCAN_FAULTS := $(wildcard $(CHECKS_CASES)/scan_shift/*.tcl)
 
-check-scan-faults: $(CHECK_CELL_MODELS)
+check-scan-faults: $(CHECK_TWO_STATE_MODELS)
 	@for fault in $(SCAN_FAULTS); do \
 	    name=$$(basename $$fault .tcl); \
 	    netlist=$(CHECKS_BUILD)/scan_shift/$$name/hfe_bank.v; \
@@ -205,9 +214,14 @@ define clock_tree
 	    > $(2) 2>&1; status=$$?; grep -E "^(clock_tree|clock port|Sinks|clk|  macros|cfg_clk|blocks|ok|FAIL)" $(2); exit $$status
 endef
 
+# A routed database is timed on the flow's own extraction of it, and an
+# earlier one on placement estimates.
+clock_spefs = $(if $(filter final,$(1)),. $(2)/final.spef)
+
 CHECK_BANK_CLOCK_DATABASE := $(BANK_BUILD)/$(CHECK_BANK_CLOCK_STAGE).odb
 CLOCK_BANK_ENV := HFE_CLOCK_TOP=hfe_bank HFE_CLOCK_DATABASE=$(CHECK_BANK_CLOCK_DATABASE) \
-                  HFE_CLOCK_SDC=$(BANK_SDC)
+                  HFE_CLOCK_SDC=$(BANK_SDC) \
+                  HFE_CLOCK_SPEFS="$(call clock_spefs,$(CHECK_BANK_CLOCK_STAGE),$(BANK_BUILD))"
 
 .PHONY: check-clock-bank check-clock-top check-clock-flat check-clock-faults
 check-clock-bank:
@@ -218,6 +232,7 @@ check-clock-top:
 	$(call check_database,$(TOP_BUILD)/$(CHECK_TOP_CLOCK_STAGE).odb)
 	$(call clock_tree,top,hfe_top.log,HFE_CLOCK_TOP=hfe_top HFE_CLOCK_CASE= \
 	    HFE_CLOCK_DATABASE=$(TOP_BUILD)/$(CHECK_TOP_CLOCK_STAGE).odb \
+	    HFE_CLOCK_SPEFS="$(call clock_spefs,$(CHECK_TOP_CLOCK_STAGE),$(TOP_BUILD))" \
 	    HFE_CLOCK_SDC=$(HFE_ROOT)/constraints/hfe_top.func.sdc HFE_CLOCK_BLOCKS=hfe_bank \
 	    HFE_CLOCK_BLOCK_LIB=$(TOP_BANK_VIEWS)/hfe_bank_ss.lib)
 

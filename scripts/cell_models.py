@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--empty", nargs="*", default=[], help="physical-only cells, modelled as empty modules")
     parser.add_argument("--macros", nargs="*", default=[], help="register file macros named WORDSxBITS")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--two-state", action="store_true",
+                        help="plain posedge flops, for Verilator, which has no unknown value")
     parser.add_argument("--yosys", default="yosys")
     options = parser.parse_args()
 
@@ -107,7 +109,10 @@ def main():
 
     with open(raw) as handle:
         text = handle.read()
-    text, flops = pessimistic_flops(text)
+    if options.two_state:
+        flops = len(FLOP.findall(text))
+    else:
+        text, flops = pessimistic_flops(text)
     modelled = set(re.findall(r"^module (\w+)\(", text, re.MULTILINE))
     gates = [name for name in clock_gates(options.liberty) if name not in modelled]
     if not gates:

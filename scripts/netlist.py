@@ -246,8 +246,9 @@ class Flat:
         self.top = modules[top]
         self.parent = {}
         self.cells = {}
+        self.scopes = {}
         self.masters = collections.Counter()
-        self._flatten(modules, self.top, "", {})
+        self._flatten(modules, self.top, "", {}, ())
         self.loads = collections.defaultdict(list)
         self.pins = {}
         for name, (master, pins) in self.cells.items():
@@ -279,7 +280,7 @@ class Flat:
             first, second = second, first
         self.parent[second] = first
 
-    def _flatten(self, modules, module, prefix, port_map):
+    def _flatten(self, modules, module, prefix, port_map, scope):
         def net(bit):
             if bit.startswith("<const"):
                 return bit
@@ -297,7 +298,7 @@ class Flat:
                     child_bits = child.bits(pin)
                     for child_bit, bit in zip(child_bits[::-1], bits[::-1]):
                         child_map[child_bit] = net(bit)
-                self._flatten(modules, child, path + "/", child_map)
+                self._flatten(modules, child, path + "/", child_map, scope + (name,))
                 continue
             leaf = {}
             for pin, bits in pins.items():
@@ -307,6 +308,7 @@ class Flat:
                     for index, bit in enumerate(reversed(bits)):
                         leaf[f"{pin}[{index}]"] = net(bit)
             self.cells[path] = (master, leaf)
+            self.scopes[path] = scope + (name,)
             self.masters[master] += 1
 
 

@@ -63,10 +63,11 @@ signed off.
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 9,956 after two iterations (8,953 s, 8 threads) | `make top-detail_route`, runs/top_routing.rst section 10.1 |
 | `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -320.0 ps at SS, hold -59.0 ps at FF, 3,035 slew misses, IR 9.9% / 11.8% against 1.8%, 695 LVS shorts, 16 DRC rules; power 252.8 mW | `signoff run signoff/hfe_top.toml --record`, runs/top_routing.rst section 10.2 |
-| `hfe_top` insertion and skew (own script, final database) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider | 250.6 to 689.2 ps; bank pins 435.0 to 492.3 ps; divider 686.9 ps | `make check-clock-top`, runs/top_routing.rst section 10.3 |
+| `hfe_top` insertion and skew (own script, final database, extracted) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider, 100 ps skew flat | 161.9 to 646.8 ps; bank pins 256.6 to 352.3 ps; divider 592.4 ps; flat skew 484.8 ps | `make check-clock-top check-clock-flat`, runs/top_routing.rst section 10.6 |
+| `hfe_top` flat timing (both levels' sign-off outputs) | setup and hold met, both modes, SS and FF | setup -346.3 ps (SS func), hold -116.0 ps (SS shift) | `make check-flat-timing`, section 10.6 |
 | `hfe_top` SLVT share, utilization | at most 35% | 5.5%; rows 17.4% | `make check-vt-top`, section 10.3 |
 | `hfe_top` MBIST through the TAP, reset (final netlist) | pass | both pass | `make check-mbist-top check-reset-top`, section 10.3 |
-| `hfe_top` scan shift (final netlist) | every chain flushes | time-out after 1,800 s, not judged | `make check-scan-top`, section 10.3 |
+| `hfe_top` scan shift (final netlist) | every chain flushes | PASS: 8 chains of 4,290 to 4,295 flops, 12,885 shift cycles in Verilator, 397 s (Icarus ran past its 1,800 s time-out) | `make check-scan-top`, section 10.5 |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
 estimates. Placed timing uses ideal clocks.
@@ -171,19 +172,24 @@ The Murphi models need the Debian package `rumur`.
   under the 256-bit stream input's pins and between the middle reorder
   macros; the pins' spread and the strip's congestion are the next causes
   to work on (section 10.1).
-- The top's clock tree is balanced on M5 estimates. The own script on the
-  final database (platform clock RC) reads core-clock sinks up to 689.2 ps
-  and bank pins up to 492.3 ps against 595 ps and 295 ps, and sign-off
-  reads 109.1 ps of port skew and 200.1 ps of clock slew at TT.
+- The top's clock tree is balanced on M5 estimates. On the flow's own
+  extraction of the final databases the bank pins are at 256.6 to 352.3 ps
+  on the first chain and 241.8 to 289.9 ps on the second (trunk
+  repeaters), against 295 ps, but the core-clock sinks spread over 390 to
+  634 ps in the tree as built (dispatcher, hash unit and input slice),
+  against 595 ps and 100 ps of skew. Sign-off reads 109.1 ps of port skew
+  and 200.1 ps of clock slew at TT on the first chain.
 - The top's IR reads 9.9% (VDD) and 11.8% (VSS) at `u_bank2` against
   1.8% in sign-off, and the own check at 1.25 times power reads 8.4% and
   9.8% with the bank's own drop against 3%; its grid is unchanged.
 - Synthesis re-encodes the AXI4-Lite slave's state as one-hot, which fails
   sign-off's rtl check on 389 registers; the encoding has to be kept in the
   top's synthesis (section 10.2).
-- The top's scan shift simulation ran past its 1,800 s time-out (219,166
-  cells, chains of 4,295 flops), so the top's chains are not judged; the
-  flat timing and IR scripts were not run on the top's sign-off outputs.
+- Flat timing on the recorded sign-off outputs of both levels fails in all
+  four sessions (setup -346.3 ps at SS, hold -116.0 ps in shift at SS), and
+  the own clock-tree script, now on the final database's extraction, reads
+  core-clock sinks at 161.9 to 646.8 ps and 484.8 ps of flat skew
+  (runs/top_routing.rst section 10.6).
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
