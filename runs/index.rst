@@ -73,6 +73,9 @@ top, trunk, GR repair       placement       -61.2     -61.2       +11.4      -- 
 top, trunk, GR repair       global route    -52.4     -349.7      --         0         --      76 slews        top_routing.rst
 top, trunk, GR repair       DR, 2 iter.     --        --          --         --        9,374   --              top_routing.rst
 top, trunk, GR repair       final, no ECO   -99.8     -2,835.3    --         --        9,374   828 slews       top_routing.rst
+top, density 0.35           placement       +0.2      0           +11.6      --        --      33% a bin max   top_routing.rst
+top, density 0.35           clock tree      -15.0     -482.4      --         --        --      --              top_routing.rst
+top, density 0.35, M2-M4    global route    --        --          --         stopped   --      --              top_routing.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the
