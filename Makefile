@@ -70,12 +70,14 @@ early-top: $(TOP_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 # Each level from its sources to GDS, its whole signoff run and the own
-# checks on its final database, bank first, since the top's run reads the
-# bank's. A step that fails is reported and the later ones still run.
+# checks on its final database. The bank is built first, since the top reads
+# its views. The bank's sign-off and checks then run beside the top's build
+# and sign-off. A step that fails is reported and the later ones still run.
 
 .PHONY: signoff signoff-bank signoff-top checks-final-bank checks-final-top
 signoff:
-	scripts/ci_steps.sh "signoff-bank checks-final-bank signoff-top checks-final-top"
+	scripts/ci_steps.sh "bank-final"; \
+	scripts/ci_steps.sh "signoff-bank checks-final-bank" "signoff-top checks-final-top"
 
 signoff-bank: bank-final
 	$(SIGNOFF) run signoff/hfe_bank.toml -j $(SIGNOFF_CORES) --record --out build/signoff/hfe_bank
@@ -84,10 +86,10 @@ signoff-top: top-final
 	$(SIGNOFF) run signoff/hfe_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/hfe_top
 
 checks-final-bank:
-	$(MAKE) --no-print-directory checks-bank CHECK_BANK_NETLIST_STAGE=final CHECK_BANK_CLOCK_STAGE=final
+	$(MAKE) --no-print-directory -k checks-bank CHECK_BANK_NETLIST_STAGE=final CHECK_BANK_CLOCK_STAGE=final
 
 checks-final-top:
-	$(MAKE) --no-print-directory checks-top CHECK_BANK_NETLIST_STAGE=final CHECK_BANK_CLOCK_STAGE=final \
+	$(MAKE) --no-print-directory -k checks-top CHECK_BANK_NETLIST_STAGE=final CHECK_BANK_CLOCK_STAGE=final \
 	    CHECK_TOP_NETLIST_STAGE=final CHECK_TOP_CLOCK_STAGE=final
 
 # ----------------------------------------------------------------------------

@@ -88,8 +88,12 @@ and `scripts/vt_share.py` on their planted bad inputs. The Murphi models
 
 `make signoff` takes both levels to GDS and runs their whole `signoff` and
 the own checks (`mk/checks.mk`: scan shift, four-state reset, memory BIST
-through the TAP, Vt share and utilization, insertion delay and skew) on the
-final databases.
+through the TAP, Vt share and utilization, insertion delay and skew, flat
+timing, IR at 1.25 times power) on the final databases. The bank is built
+first; its sign-off and checks then run beside the top's build and
+sign-off. Thread counts are make variables (`BANK_THREADS`,
+`TOP_ROUTE_THREADS`, `TOP_DETAIL_ROUTE_THREADS`, `SIGNOFF_CORES`), and a
+run repeats exactly only at the same counts.
 
 ## Tools
 
