@@ -597,13 +597,40 @@ them. The bank buffers every port beside its pin.
 --------------
 
 Supply enters at a 50 um area array of bumps, alternating VDD and VSS, with its
-origin at the top's lower-left corner. M9 (vertical) and M8 (horizontal) straps
-run in VDD and VSS pairs along every bump column and row. Each bump feeds its
-own rail's strap at points under its footprint. M7 straps drop to the banks'
-M6 straps and the top's M5 and M6. Banks have M1 and M2 rails, M5 straps in
-pairs every 2.7 um and M6 straps every 5.4 um, with the M6 straps as their
-power pins. With M1 rails alone and M5 straps every 5.4 um, the bank's drop
-was 2.63% of its 0.6% share (Design review, R23).
+origin at the top's lower-left corner. Each bump has a 16 um pad. M9
+(vertical) and M8 (horizontal) carry VDD and VSS straps over the whole die,
+ten pairs to a bump pitch, so every pad lies over three straps of its own rail
+on M9 and feeds them. M7 straps drop to the banks' M6 pins and to the top's
+M5 and M6. Banks have M1 and M2 rails, M5 straps in pairs every 2.7 um and M6
+straps every 5.4 um, with the M6 straps as their power pins. With M1 rails
+alone and M5 straps every 5.4 um, the bank's drop was 2.63% of its 0.6% share
+(Design review, R23).
+
+The top's straps are listed below. Straps are drawn in VDD and VSS pairs, and
+the pitch is that of a pair.
+
+======  ==========  =========  =========  ==========================================
+Layer   Direction   Width um   Pitch um   Extent
+======  ==========  =========  =========  ==========================================
+M9      vertical    1.5        5.0        whole die
+M8      horizontal  1.5        5.0        whole die
+M7      vertical    0.544      10.8       top region and channels
+M7      vertical    0.544      11.459     each bank, pairs at both edges and centre
+M7      vertical    0.544      one pair   middle of each reorder macro
+M6      horizontal  0.288      5.4        top region, 2.7 over reorder macros
+M5      vertical    0.12       5.4        top region, 1.08 over reorder macros
+M1, M2  horizontal  0.018      0.54       cell rows
+======  ==========  =========  =========  ==========================================
+
+Straps on M8 and M9 stand 1 um apart, the deck's least spacing beside a strap
+of 1 um or wider, and M8 and M9 carry no signals. The drop analysis feeds a
+hardened block at the centre of each of its pin shapes, which for a bank is
+both ends and the middle of every M6 pin strap. The banks' own grid therefore
+draws their M7 straps, with a pair over each of those points and 13 pairs
+across the bank, as many as the top's pitch gives. M7 keeps the share of its
+tracks that the straps took before (two 0.544 um straps in each pitch, about
+12% of the tracks over a bank), but the straps over a bank move, so the top's
+M7 routes over the banks must be routed again after a grid change.
 
 The requirement of 3% per rail at 1.25 times the workload's power equals 2.4%
 at its power, because a static solve is linear in current. The specification

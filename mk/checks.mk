@@ -378,8 +378,8 @@ endef
 
 IR_BANK_ENV = HFE_IR_DATABASE=$(IR_BANK_DATABASE) HFE_IR_POWER=$(IR_BANK_POWER) HFE_IR_LIMIT_PCT=$(IR_BANK_PCT)
 
-# Each bump feeds its rail's M9 strap at the crossing with the rail's M8
-# strap, so a source as wide as a strap covers it.
+# Each bump feeds its rail's M9 straps under its pad at their crossings with
+# the rail's M8 strap, so a source as wide as a strap covers each crossing.
 IR_TOP_ENV = HFE_IR_DATABASE=$(IR_TOP_DATABASE) HFE_IR_POWER=$(IR_TOP_POWER) HFE_IR_LIMIT_PCT=$(IR_TOP_PCT) \
              HFE_IR_TOTAL_PCT=$(IR_TOTAL_PCT) HFE_IR_BUMPS=$(IR_BUMPS) HFE_IR_SOURCE_SIZE=$(TOP_BUMP_STRAP) \
              HFE_IR_BLOCK=hfe_bank HFE_IR_BLOCK_POWER=$(IR_BANK_POWER) \

@@ -76,6 +76,7 @@ top, trunk, GR repair       final, no ECO   -99.8     -2,835.3    --         -- 
 top, density 0.35           placement       +0.2      0           +11.6      --        --      33% a bin max   top_routing.rst
 top, density 0.35           clock tree      -15.0     -482.4      --         --        --      --              top_routing.rst
 top, density 0.35, M2-M4    global route    --        --          --         stopped   --      --              top_routing.rst
+top, M8 and M9 mesh grid    static drop     --        --          --         --        --      2.03% VSS       top_power_grid.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

@@ -133,8 +133,9 @@ if {[llength $missing]} {
 # Sources
 # ----------------------------------------------------------------------------
 # A bank is fed at its supply pins. The top is fed at its bumps: each feeds
-# its own rail's M9 strap where that strap crosses the rail's M8 strap under
-# the bump. Every point must lie on a strap of its rail.
+# every M9 strap of its own rail under its pad, where that strap crosses the
+# rail's M8 strap nearest the bump. Every point must lie on a strap of its
+# rail.
 proc on_strap {net_name layer_name x y} {
   set net [$::block findNet $net_name]
   set dbu [$::block getDbUnitsPerMicron]

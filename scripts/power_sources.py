@@ -4,11 +4,12 @@
 # ============================================================================
 """Write the [power] block of signoff/hfe_top.toml from the floorplan's bumps.
 
-The top's power grid stage writes build/hfe_top/bumps.csv: each bump's
-centre, its rail and the M9 strap of that rail that runs under it. Each bump
-feeds its rail at three points on that strap under the 16 um pad, at the
-bump's centre and 6 um to either side. The block between the marker lines
-of the configuration is replaced; the rest of the file is left as it is.
+The top's power grid stage writes build/hfe_top/bumps.csv, one row for each
+M9 strap of a bump's rail that lies under its 16 um pad: the bump's centre,
+its rail and that strap. Each such strap is fed at three points, level with
+the bump's centre and 6 um to either side. The block between the marker
+lines of the configuration is replaced; the rest of the file is left as it
+is.
 
 usage: power_sources.py BUMPS_CSV TOML
 """
@@ -31,7 +32,7 @@ def block(bumps_csv):
             x = float(row["m9_strap_x_um"])
             y = float(row["y_um"])
             for offset in OFFSETS_UM:
-                points[net].append(f'["M9", {x:.1f}, {y + offset:.1f}]')
+                points[net].append(f'["M9", {x:.3f}, {y + offset:.1f}]')
     if not points["VDD"] or not points["VSS"]:
         raise SystemExit(f"power_sources.py: no bump of each rail in {bumps_csv}")
     lines = [BEGIN, "[power]"]

@@ -43,7 +43,9 @@ export ADDITIONAL_LIBS = $(HFE_MACRO_LIB)
 
 # The stock full-adder map builds slow ripple chains in the hash unit's
 # 64-bit adds. Without it, and without the generic ABC pass, the adders come
-# from the Kogge-Stone map and the speed script.
+# from the Kogge-Stone map and the speed script. State machines keep their
+# RTL encoding: a one-hot re-encoding of the AXI4-Lite slave's state left
+# 389 registers that the sign-off RTL comparison could not match.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -nofsm
 export ABC_AREA       = 0

@@ -31,12 +31,21 @@ TOP_TAP_DISTANCE     = 25
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# M8 and M9 carry VDD and VSS pairs at a pitch that divides the bump pitch,
+# and each rail has three straps whole under every 16 um pad. Straps of 1 um
+# and wider need 1 um between them in the deck (M8.S.8, M9.S.8).
 TOP_BUMP_PITCH       = 50.0
-TOP_BUMP_STRAP       = 1.6
-TOP_BUMP_STRAP_GAP   = 0.4
+TOP_BUMP_PAD         = 16.0
+TOP_BUMP_STRAP_PITCH = 5.0
+TOP_BUMP_STRAP       = 1.5
+TOP_BUMP_STRAP_GAP   = 1.0
 TOP_M7_STRAP_WIDTH   = 0.544
 TOP_M7_STRAP_GAP     = 0.256
 TOP_M7_STRAP_PITCH   = 10.8
+# Pairs of M7 straps over each bank, the first and last this far inside its
+# edges
+TOP_BANK_M7_PAIRS    = 13
+TOP_BANK_M7_EDGE     = 0.128
 
 # ----------------------------------------------------------------------------
 # Scan

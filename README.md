@@ -183,12 +183,19 @@ The Murphi models need the Debian package `rumur`.
   634 ps in the tree as built (dispatcher, hash unit and input slice),
   against 595 ps and 100 ps of skew. Sign-off reads 109.1 ps of port skew
   and 200.1 ps of clock slew at TT on the first chain.
-- The top's IR reads 9.9% (VDD) and 11.8% (VSS) at `u_bank2` against
-  1.8% in sign-off, and the own check at 1.25 times power reads 8.4% and
-  9.8% with the bank's own drop against 3%; its grid is unchanged.
-- Synthesis re-encodes the AXI4-Lite slave's state as one-hot, which fails
-  sign-off's rtl check on 389 registers; the encoding has to be kept in the
-  top's synthesis (section 10.2).
+- The top's IR read 9.9% (VDD) and 11.8% (VSS) at `u_bank2` against 1.8%
+  in sign-off, mostly in the single M8 and M9 strap of each rail every
+  50 um. The grid now has M8 and M9 pairs every 5 um, the banks' own M7
+  and denser straps over the reorder macros: on a copy of the routed
+  database with that grid, sign-off's IR check reads 1.52% (VDD) and 2.03%
+  (VSS, at `u_reorder_sram0`), and the own check at 1.25 times power
+  1.918% and 2.318% against 2.25%, every bank within 3%
+  (runs/top_power_grid.rst). VSS stays open, and the new grid has not yet
+  been through a detailed route.
+- Synthesis re-encoded the AXI4-Lite slave's state as one-hot, which failed
+  sign-off's rtl check on 389 registers; the top's synthesis now keeps FSM
+  encodings (`-nofsm`, three state bits as in the RTL), and the rtl check
+  has not yet run on a final netlist made with it.
 - Flat timing on the recorded sign-off outputs of both levels fails in all
   four sessions (setup -346.3 ps at SS, hold -116.0 ps in shift at SS), and
   the own clock-tree script, now on the final database's extraction, reads
