@@ -77,6 +77,9 @@ top, density 0.35           placement       +0.2      0           +11.6      -- 
 top, density 0.35           clock tree      -15.0     -482.4      --         --        --      --              top_routing.rst
 top, density 0.35, M2-M4    global route    --        --          --         stopped   --      --              top_routing.rst
 top, M8 and M9 mesh grid    static drop     --        --          --         --        --      2.03% VSS       top_power_grid.rst
+top, new grid, -nofsm       placement       +0.8      0           +11.5      --        --      --              top_routing.rst
+top, new grid, -nofsm       clock tree      -86.0     -2,616.2    --         --        --      --              top_routing.rst
+top, new grid, -nofsm       global route    -432.0    -3,309.5    --         0         --      110 slews       top_routing.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

@@ -148,8 +148,9 @@ The remaining choices are more M7 in the east strip, or a share of the 2.4%
 between top and bank that follows the bank's own drop, 0.44% on VDD and
 0.47% on VSS at the workload's power.
 
-Not run: the top's flow after the grid stage with this grid, so the moved M7
-straps over the banks and reorder macros have not been routed around, and
-no DRC, LVS or routing check has seen the new grid. The candidate with wider
+A fourth top chain took the grid through placement, the clock stages and
+global routing without overflow (Top routing, section 12). Not run: a
+detailed route with this grid had not ended when this record was written,
+so no DRC, LVS or routing check has seen the new grid. The candidate with wider
 VSS than VDD straps on M8 and M9 stopped in ``pdngen`` at PSM-0069 (VSS not
 connected) and was not measured.
