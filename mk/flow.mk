@@ -166,8 +166,30 @@ $(BANK_BUILD)/eco_changes.txt: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(
 $(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,eco,$(HFE_ROOT)/flow/common/eco.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(BANK_BUILD)/eco_changes.txt)
 
-$(BANK_BUILD)/final.odb: $(BANK_BUILD)/eco.odb $(HFE_ROOT)/flow/common/final.tcl $(BANK_STAGE_COMMON)
-	$(call bank_openroad,final,$(HFE_ROOT)/flow/common/final.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=eco)
+# ECO round on the filled route's extraction that routes only the nets it
+# changed (flow/common/eco_round.tcl). It does not feed the final database
+# yet, since its route leaves violations (runs/bank_eco2.rst). A changed
+# net is estimated from placement with these wire values, in kohm and fF
+# per um: the kit's signal wire (0.0323 kohm, 0.173 fF) gave 0.57 of the
+# extracted resistance and 0.99 of the capacitance, median over the filled
+# route's nets of 2 to 100 pins. Its route ends after three passes over the
+# violations.
+BANK_ECO_ENV := BANK_ECO_SIGNAL_RES=0.0567 BANK_ECO_SIGNAL_CAP=0.173 BANK_ECO_ROUTE_PASSES=3
+
+$(BANK_BUILD)/eco_round.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_round.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,eco_round,$(HFE_ROOT)/flow/common/eco_round.tcl,$(BANK_STAGE_ENV) $(BANK_ECO_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$(BANK_BUILD)/fill.spef HFE_TO_STAGE=eco_round)
+
+.PHONY: bank-eco-round
+bank-eco-round: $(BANK_BUILD)/eco_round.odb
+
+# The final database comes from the filled route. The ECO stage repairs on
+# global-route estimates and took the bank from -29.0 ps to -50.8 ps of
+# setup on the routed extraction (runs/bank_eco2.rst), in 82 minutes.
+# BANK_FINAL_FROM = eco brings it back.
+BANK_FINAL_FROM ?= fill
+
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/$(BANK_FINAL_FROM).odb $(HFE_ROOT)/flow/common/final.tcl $(BANK_STAGE_COMMON)
+	$(call bank_openroad,final,$(HFE_ROOT)/flow/common/final.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=$(BANK_FINAL_FROM))
 
 $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v $(BANK_BUILD)/final.spef: $(BANK_BUILD)/final.odb
 

@@ -23,12 +23,13 @@ at both levels in the last CI run).
 
 Both levels are placed at the specification's clock. The bank is routed
 from the committed flow with its new power grid (M2 rails beside the M1
-rails, M5 straps every 2.7 um), through its ECO stage, final database, GDS
-and views, and its whole `signoff` run ends SIGNOFF OPEN: IR (0.44% and
-0.47% against 0.6%) and DRC (0 markers) now pass, and setup misses by
-53.9 ps at SS on 280 endpoints, which stands in `signoff/pending`
-(runs/bank_routing.rst section 8, runs/hfe_bank_signoff.txt, picture
-runs/hfe_bank_routed.png). The top's floorplan has a 60 um north band (die 393.282 x 262.170 um). The
+rails, M5 straps every 2.7 um). Its final database now comes from the
+filled route, since the ECO stage lost setup (runs/bank_eco2.rst), and its
+whole `signoff` run ends SIGNOFF FAIL with 25 checks passed: setup misses
+by 29.0 ps at SS on 300 endpoints (a ripple carry into
+`u_row_index/hashed`) and 21 pins miss the 320 ps slew limit by at most
+9.7 ps, both in `signoff/pending`; IR, DRC, LVS and routing pass
+(runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png). The top's floorplan has a 60 um north band (die 393.282 x 262.170 um). The
 top is routed once, with its detailed route ended after two iterations
 (9,956 router violations), and its whole `signoff` run on that database
 ends SIGNOFF FAIL: 18 checks pass, and routing, DRC, LVS (695 shorts),
@@ -55,11 +56,11 @@ signed off.
 | `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -27.2 ps | `make bank-place`, runs/bank_routing.rst |
 | `hfe_bank` clock tree, global route | per the specification | 205 to 285 ps, 80 ps skew, WNS -35.7 ps at global route, no overflow | `make signoff-bank` stages, runs/bank_routing.rst section 5 |
 | `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,685 s, 8 threads); setup -29.0 ps at SS, hold +5.6 ps at FF, 21 slew misses | bank chain with the new grid, runs/bank_routing.rst section 8 |
-| `hfe_bank` final database after the ECO, extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
+| `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
 | `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 281.2 to 307.0 ps; registers 161.9 to 594.8 ps; setup -51.5 ps at SS after hold repair, hold -25.7 ps at FF | `make top-cts`, runs/top_routing.rst section 9.3 |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.3 ps | `make top-place`, runs/top_routing.rst section 9.3 |
 | `hfe_top` global route | no overflow | 0 after 12 extra iterations | `make top-global_route`, runs/top_routing.rst section 9.3 |
-| `hfe_bank` whole `signoff` | SIGNOFF PASS | OPEN: slack -53.9 ps on 280 endpoints; ir 0.44% / 0.47% against 0.6%, drc 0 markers, lvs, routing, power (48.4 mW), gatesim pass | `signoff run signoff/hfe_bank.toml --record`, runs/bank_routing.rst section 8 |
+| `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -29.0 ps at SS on 300 endpoints, 21 slew misses (329.7 ps against 320); IR, DRC, LVS, routing, gatesim pass; power 48.36 mW | `signoff run signoff/hfe_bank.toml --record` on the final database from the filled route, runs/bank_eco2.rst section 6 |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 9,956 after two iterations (8,953 s, 8 threads) | `make top-detail_route`, runs/top_routing.rst section 10.1 |
 | `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -320.0 ps at SS, hold -59.0 ps at FF, 3,035 slew misses, IR 9.9% / 11.8% against 1.8%, 695 LVS shorts, 16 DRC rules; power 252.8 mW | `signoff run signoff/hfe_top.toml --record`, runs/top_routing.rst section 10.2 |
@@ -135,13 +136,14 @@ The Murphi models need the Debian package `rumur`.
   again (runs/bank_routing.rst section 5). Its remaining setup misses are on
   `req_valid` into the request queue entries, and its 80 ps of skew leaves
   the top 20 ps of the specification's 100 ps flat limit.
-- The ECO stage is two sessions (repair on a copy without wires, changes
-  applied to the routed database), since repair in the router's incremental
-  mode stopped on RSZ-0074. Its repair reads the changed nets on global
-  routes: on the bank it took setup from -21.6 to -15.1 ps and left hold at
-  +3.0 ps, short of its 10 ps margin (47 minutes of detailed routing); on the earlier chain it took setup from
-  -29.6 to -25.9 ps and hold from -0.0 to +1.5 ps after extraction, and its
-  detailed route swept the whole die (51 minutes).
+- The ECO stage (repair on a copy without wires, changes applied to the
+  routed database) repairs on global-route estimates. On the bank's new grid
+  it took setup from -29.0 to -50.8 ps on the extraction in 82 minutes, so
+  the bank's final database comes from the filled route (`BANK_FINAL_FROM`),
+  as the top's does. An ECO round on the extraction that routes only the
+  changed nets (`make bank-eco-round`) held hold at +10 ps but did not move
+  the worst setup endpoint, and its route stalled near 1,000 violations with
+  nets unrouted, so it saves no database (runs/bank_eco2.rst).
 - The top's worst setup paths after the clock tree ran from a bank's
   `req_dequeue` through the dispatcher's credit logic to the clock-gate
   enables of the request copies and of the input slice (-287.3 ps at SS in
@@ -208,10 +210,10 @@ The Murphi models need the Debian package `rumur`.
   today's stage times (bank about 4 hours to its views, top about 5 hours
   with its bounded detailed route and sign-off) a whole clean run does not
   fit one session; it has not been run again.
-- The bank's new grid cleared its IR and V1.S.3 rows, but its setup after
-  the ECO went from -15.1 to -53.9 ps (280 endpoints, the request queue's
-  write select); a second ECO round on extracted parasitics is the next
-  step (runs/bank_routing.rst section 8.3).
+- The bank's worst setup path is a ripple carry into `u_row_index/hashed`,
+  already all SLVT, whose capture register is clocked 30.5 ps before the
+  launching one: useful skew or a faster adder from synthesis is the next
+  step, then the request-queue paths behind it (runs/bank_eco2.rst).
 - The IR script's first run on development power (0.1 activity, 47 mW a bank)
   read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
   bank pins against 2.25%, on short row pieces above the timestamp macro and
