@@ -39,8 +39,12 @@ against 1.8%), rtl, equiv and structure fail, each row in
 runs/hfe_top_signoff.txt). A second top run with clock trunk repeaters and
 repair after global routing reads -52.4 ps at SS on its global routes with
 no overflow, and -99.8 ps on its final database after a bounded detailed
-route (section 10.4); it has no sign-off run yet. The design is not
-signed off.
+route (section 10.4); it has no sign-off run yet. The top's power grid
+now has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and 2.03%
+(VSS) in sign-off's IR check on a copy of the routed top
+(runs/top_power_grid.rst), and a fourth top run with that grid and the
+FSM encoding kept in synthesis is routed globally without overflow
+(section 12). The design is not signed off.
 
 ## Targets and measured results
 
