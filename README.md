@@ -210,10 +210,14 @@ The Murphi models need the Debian package `rumur`.
 - `make signoff` ran from a clean checkout for the bank only (bank rebuilt
   byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
   ran through the clock tree and hold repair (setup -232.2 ps at SS) and
-  was stopped at the start of global route (runs/clean_build.rst). At
-  today's stage times (bank about 4 hours to its views, top about 5 hours
-  with its bounded detailed route and sign-off) a whole clean run does not
-  fit one session; it has not been run again.
+  was stopped at the start of global route (runs/clean_build.rst). It has
+  not been run again. Without the bank's ECO stage and with the bank's
+  sign-off beside the top's build, the recorded stage times add up to about
+  2.7 hours for the bank to its views (detailed route 6,685 s on 8
+  threads) and about 6 hours for the top with its bounded detailed route
+  (10,967 s on 8 threads) and sign-off (5,318 s), which is still more than
+  a session; the detailed routes on more threads, when nothing else runs,
+  are the next cut, and these sums are estimates from separate runs.
 - The bank's worst setup path is a ripple carry into `u_row_index/hashed`,
   already all SLVT, whose capture register is clocked 30.5 ps before the
   launching one: useful skew or a faster adder from synthesis is the next
