@@ -80,6 +80,7 @@ top, M8 and M9 mesh grid    static drop     --        --          --         -- 
 top, new grid, -nofsm       placement       +0.8      0           +11.5      --        --      --              top_routing.rst
 top, new grid, -nofsm       clock tree      -86.0     -2,616.2    --         --        --      --              top_routing.rst
 top, new grid, -nofsm       global route    -432.0    -3,309.5    --         0         --      110 slews       top_routing.rst
+top, new grid, -nofsm       DR iteration 0  --        --          --         --        38,467  --              top_routing.rst
 bank, ECO round (trial)     ECO route       -30.6     -1,184.9    +10.0      --        1,025   unrouted nets   bank_eco2.rst
 bank, final from fill       signoff         -29.0     -2,234      +5.4       --        0       21 slews        bank_eco2.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
