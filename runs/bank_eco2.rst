@@ -269,3 +269,17 @@ The 21 slew misses are on gate inputs in ``u_regs``, by at most 9.7 ps, and the 
 ``signoff/pending``. The carry into ``u_row_index/hashed`` and these slews
 are the next bank work.
 
+
+7. Synthesis delay target for the carry (trial, set aside)
+==========================================================
+
+The carry into ``u_row_index/hashed[39]`` is mapped as a ripple of about
+twenty ``MAJx2`` and ``OA21x2`` cells followed by an ``OR`` lookahead over
+the upper bits, although synthesis hands ABC the kit's Kogge-Stone carry
+unit. A bank synthesis with ``ABC_CLOCK_PERIOD_IN_PS = 600`` in place of the
+period (888.9 ps) gave a netlist byte for byte equal to the committed one
+(38,995 cells; ``cmp`` of the two ``synth.v`` files): the kit's
+``abc_speed`` script maps with ``&nf`` and does not read the delay target.
+The trial was stopped after synthesis and is not in the flow. A faster
+carry needs the RTL or the adder's mapping changed, or useful skew on the
+capture register.

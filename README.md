@@ -50,7 +50,7 @@ FSM encoding kept in synthesis is routed globally without overflow
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained keys per cycle, uniform workload | at least 3.5 | 3.586 | `make bench` (`signoff run --only lock,design,bench`, `test=workload`) |
+| Sustained keys per cycle, uniform workload | at least 3.5 | 3.583 | `make bench` (`signoff run --only lock,design,bench`, `test=workload`), in CI; runs/top_stall_rtl.rst |
 | Peak keys per cycle | at least 4.0 | 4.00 | same, `test=peak` |
 | Conflict-free latency | at most 20 cycles | 17 | same, `test=peak` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` in CI, runs/bench.rst |
