@@ -302,3 +302,19 @@ specification's expiry flags, in-order ticks and reset rules.
      - ``make top-global_route`` (the top's routing record, section 10): the
        bank clock pins read 279.8 to 287.2 ps after the clock stages, and no
        trunk pin is among the global route's slew misses.
+   * - R27
+     - high
+     - A lower bank's output reached the band through the row channel on M2
+       and the column channel on M3 (46 and 36 ohm/um) instead of over the
+       upper bank on M7 (12.5 ohm/um), a route of the same length that the
+       global router took for capacity: ``u_bank2/bist_fail[3]`` missed the
+       sequencer by 432 ps on the fourth chain's global routes.
+     - Global routing leaves 95% of M2 and M3 unused in the channels, and
+       the sequencer registers the controllers' done and fail bits before
+       it uses them (a run ends one cycle later). Open: the lower banks'
+       nets still get repair buffers set down over the banks and lifted to
+       the nearest row; their first or last top cell is to stand at the
+       band's edge above the pin.
+     - ``test=mbist`` and the MBIST runs of the bench; the top's routing
+       record, section 13 (setup -262.1 ps at SS on global routes, from
+       -432.0 ps).

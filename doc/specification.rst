@@ -691,4 +691,8 @@ TCK.
 
 One March C- controller in each bank and one at the top test all 24 macros in
 parallel. A run holds the core domain as a core reset does. A core reset aborts
-a run, and the status then reads not done.
+a run, and the status then reads not done. The controllers' done and fail bits
+are registered once in the top's sequencer before the end of a run is decided,
+since the lower banks' bits cross the upper banks where the top has no rows for
+buffers: a run ends one core cycle after the last controller reports done, and
+the registered copies are cleared while no run is going.

@@ -34,6 +34,48 @@ detailed_placement
 # stage here, with the congestion report left for the cause.
 source $::env(HFE_ROOT)/flow/common/route_layers.tcl
 hfe_routing_layers
+
+# The channels between the banks: the gap between the two rows over the
+# array's width and the gap between the two columns over its height, from
+# the banks' placed outlines.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hfe_bank"} {
+    lappend banks [$inst getBBox]
+  }
+}
+if {[llength $banks] != 4} {
+  error "HFE-ROUTE [llength $banks] instances of hfe_bank found, 4 expected"
+}
+set xs {}
+set ys {}
+foreach box $banks {
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+if {[llength $xs] != 4 || [llength $ys] != 4} {
+  error "HFE-ROUTE the banks do not form a 2 x 2 array"
+}
+lassign $xs array_x0 column_gap_x0 column_gap_x1 array_x1
+lassign $ys array_y0 row_gap_y0 row_gap_y1 array_y1
+set channels [list \
+  [list $array_x0 $row_gap_y0 $array_x1 $row_gap_y1] \
+  [list $column_gap_x0 $array_y0 $column_gap_x1 $array_y1]]
+foreach channel $channels {
+  set box {}
+  foreach value $channel {
+    lappend box [expr {double($value) / $dbu}]
+  }
+  foreach layer [hfe_setting CHANNEL_LAYERS] {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment [hfe_setting CHANNEL_ADJUSTMENT]
+  }
+  puts "HFE-ROUTE channel $box: [hfe_setting CHANNEL_LAYERS] at [hfe_setting CHANNEL_ADJUSTMENT]"
+}
+
 pin_access
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
 

@@ -121,6 +121,16 @@ TOP_LAYER_ADJUSTMENT   = 0.15
 # over the banks (flow/common/route_layers.tcl). Detailed routing stays on
 # M2 to M7.
 TOP_GR_CEILING_LAYER   = M8
+# In the channels between the banks, global routing leaves M2 and M3 this
+# share of their capacity unused. With the full capacity the router took
+# the lower banks' nets east along the row channel on M2 and north in the
+# column channel on M3 (36 to 46 ohm/um), as short as a route over the
+# upper bank on M7 (12.5 ohm/um) but several times slower. M4 stays open:
+# with it reduced too, nets from the east strip to u_bank3's pins lost the
+# row channel and the route overflowed on M6 (the top's routing record,
+# section 13).
+TOP_CHANNEL_LAYERS     = M2 M3
+TOP_CHANNEL_ADJUSTMENT = 0.95
 
 # ----------------------------------------------------------------------------
 # Fill
