@@ -75,4 +75,96 @@ These are on the bank's final views; the build folder's earlier tree
 =======
 
 ``make signoff`` has therefore run from a clean checkout for the bank only;
-the top part has to be run again once its global route is cleared.
+the top part has to be run again once its global route is cleared. The
+second run, section 5, went through the top's global route.
+
+5. Second run
+=============
+
+5.1 Run
+-------
+
+``make signoff`` was started at 18:03 UTC on a fresh clone of commit
+5fc5958, with ``build/`` a link to an empty folder and thread counts given
+on the command line: ``BANK_THREADS=14 HFE_THREADS=14 TOP_ROUTE_THREADS=14
+TOP_DETAIL_ROUTE_THREADS=14 SIGNOFF_CORES=12``. Other runs shared the
+machine at the lowest priority (two top chains in a second build folder,
+the fifth of runs/top_routing.rst section 13 and a trial after it), and a
+CI run at raised priority number (``nice -n 5``).
+
+5.2 Bank
+--------
+
+===========================  ==========================================
+Step                         Result
+===========================  ==========================================
+``bank-final``               PASS in 5,450 s: detailed route 3,273 s,
+                             global route 600 s, clock tree 445 s,
+                             global placement 359 s, final database
+                             153 s, three views 236 s
+``signoff-bank``             PASS in 808 s; SIGNOFF OPEN, 25 checks
+                             pass, open: slack (setup -29.0 ps at SS,
+                             300 endpoints) and electrical (21 slews),
+                             both in ``signoff/pending``; hold +5.4 ps,
+                             power 48.365 mW
+``checks-final-bank``        PASS in 223 s: scan shift through 8 chains
+                             (6,661 flops), reset in 4 orders, SLVT
+                             24.0% of cells, core utilization 62.2%,
+                             clock insertion 207.3 to 261.3 ps on the
+                             final extraction (limit 300 ps)
+===========================  ==========================================
+
+On 14 threads the bank came out as on 8: its synthesized and final
+netlists, final DEF, slow-corner Liberty view and abstract LEF are byte
+for byte those of the filled-route build of runs/bank_eco2.rst section 6,
+the SPEF differs only in its date line, and the GDS only in its date
+stamps (same length, 74,887,392 bytes). The sign-off figures are the same.
+
+5.3 Top
+-------
+
+The top ran from synthesis on the bank's views of this run. Each stage's
+own report (flow extraction for the final database) gives:
+
+=====================================  ======================================
+Stage                                  Result
+=====================================  ======================================
+Synthesis                              102 s; 32,340 cells (29,262 logic,
+                                       7,684 flops), FSM encodings kept
+Grid, scan, placement                  248 s, 11 s, 734 s
+Clock tree and hold repair             794 s; 4 trunk repeaters, bank clock
+                                       pins 306.1 to 320.8 ps (limit 295);
+                                       registers on ``clk`` 121.8 to
+                                       583.8 ps; setup -28.2 ps at SS
+Global route                           2,466 s; no overflow after 23 extra
+                                       iterations; setup -204.8 ps at SS,
+                                       148 slew misses
+Detailed route (two iterations)        6,170 s; 39,036 violations after
+                                       iteration 0 (43 min 49 s), 11,153
+                                       after iteration 1 (56 min 12 s):
+                                       6,281 in the band, 4,843 in the east
+                                       strip, 29 over the array; M2
+                                       end-of-line keep-outs 2,355, M4 1,408,
+                                       M3 spacing 1,377; no antenna miss
+Fill, final database, GDS              28 s, 269 s, 42 s; setup -218.1 ps
+                                       at SS (TNS -18.24 ns), -45.4 ps at
+                                       FF, 892 slew misses
+=====================================  ======================================
+
+The worst setup paths of the final database start at ``u_bank2``'s
+outputs: into ``u_lane_merge.res_ready`` (-218.1 ps), the lane merge's
+result capture (-213.8 ps) and the BIST sequencer's fail bits
+(-195.8 ps), the lower bank's nets of runs/top_routing.rst sections 12 and
+13. The trunk chained four repeaters on this placement (the load
+``u_bank1_clkbuf`` stood 83.3 um from its tap, past the 80 um reach), as on
+the fourth chain, and the bank clock pins miss 295 ps by up to 25.8 ps.
+
+5.4 Top sign-off and own checks
+-------------------------------
+
+``signoff-top`` (``signoff run signoff/hfe_top.toml --record`` on this
+final database) and ``checks-final-top`` had not ended when this record
+was written. Its first finished check, ``structure``, fails on a stale
+row of ``signoff/pending`` (``hfe_top:structure:constant_output``: nothing
+fails under it any longer, since the two constant outputs are now listed
+under ``[[allow]]``).

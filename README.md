@@ -25,26 +25,33 @@ Both levels are placed at the specification's clock. The bank is routed
 from the committed flow with its new power grid (M2 rails beside the M1
 rails, M5 straps every 2.7 um). Its final database now comes from the
 filled route, since the ECO stage lost setup (runs/bank_eco2.rst), and its
-whole `signoff` run ends SIGNOFF FAIL with 25 checks passed: setup misses
+whole `signoff` run ends SIGNOFF OPEN with 25 checks passed: setup misses
 by 29.0 ps at SS on 300 endpoints (a ripple carry into
 `u_row_index/hashed`) and 21 pins miss the 320 ps slew limit by at most
 9.7 ps, both in `signoff/pending`; IR, DRC, LVS and routing pass
-(runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png). The top's floorplan has a 60 um north band (die 393.282 x 262.170 um). The
-top is routed once, with its detailed route ended after two iterations
-(9,956 router violations), and its whole `signoff` run on that database
-ends SIGNOFF FAIL: 18 checks pass, and routing, DRC, LVS (695 shorts),
-slack (setup -320.0 ps at SS), electrical, clocks, IR (9.9% and 11.8%
-against 1.8%), rtl, equiv and structure fail, each row in
-`signoff/pending` (runs/top_routing.rst section 10,
-runs/hfe_top_signoff.txt). A second top run with clock trunk repeaters and
-repair after global routing reads -52.4 ps at SS on its global routes with
-no overflow, and -99.8 ps on its final database after a bounded detailed
-route (section 10.4); it has no sign-off run yet. The top's power grid
-now has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and 2.03%
-(VSS) in sign-off's IR check on a copy of the routed top
-(runs/top_power_grid.rst), and a fourth top run with that grid and the
-FSM encoding kept in synthesis is routed globally without overflow
-(section 12). The design is not signed off.
+(runs/clean_build.rst section 5.2; the recorded run of
+runs/hfe_bank_signoff.txt ended FAIL before the slew rows were listed;
+picture runs/hfe_bank_routed.png). The top's floorplan has a 60 um north
+band (die 393.282 x 262.170 um).
+
+`make signoff` ran a second time from a clean checkout (commit 5fc5958,
+14 threads, runs/clean_build.rst section 5). Its bank is byte for byte the
+bank of the recorded sign-off run and its whole `signoff` run ends SIGNOFF
+OPEN, as recorded; its own checks pass. Its top went through every stage
+to GDS: no global-route overflow after 23 extra iterations, 11,153 router
+violations after the two bounded detailed-route iterations (6,281 in the
+band, 4,843 in the east strip), setup -218.1 ps at SS on the flow's
+extraction, worst from `u_bank2`'s outputs. Its whole top `signoff` run
+and the top's own checks had not ended when this was written; the
+recorded top sign-off run is still the first routed top's (section 10 of
+runs/top_routing.rst: SIGNOFF FAIL, 18 checks pass, each miss in
+`signoff/pending`). A fifth top chain (section 13) keeps M2 and M3 out of
+the channels in global routing, so that the lower banks' nets cross the
+upper banks on M7, and registers the BIST status in the sequencer: setup
+on its global routes read -262.1 ps at SS against -432.0 ps. The top's
+power grid has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and
+2.03% (VSS) in sign-off's IR check on a copy of a routed top
+(runs/top_power_grid.rst). The design is not signed off.
 
 ## Targets and measured results
 
@@ -61,12 +68,12 @@ FSM encoding kept in synthesis is routed globally without overflow
 | `hfe_bank` clock tree, global route | per the specification | 205 to 285 ps, 80 ps skew, WNS -35.7 ps at global route, no overflow | `make signoff-bank` stages, runs/bank_routing.rst section 5 |
 | `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,685 s, 8 threads); setup -29.0 ps at SS, hold +5.6 ps at FF, 21 slew misses | bank chain with the new grid, runs/bank_routing.rst section 8 |
 | `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
-| `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 281.2 to 307.0 ps; registers 161.9 to 594.8 ps; setup -51.5 ps at SS after hold repair, hold -25.7 ps at FF | `make top-cts`, runs/top_routing.rst section 9.3 |
+| `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 306.1 to 320.8 ps (four trunk repeaters); registers 121.8 to 583.8 ps; setup -28.2 ps at SS after hold repair | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 (fifth chain, three repeaters: 279.5 to 288.5 ps, runs/top_routing.rst section 13) |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.3 ps | `make top-place`, runs/top_routing.rst section 9.3 |
-| `hfe_top` global route | no overflow | 0 after 12 extra iterations | `make top-global_route`, runs/top_routing.rst section 9.3 |
+| `hfe_top` global route | no overflow | 0 after 23 extra iterations (2,466 s); setup -204.8 ps at SS | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -29.0 ps at SS on 300 endpoints, 21 slew misses (329.7 ps against 320); IR, DRC, LVS, routing, gatesim pass; power 48.36 mW | `signoff run signoff/hfe_bank.toml --record` on the final database from the filled route, runs/bank_eco2.rst section 6 |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
-| `hfe_top` detailed route | no violation | 9,956 after two iterations (8,953 s, 8 threads) | `make top-detail_route`, runs/top_routing.rst section 10.1 |
+| `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
 | `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -320.0 ps at SS, hold -59.0 ps at FF, 3,035 slew misses, IR 9.9% / 11.8% against 1.8%, 695 LVS shorts, 16 DRC rules; power 252.8 mW | `signoff run signoff/hfe_top.toml --record`, runs/top_routing.rst section 10.2 |
 | `hfe_top` insertion and skew (own script, final database, extracted) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider, 100 ps skew flat | 161.9 to 646.8 ps; bank pins 256.6 to 352.3 ps; divider 592.4 ps; flat skew 484.8 ps | `make check-clock-top check-clock-flat`, runs/top_routing.rst section 10.6 |
 | `hfe_top` flat timing (both levels' sign-off outputs) | setup and hold met, both modes, SS and FF | setup -346.3 ps (SS func), hold -116.0 ps (SS shift) | `make check-flat-timing`, section 10.6 |
@@ -207,17 +214,13 @@ The Murphi models need the Debian package `rumur`.
   the own clock-tree script, now on the final database's extraction, reads
   core-clock sinks at 161.9 to 646.8 ps and 484.8 ps of flat skew
   (runs/top_routing.rst section 10.6).
-- `make signoff` ran from a clean checkout for the bank only (bank rebuilt
-  byte for byte, SIGNOFF OPEN as before, own checks pass); its top part
-  ran through the clock tree and hold repair (setup -232.2 ps at SS) and
-  was stopped at the start of global route (runs/clean_build.rst). It has
-  not been run again. Without the bank's ECO stage and with the bank's
-  sign-off beside the top's build, the recorded stage times add up to about
-  2.7 hours for the bank to its views (detailed route 6,685 s on 8
-  threads) and about 6 hours for the top with its bounded detailed route
-  (10,967 s on 8 threads) and sign-off (5,318 s), which is still more than
-  a session; the detailed routes on more threads, when nothing else runs,
-  are the next cut, and these sums are estimates from separate runs.
+- `make signoff` ran from a clean checkout twice. The first run (commit
+  00d72b5) stopped at the top's global route. The second (commit 5fc5958,
+  14 threads for every flow stage, 12 for `signoff`) built the bank in
+  5,450 s (detailed route 3,273 s) and ran its sign-off (808 s) and own
+  checks (223 s) beside the top's build, whose stages took about 3.2 hours
+  to GDS (detailed route 6,170 s, global route 2,466 s); the top's
+  sign-off and own checks follow (runs/clean_build.rst section 5).
 - The bank's worst setup path is a ripple carry into `u_row_index/hashed`,
   already all SLVT, whose capture register is clocked 30.5 ps before the
   launching one: useful skew or a faster adder from synthesis is the next
