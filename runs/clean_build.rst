@@ -159,12 +159,57 @@ result capture (-213.8 ps) and the BIST sequencer's fail bits
 ``u_bank1_clkbuf`` stood 83.3 um from its tap, past the 80 um reach), as on
 the fourth chain, and the bank clock pins miss 295 ps by up to 25.8 ps.
 
-5.4 Top sign-off and own checks
--------------------------------
+5.4 Top sign-off
+----------------
 
-``signoff-top`` (``signoff run signoff/hfe_top.toml --record`` on this
-final database) and ``checks-final-top`` had not ended when this record
-was written. Its first finished check, ``structure``, fails on a stale
-row of ``signoff/pending`` (``hfe_top:structure:constant_output``: nothing
-fails under it any longer, since the two constant outputs are now listed
-under ``[[allow]]``).
+``signoff-top`` ran ``signoff run signoff/hfe_top.toml -j 12 --record`` on
+this final database in 3,473 s and ended SIGNOFF FAIL: 18 checks pass
+(lock, size, design, bench, coverage, crossings, placement, gatesim, grid,
+mutants, macros, parasitics, corners, power, constrained, exceptions, sdc,
+goals; excerpt in runs/hfe_top_signoff.txt, figures in
+runs/signoff.csv). The checks that did not pass:
+
+=============  ==========================================================
+Check          Result
+=============  ==========================================================
+equiv, rtl     not run: the configuration named the banks' scan inputs
+               (``u_bank*/scan_in*``) as inserted ports, which must be
+               ports of the design; they are now held at 0 as instance
+               pins under ``[[inserted]]`` and both checks were started
+               again alone on this database (below)
+structure      a stale row (the two constant outputs are listed under
+               ``[[allow]]``); the row is removed
+slack          setup -218.1 ps at SS (354 endpoints, 17.94 ns), worst
+               ``u_bank2/res_valid`` to ``u_lane_merge.res_ready``; -60.9 ps
+               at TT; +31.7 ps at FF; hold -79.3 ps (SS), -88.7 ps (TT),
+               -128.9 ps (FF) in function and -120.5 ps (SS) in shift, on
+               the AXI4-Lite inputs and on requests into ``u_bank2``
+               (``req_time``); output setup -63.7 ps at ``scan_out[1]``;
+               three rows of the first top's run are stale and removed
+electrical     892 slew misses at SS (worst 624.5 ps at ``wire17026/A``),
+               73 at TT, 62 at FF; no capacitance miss, so those six rows
+               are removed
+ir             VSS 2.15% (15.0 mV at the dispatcher's registers over
+               ``u_bank1``, limit 1.8%), VDD passes, power 254.5 mW
+clocks         port skew 62.4 ps at SS against 44.4 ps (110 of 871 port
+               registers, the input slice's skid registers late), clock
+               slew 221.0 ps at TT on 24 pins of the request-gate leaves
+routing, drc   10,042 router violations and 1,741 shorts in sign-off's
+               reading; 15 of 18 DRC rules miss with 1,481 markers, most
+               at the band's west end under the stream input's pins
+lvs            770 shorts traced from the GDS
+levels         the bank's run is OPEN
+=============  ==========================================================
+
+``signoff/pending`` now lists each of these with this run's figures, in
+place of the first routed top's.
+
+5.5 Open
+--------
+
+The ``rtl`` and ``equiv`` runs after the configuration fix and the top's
+own checks (``checks-final-top``: scan shift, four-state reset, memory
+BIST, Vt share, clock tree, flat timing, IR at 1.25 times power) had not
+ended when this record was written; the scan shift had passed (8 chains,
+34,328 scan flops with the banks') and the reset simulation had passed its
+first order.

@@ -17,16 +17,16 @@ hfe_bank,wire_length_um,217804
 hfe_top,bench_conflict_free_latency_cycles,17
 hfe_top,bench_keys_per_cycle,3.583
 hfe_top,bench_peak_keys_per_cycle,4
-hfe_top,cell_area_um2,6971.22
+hfe_top,cell_area_um2,7266.53
 hfe_top,core_area_um2,102894
 hfe_top,die_area_um2,103107
 hfe_top,excepted_endpoints,10
 hfe_top,exceptions,14
-hfe_top,hold_slack_ns,-0.097673
+hfe_top,hold_slack_ns,-0.128886
 hfe_top,max_delays_ns,0.8889
 hfe_top,period_ns,0.8889
-hfe_top,power_mw,252.764
-hfe_top,setup_slack_ns,-0.319953
-hfe_top,synth_cells,32511
-hfe_top,timed_endpoints,35748
-hfe_top,wire_length_um,1.07999e+06
+hfe_top,power_mw,254.515
+hfe_top,setup_slack_ns,-0.218073
+hfe_top,synth_cells,32332
+hfe_top,timed_endpoints,35682
+hfe_top,wire_length_um,1.12988e+06

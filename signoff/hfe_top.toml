@@ -57,10 +57,10 @@ reason = "the TAP is oversampled on clk through two-stage synchronizers"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_bank*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; each bank's scan inputs are tied low in the synthesized netlist and take the top's chain segments at stitching"
+reason = "scan flops are swapped in and stitched after synthesis; each bank's scan inputs are tied low in the synthesized netlist and take the top's chain segments at stitching, so they are held at 0 in the functional comparison"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -10,9 +10,10 @@ clock, and all 24 SRAM macros have memory BIST behind a TAP.
 
 ![hfe_top routed](runs/hfe_top_routed.png)
 
-The first routed top level (runs/top_routing.rst section 10, GDS with the
-banks' own layout): four banks in a 2 x 2 array with 12 um channels, the
-north band and the east strip with the four reorder macros.
+The top level of the clean `make signoff` run (runs/clean_build.rst
+section 5, GDS with the banks' own layout): four banks in a 2 x 2 array
+with 12 um channels, the north band and the east strip with the four
+reorder macros.
 
 ## Status
 
@@ -42,10 +43,12 @@ to GDS: no global-route overflow after 23 extra iterations, 11,153 router
 violations after the two bounded detailed-route iterations (6,281 in the
 band, 4,843 in the east strip), setup -218.1 ps at SS on the flow's
 extraction, worst from `u_bank2`'s outputs. Its whole top `signoff` run
-and the top's own checks had not ended when this was written; the
-recorded top sign-off run is still the first routed top's (section 10 of
-runs/top_routing.rst: SIGNOFF FAIL, 18 checks pass, each miss in
-`signoff/pending`). A fifth top chain (section 13) keeps M2 and M3 out of
+ends SIGNOFF FAIL with 18 checks passed: slack, electrical, IR (VSS 2.15%
+against 1.8%), clocks, routing, DRC, LVS (770 shorts) and levels miss, each
+in `signoff/pending` with this run's figures; rtl and equiv stopped on a
+configuration error, since fixed, and structure on a stale pending row
+(runs/clean_build.rst section 5.4, runs/hfe_top_signoff.txt, picture
+runs/hfe_top_routed.png). A fifth top chain (section 13) keeps M2 and M3 out of
 the channels in global routing, so that the lower banks' nets cross the
 upper banks on M7, and registers the BIST status in the sequencer: setup
 on its global routes read -262.1 ps at SS against -432.0 ps. The top's
@@ -74,7 +77,7 @@ power grid has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -29.0 ps at SS on 300 endpoints, 21 slew misses (329.7 ps against 320); IR, DRC, LVS, routing, gatesim pass; power 48.36 mW | `signoff run signoff/hfe_bank.toml --record` on the final database from the filled route, runs/bank_eco2.rst section 6 |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
-| `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -320.0 ps at SS, hold -59.0 ps at FF, 3,035 slew misses, IR 9.9% / 11.8% against 1.8%, 695 LVS shorts, 16 DRC rules; power 252.8 mW | `signoff run signoff/hfe_top.toml --record`, runs/top_routing.rst section 10.2 |
+| `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -218.1 ps at SS, hold -128.9 ps at FF, 892 slew misses, IR VDD pass / VSS 2.15% against 1.8%, 770 LVS shorts, 15 DRC rules; power 254.5 mW | `make signoff` from a clean checkout (`signoff run signoff/hfe_top.toml --record`), runs/clean_build.rst section 5.4 |
 | `hfe_top` insertion and skew (own script, final database, extracted) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider, 100 ps skew flat | 161.9 to 646.8 ps; bank pins 256.6 to 352.3 ps; divider 592.4 ps; flat skew 484.8 ps | `make check-clock-top check-clock-flat`, runs/top_routing.rst section 10.6 |
 | `hfe_top` flat timing (both levels' sign-off outputs) | setup and hold met, both modes, SS and FF | setup -346.3 ps (SS func), hold -116.0 ps (SS shift) | `make check-flat-timing`, section 10.6 |
 | `hfe_top` SLVT share, utilization | at most 35% | 5.5%; rows 17.4% | `make check-vt-top`, section 10.3 |
