@@ -204,12 +204,64 @@ levels         the bank's run is OPEN
 ``signoff/pending`` now lists each of these with this run's figures, in
 place of the first routed top's.
 
-5.5 Open
+5.5 rtl and equiv after the configuration fix
+---------------------------------------------
+
+``signoff run signoff/hfe_top.toml -j 6 --only rtl,equiv`` (own ``--out``)
+on the same final database, with the banks' scan inputs held at 0 under
+``[[inserted]]``, compared every register's next state and every bank
+input with the RTL and the synthesized netlist: nothing failed but the
+three pending rows of the first top's run (``rtl:registers``,
+``rtl:macros``, ``equiv:macros``), which are therefore removed. The
+kept FSM encoding (``-nofsm``) cleared the 389 registers of that run.
+
+5.6 Own checks on the top
+-------------------------
+
+``checks-final-top`` on this run's final databases of both levels:
+
+===========================  ==============================================
+Check                        Result
+===========================  ==============================================
+Scan shift (Verilator)       PASS: 8 chains, 34,328 scan flops with the
+                             banks' segments
+Four-state reset             PASS in 4 orders; every control output known
+                             by cycle 3 after the release
+Memory BIST through the TAP  PASS: clean run (``MBIST_STATUS`` 0000001)
+                             and planted stuck bits in bank 2 row 1 and
+                             reorder lane 3 found (2002001), done read 944
+                             cycles after the start
+Vt share                     PASS: SLVT 6.4% of the top's cells
+Clock tree, top              FAIL: core-clock sinks 103.6 to 600.2 ps
+                             (limit 595), divider 562.8 ps (limit 714),
+                             bank clock pins 297.0 to 488.8 ps (limit 295)
+Clock tree, flat             FAIL: 103.6 to 806.3 ps over 33,938 sinks,
+                             skew 702.7 ps (limit 100 ps)
+Flat timing                  FAIL in all four sessions: SS function setup
+                             -302.8 ps (``u_bank2`` ``res_valid`` to
+                             ``res_ready``), hold -103.0 ps (dispatcher
+                             to ``u_bank2``'s queue); SS shift hold
+                             -103.0 ps; FF function setup -9.6 ps, hold
+                             -164.0 ps; FF shift hold -164.0 ps
+IR at 1.25 times power       bank PASS (VDD 0.552%, VSS 0.592%, limit
+                             0.75%); the top's run had not ended when this
+                             record was written
+===========================  ==============================================
+
+The clock stage's report put ``u_bank2``'s clock pin at 306.1 ps on
+placement estimates; on the extraction it is 488.8 ps. Its global route
+(``u_bank2_clkbuf_clk``) runs from the pin east along the row channel on
+M4 and M2 to x 140 um, north in the column channel on M3 to the band and
+back west on M2, about 330 um on the low layers: the same choice of the
+router as for the lower banks' signals (runs/top_routing.rst section 13).
+On the fifth chain, with M2 and M3 held out of the channels, the same net
+has one M7 guide straight over ``u_bank0``.
+
+5.7 Open
 --------
 
-The ``rtl`` and ``equiv`` runs after the configuration fix and the top's
-own checks (``checks-final-top``: scan shift, four-state reset, memory
-BIST, Vt share, clock tree, flat timing, IR at 1.25 times power) had not
-ended when this record was written; the scan shift had passed (8 chains,
-34,328 scan flops with the banks') and the reset simulation had passed its
-first order.
+The run shows the committed flow from a clean checkout to GDS and both
+levels' whole sign-off. The top's misses stand in ``signoff/pending``; its
+own clock-tree, flat-timing and IR checks are listed above as misses. The
+top's IR run at 1.25 times power is to be read from this run's build
+folder.

@@ -78,11 +78,11 @@ power grid has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
 | `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -218.1 ps at SS, hold -128.9 ps at FF, 892 slew misses, IR VDD pass / VSS 2.15% against 1.8%, 770 LVS shorts, 15 DRC rules; power 254.5 mW | `make signoff` from a clean checkout (`signoff run signoff/hfe_top.toml --record`), runs/clean_build.rst section 5.4 |
-| `hfe_top` insertion and skew (own script, final database, extracted) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider, 100 ps skew flat | 161.9 to 646.8 ps; bank pins 256.6 to 352.3 ps; divider 592.4 ps; flat skew 484.8 ps | `make check-clock-top check-clock-flat`, runs/top_routing.rst section 10.6 |
-| `hfe_top` flat timing (both levels' sign-off outputs) | setup and hold met, both modes, SS and FF | setup -346.3 ps (SS func), hold -116.0 ps (SS shift) | `make check-flat-timing`, section 10.6 |
-| `hfe_top` SLVT share, utilization | at most 35% | 5.5%; rows 17.4% | `make check-vt-top`, section 10.3 |
-| `hfe_top` MBIST through the TAP, reset (final netlist) | pass | both pass | `make check-mbist-top check-reset-top`, section 10.3 |
-| `hfe_top` scan shift (final netlist) | every chain flushes | PASS: 8 chains of 4,290 to 4,295 flops, 12,885 shift cycles in Verilator, 397 s (Icarus ran past its 1,800 s time-out) | `make check-scan-top`, section 10.5 |
+| `hfe_top` insertion and skew (own script, final database, extracted) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider, 100 ps skew flat | 103.6 to 600.2 ps; bank pins 297.0 to 488.8 ps (`u_bank2`'s clock routed through the channels); divider 562.8 ps; flat 103.6 to 806.3 ps, skew 702.7 ps | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
+| `hfe_top` flat timing (both levels' final databases) | setup and hold met, both modes, SS and FF | setup -302.8 ps (SS func), -9.6 ps (FF func); hold -103.0 ps (SS), -164.0 ps (FF) | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
+| `hfe_top` SLVT share, utilization | at most 35% | 6.4% of cells | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
+| `hfe_top` MBIST through the TAP, reset (final netlist) | pass | both pass (done read 944 cycles after the start; planted stuck bits found) | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
+| `hfe_top` scan shift (final netlist) | every chain flushes | PASS: 8 chains, 34,328 scan flops with the banks' segments, in Verilator (Icarus ran past its 1,800 s time-out on an earlier top) | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6; runs/top_routing.rst section 10.5 |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
 estimates. Placed timing uses ideal clocks.
@@ -206,17 +206,24 @@ The Murphi models need the Debian package `rumur`.
   database with that grid, sign-off's IR check reads 1.52% (VDD) and 2.03%
   (VSS, at `u_reorder_sram0`), and the own check at 1.25 times power
   1.918% and 2.318% against 2.25%, every bank within 3%
-  (runs/top_power_grid.rst). VSS stays open, and the new grid has not yet
-  been through a detailed route.
+  (runs/top_power_grid.rst). On the clean run's routed top, the first
+  detailed route with this grid, sign-off reads VDD within the limit and
+  VSS at 2.15% (15.0 mV at a dispatcher register in the east strip at
+  the die's east edge), which stays open (runs/clean_build.rst section 5.4).
 - Synthesis re-encoded the AXI4-Lite slave's state as one-hot, which failed
   sign-off's rtl check on 389 registers; the top's synthesis now keeps FSM
-  encodings (`-nofsm`, three state bits as in the RTL), and the rtl check
-  has not yet run on a final netlist made with it.
-- Flat timing on the recorded sign-off outputs of both levels fails in all
-  four sessions (setup -346.3 ps at SS, hold -116.0 ps in shift at SS), and
-  the own clock-tree script, now on the final database's extraction, reads
-  core-clock sinks at 161.9 to 646.8 ps and 484.8 ps of flat skew
-  (runs/top_routing.rst section 10.6).
+  encodings (`-nofsm`), and on the clean run's final netlist `rtl` and
+  `equiv` find every register's next state and every bank input equal to
+  the RTL's, with the banks' scan inputs held at 0 (runs/clean_build.rst
+  section 5.5).
+- Flat timing on the clean run's final databases of both levels fails in
+  all four sessions (setup -302.8 ps at SS, hold -164.0 ps at FF), and the
+  own clock-tree script on the extraction reads core-clock sinks at 103.6
+  to 600.2 ps, `u_bank2`'s clock pin at 488.8 ps and 702.7 ps of flat
+  skew: that bank's clock net, like its signals, was routed east through
+  the row channel and north through the column channel on M2 to M4, which
+  the fifth chain's channel setting keeps off M2 and M3
+  (runs/clean_build.rst section 5.6).
 - `make signoff` ran from a clean checkout twice. The first run (commit
   00d72b5) stopped at the top's global route. The second (commit 5fc5958,
   14 threads for every flow stage, 12 for `signoff`) built the bank in
