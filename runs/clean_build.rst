@@ -244,8 +244,11 @@ Flat timing                  FAIL in all four sessions: SS function setup
                              -103.0 ps; FF function setup -9.6 ps, hold
                              -164.0 ps; FF shift hold -164.0 ps
 IR at 1.25 times power       bank PASS (VDD 0.552%, VSS 0.592%, limit
-                             0.75%); the top's run had not ended when this
-                             record was written
+                             0.75%); top FAIL: VDD 1.868% passes, VSS
+                             2.441% at ``u_dispatcher.req_hash[835]``
+                             against 2.25%; every bank with its own drop
+                             within 3% (worst ``u_bank2``, VDD 2.065%,
+                             VSS 2.335%), at 207.4 mW
 ===========================  ==============================================
 
 The clock stage's report put ``u_bank2``'s clock pin at 306.1 ps on
@@ -260,8 +263,8 @@ has one M7 guide straight over ``u_bank0``.
 5.7 Open
 --------
 
-The run shows the committed flow from a clean checkout to GDS and both
-levels' whole sign-off. The top's misses stand in ``signoff/pending``; its
-own clock-tree, flat-timing and IR checks are listed above as misses. The
-top's IR run at 1.25 times power is to be read from this run's build
-folder.
+``make signoff`` ended at 00:26 UTC after 383 minutes (6 h 23 min),
+having taken the committed flow from a clean checkout to GDS and both
+levels' whole sign-off. The top's sign-off misses stand in
+``signoff/pending``; its own clock-tree, flat-timing and IR checks at the
+top are listed above as misses.

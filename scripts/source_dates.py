@@ -66,9 +66,13 @@ def main(argv):
         record[name] = seen
 
     os.makedirs(os.path.dirname(os.path.abspath(record_path)), exist_ok=True)
-    with open(record_path + ".tmp", "w") as handle:
+    # CI runs make in parallel groups, each of which runs this script: a
+    # temporary file of one name was renamed away under the other run
+    # (FileNotFoundError), so each process writes its own.
+    temporary = f"{record_path}.{os.getpid()}.tmp"
+    with open(temporary, "w") as handle:
         json.dump(record, handle, indent=0, sort_keys=True)
-    os.replace(record_path + ".tmp", record_path)
+    os.replace(temporary, record_path)
     if restored:
         print(f"source_dates.py: {restored} unchanged sources given back their dates")
     return 0

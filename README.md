@@ -229,8 +229,11 @@ The Murphi models need the Debian package `rumur`.
   14 threads for every flow stage, 12 for `signoff`) built the bank in
   5,450 s (detailed route 3,273 s) and ran its sign-off (808 s) and own
   checks (223 s) beside the top's build, whose stages took about 3.2 hours
-  to GDS (detailed route 6,170 s, global route 2,466 s); the top's
-  sign-off and own checks follow (runs/clean_build.rst section 5).
+  to GDS (detailed route 6,170 s, global route 2,466 s), then the top's
+  sign-off (3,473 s) and own checks: 383 minutes in all, more than a
+  session's six hours of runs (runs/clean_build.rst section 5). The top's
+  own IR check at 1.25 times power reads VDD 1.868% and VSS 2.441% against
+  2.25%, every bank within 3%.
 - The bank's worst setup path is a ripple carry into `u_row_index/hashed`,
   already all SLVT, whose capture register is clocked 30.5 ps before the
   launching one: useful skew or a faster adder from synthesis is the next
