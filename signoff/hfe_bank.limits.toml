@@ -28,3 +28,9 @@ name           = ["scan_clk"]
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 53% starting utilization of the frozen netlist
+# (139.104 x 95.040 um = 13,220 um2), with 1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max    = 13350

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 15,000 cells of its own; the size check allows 1.5 times this, twice the estimate
-cells = 20000
+# planned 15,000 cells of its own, corrected to 33,000 from the frozen RTL's
+# synthesis; the size check allows 1.5 times this, twice the estimate
+cells = 44000
 
 [limits]
 # 3% per rail at 1.25 times the workload's power is 2.4% at that power,
@@ -90,3 +91,11 @@ min    = 4.0
 [[goal]]
 figure = "bench_conflict_free_latency_cycles"
 max    = 20
+
+# outline: four banks at 53% starting utilization, 12 um channels and the
+# top's ring of bands and strips, sized by routing, in the 1.5:1 rectangle;
+# the first floorplan's die was 393.282 x 262.170 um (103,107 um2), and
+# this leaves about 4 um more for each band and 13 um for the strips
+[[goal]]
+figure = "die_area_um2"
+max    = 110000
