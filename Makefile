@@ -101,4 +101,4 @@ checks-final-top:
 # OpenROAD HFE_THREADS.
 ci:
 	scripts/ci_steps.sh "bench-top bench-bank mutants coverage-top coverage-bank" \
-	    "bank-ci early-bank early-top check-floorplan-fault check-vt-fault"
+	    "bank-ci early-bank early-top check-floorplan-fault check-top-floorplan-fault check-vt-fault"

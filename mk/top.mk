@@ -111,6 +111,32 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/
 $(foreach stage,$(TOP_STAGES),$(eval top-$(stage): $(TOP_BUILD)/$(stage).odb))
 
 # ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+CHECK_TOP_FLOORPLAN := $(PYTHON) $(HFE_ROOT)/scripts/check_top_floorplan.py \
+    --lef $(HFE_TECH_LEF) $(HFE_CELL_LEFS) $(HFE_MACRO_LEF)
+
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_BUILD)/floorplan.odb
+	$(CHECK_TOP_FLOORPLAN) --bank-lef $(TOP_BANK_VIEWS)/hfe_bank.lef --floorplan $(TOP_BUILD)/floorplan.def
+
+# The planted bad floorplan must fail.
+CHECK_TOP_FLOORPLAN_CASE := $(HFE_ROOT)/tests/cases/check_top_floorplan
+
+.PHONY: check-top-floorplan-fault
+check-top-floorplan-fault:
+	@mkdir -p $(HFE_BUILD)
+	@if $(CHECK_TOP_FLOORPLAN) --bank-lef $(CHECK_TOP_FLOORPLAN_CASE)/hfe_bank.lef \
+	        --floorplan $(CHECK_TOP_FLOORPLAN_CASE)/bad.def > $(HFE_BUILD)/check_top_floorplan_fault.log 2>&1; then \
+	    echo "FAIL  check_top_floorplan.py passed the bad floorplan"; exit 1; \
+	fi
+	@grep -v "^#" $(CHECK_TOP_FLOORPLAN_CASE)/expected.txt | while read -r area; do \
+	    grep -q "^FAIL  $$area:" $(HFE_BUILD)/check_top_floorplan_fault.log \
+	        || { echo "FAIL  check_top_floorplan.py missed the planted $$area fault"; exit 1; }; \
+	    echo "ok    planted $$area fault found"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/hfe_top_placed.png: $(TOP_BUILD)/place.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py $(HFE_ROOT)/flow/common/setup.tcl
@@ -120,7 +146,7 @@ $(TOP_BUILD)/hfe_top_placed.png: $(TOP_BUILD)/place.odb $(TOP_FLOW)/image.tcl $(
 top-image: $(TOP_BUILD)/hfe_top_placed.png
 
 .PHONY: top
-top: top-place top-image
+top: top-place top-check-floorplan top-image
 
 # ============================================================================
 # Clock tree, routing, ECO and final database

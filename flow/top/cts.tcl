@@ -366,12 +366,26 @@ dict for {macro iterms} $macro_clocks {
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# One buffer beside the port feeds the register tree's root, one driver for
-# each bank's clock pin and the divider branch.
+# The port stands on the north edge over the vertical channel. The trunk
+# buffer stands at the channel's north mouth, between the upper banks'
+# clock pins, and feeds the register tree's root, one driver for each bank
+# and the divider branch. A spine of repeaters runs down the channel
+# through its islands to the south mouth, between the lower banks' pins.
+set array_x1 {}
+dict for {bank iterm} $bank_clocks {
+  set box [$bank getBBox]
+  if {$array_x1 eq {}} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] array_x1 array_y1 array_x2 array_y2
+  }
+  set array_x1 [expr {min($array_x1, [$box xMin])}]
+  set array_y1 [expr {min($array_y1, [$box yMin])}]
+  set array_x2 [expr {max($array_x2, [$box xMax])}]
+  set array_y2 [expr {max($array_y2, [$box yMax])}]
+}
+set halo      [expr {round([hfe_setting MACRO_HALO] * $dbu)}]
 set port_box  [[lindex [[$block findBTerm [hfe_setting CTS_PORT]] getBPins] 0] getBBox]
-set core      [$block getCoreArea]
 set trunk_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set trunk_y   [expr {[$core yMax] - round(2.0 * $dbu)}]
+set trunk_y   [expr {$array_y2 + $halo}]
 set roots {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -386,21 +400,55 @@ foreach iterm $roots {
   $iterm connect [[$core_root findITerm Y] getNet]
 }
 
-# Bank drivers stand in the north band, over each bank's clock pin. A lower
-# bank's pin lies in the row channel, and its net crosses the upper bank on
-# the top layer.
-set array_top 0
-dict for {bank iterm} $bank_clocks {
-  set array_top [expr {max($array_top, [[$bank getBBox] yMax])}]
+# Spine repeaters stand FIRM in the middle of each island, north to south.
+set trunk_master [[ord::get_db] findMaster [hfe_setting CTS_TRUNK_BUFFER]]
+set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
+set spine_tap    $trunk
+set spine_index  0
+foreach island [lsort -real -decreasing -index 1 [hfe_top_island_boxes $block]] {
+  lassign $island x1 y1 x2 y2
+  set x1 [expr {round($x1 * $dbu)}]
+  set x2 [expr {round($x2 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set y2 [expr {round($y2 * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [expr {$x1 + (($x2 - $x1 - [$trunk_master getWidth]) / 2 / $site_width) * $site_width}]
+  set y [expr {$y1 + (($y2 - $y1) / 2 / $row_height) * $row_height}]
+  set repeater [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_spine[incr spine_index] \
+    [[$spine_tap findITerm Y] getNet] $x $y]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      $repeater setOrient [$row getOrient]
+    }
+  }
+  $repeater setPlacementStatus FIRM
+  puts [format "HFE-CTS spine repeater %s at %.1f, %.1f um" [$repeater getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set spine_tap $repeater
 }
-set band_y [expr {$array_top + round([hfe_setting MACRO_HALO] * $dbu)}]
+set south_y [expr {$array_y1 - $halo - [$trunk_master getHeight]}]
+set spine_end [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_spine_south \
+  [[$spine_tap findITerm Y] getNet] $trunk_x $south_y]
+
+# Bank drivers stand in the bands just outside each bank's pin edge, beside
+# its clock pin.
 set bank_drivers [dict create]
 dict for {bank iterm} $bank_clocks {
-  set pin_box [$iterm getBBox]
-  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set lower   [expr {[[$bank getBBox] yMax] < $array_top}]
-  set driver_x [expr {$pin_x + ($lower ? round(3.0 * $dbu) : -round(3.0 * $dbu))}]
-  set driver [hfe_top_clock_buffer [hfe_setting CTS_BANK_BUFFER] [$bank getName]_clkbuf $trunk_net $driver_x $band_y]
+  set pin_box  [$iterm getBBox]
+  set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set bank_box [$bank getBBox]
+  set master   [[ord::get_db] findMaster [hfe_setting CTS_BANK_BUFFER]]
+  if {[$bank getOrient] eq "MX"} {
+    set driver_y [expr {[$bank_box yMin] - $halo - [$master getHeight]}]
+    set feed $spine_end
+  } else {
+    set driver_y [expr {[$bank_box yMax] + $halo}]
+    set feed $trunk
+  }
+  set driver_x [expr {$pin_x - round(3.0 * $dbu)}]
+  set driver [hfe_top_clock_buffer [hfe_setting CTS_BANK_BUFFER] [$bank getName]_clkbuf \
+    [[$feed findITerm Y] getNet] $driver_x $driver_y]
   $iterm connect [[$driver findITerm Y] getNet]
   dict set bank_drivers $bank $driver
 }
@@ -414,27 +462,30 @@ set mux_buffer [hfe_top_clock_buffer [hfe_setting CTS_DELAY_BUFFER] clk_divider_
   [[$divider_buffer findITerm Y] getNet] $divider_x $divider_y]
 $mux_clock connect [[$mux_buffer findITerm Y] getNet]
 
-# Trunk repeaters. The port stands near the die's north-east corner, and
-# the trunk net reached the west banks' drivers 285 um away: unrepeated it
-# read 389 ps of slew there on placement estimates and 694 ps on global
-# routes. The trunk's loads are taken nearest first; each joins the
-# nearest trunk tap (the trunk buffer or a repeater) within CTS_TRUNK_REACH,
-# or gets repeaters of the trunk's master from the nearest tap toward it,
-# along x first and then y, one every CTS_TRUNK_REACH at most, which later
-# loads may use as taps in turn.
+# Trunk repeaters. Unrepeated, a trunk net of 285 um read 389 ps of slew
+# on placement estimates and 694 ps on global routes. The loads of the
+# trunk buffer and of the spine's south end are taken nearest first; each
+# joins the nearest tap (either of the two or a repeater) within
+# CTS_TRUNK_REACH, or gets repeaters of the trunk's master from the
+# nearest tap toward it, along x first and then y, one every
+# CTS_TRUNK_REACH at most, which later loads may use as taps in turn. The
+# taps stand in the bands, so the x runs stay in rows.
 proc hfe_top_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set reach   [expr {round([hfe_setting CTS_TRUNK_REACH] * $dbu)}]
-set taps    [list [concat [list $trunk] [hfe_top_centre $trunk]]]
+set taps    [list [concat [list $trunk] [hfe_top_centre $trunk]] \
+                  [concat [list $spine_end] [hfe_top_centre $spine_end]]]
 set repeats 0
 set trunk_loads {}
-foreach iterm [$trunk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [hfe_top_centre [$iterm getInst]] x y
-    lassign [hfe_top_centre $trunk] trunk_cx trunk_cy
-    lappend trunk_loads [list [expr {abs($x - $trunk_cx) + abs($y - $trunk_cy)}] [[$iterm getInst] getName] $iterm $x $y]
+foreach tap_inst [list $trunk $spine_end] {
+  lassign [hfe_top_centre $tap_inst] tap_cx tap_cy
+  foreach iterm [[[$tap_inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match clk_spine* [[$iterm getInst] getName]]} {
+      lassign [hfe_top_centre [$iterm getInst]] x y
+      lappend trunk_loads [list [expr {abs($x - $tap_cx) + abs($y - $tap_cy)}] [[$iterm getInst] getName] $iterm $x $y]
+    }
   }
 }
 foreach load [lsort -integer -index 0 [lsort -index 1 $trunk_loads]] {
@@ -465,7 +516,7 @@ foreach load [lsort -integer -index 0 [lsort -index 1 $trunk_loads]] {
     lappend taps [list $repeater $point_x $point_y]
     set tap_inst $repeater
   }
-  if {$tap_inst ne $trunk} {
+  if {[$iterm getNet] ne [[$tap_inst findITerm Y] getNet]} {
     $iterm disconnect
     $iterm connect [[$tap_inst findITerm Y] getNet]
   }

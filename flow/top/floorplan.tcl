@@ -59,14 +59,17 @@ set upper_y      [hfe_top_snap_down [expr {$bank_height + $channel}] $row_height
 set array_width  [expr {$right_x + $bank_width}]
 set array_height [expr {$upper_y + $bank_height}]
 
-# North band height is the design choice. The east strip then follows from
-# the 1.5:1 outline.
-set band_height  $::env(TOP_BAND_HEIGHT)
-set die_height   [hfe_top_snap_up [expr {$array_height + $band_height}] $row_height]
+# The bands and strips form a ring around the array. Band heights and the
+# west strip are settings, and the east strip follows from the 1.5:1
+# outline.
+set north_band   $::env(TOP_NORTH_BAND)
+set south_band   [hfe_top_snap_up $::env(TOP_SOUTH_BAND) $row_height]
+set west_strip   [hfe_top_snap_up $::env(TOP_WEST_STRIP) $column_grid]
+set die_height   [hfe_top_snap_up [expr {$south_band + $array_height + $north_band}] $row_height]
 set die_width    [hfe_top_snap_up [expr {$::env(TOP_ASPECT) * $die_height}] $site_width]
-set strip_width  [expr {$die_width - $array_width}]
-if {$strip_width < 30.0} {
-  error "floorplan: east strip of $strip_width um cannot hold the reorder macros"
+set east_strip   [expr {$die_width - $west_strip - $array_width}]
+if {$east_strip < 30.0} {
+  error "floorplan: east strip of $east_strip um cannot hold the reorder macros"
 }
 
 # ----------------------------------------------------------------------------
@@ -85,17 +88,22 @@ source $::env(HFE_PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Bank array
 # ----------------------------------------------------------------------------
 
-# u_bank0 NW, u_bank1 NE, u_bank2 SW, u_bank3 SE, all R0
-set bank_origins [list \
-  [list 0.0      $upper_y] \
-  [list $right_x $upper_y] \
-  [list 0.0      0.0] \
-  [list $right_x 0.0]]
+# u_bank0 NW and u_bank1 NE in R0 with their pins north, u_bank2 SW and
+# u_bank3 SE in MX with their pins south. MX keeps every pin on its M5 track.
+set west_x  $west_strip
+set east_x  [expr {$west_strip + $right_x}]
+set lower_y $south_band
+set upper_y [expr {$south_band + $upper_y}]
+set bank_places [list \
+  [list $west_x $upper_y R0] \
+  [list $east_x $upper_y R0] \
+  [list $west_x $lower_y MX] \
+  [list $east_x $lower_y MX]]
 
-foreach inst $banks origin $bank_origins {
-  lassign $origin x y
-  $inst setOrient R0
-  $inst setOrigin [hfe_top_dbu $x] [hfe_top_dbu $y]
+foreach inst $banks place $bank_places {
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation [hfe_top_dbu $x] [hfe_top_dbu $y]
   $inst setPlacementStatus FIRM
 }
 
@@ -137,13 +145,42 @@ foreach inst $reorder_macros {
 }
 
 # ----------------------------------------------------------------------------
-# Channels
+# Channels and trunk islands
 # ----------------------------------------------------------------------------
 
+# The clock trunk runs down the vertical channel from the north band to the
+# south band, about 206 um, so the channel holds evenly spaced islands of
+# rows for its repeaters alone. Everywhere else the channels carry routes
+# only.
 set channels [hfe_top_channel_boxes $block]
+lassign [lindex $channels 0] column_x1 column_y1 column_x2 column_y2
+set halo          $::env(TOP_MACRO_HALO)
+set island_count  $::env(TOP_ISLAND_COUNT)
+set island_height [hfe_top_snap_up $::env(TOP_ISLAND_HEIGHT) $row_height]
+set island_x1     [hfe_top_snap_up [expr {$column_x1 + $::env(TOP_ISLAND_MARGIN)}] $site_width]
+set island_x2     [hfe_top_snap_down [expr {$column_x2 - $::env(TOP_ISLAND_MARGIN)}] $site_width]
+set spine_top     [expr {$column_y2 + $halo}]
+set spine_step    [expr {($column_y2 - $column_y1 + 2.0 * $halo) / ($island_count + 1)}]
+set islands {}
+for {set index 1} {$index <= $island_count} {incr index} {
+  set centre [expr {$spine_top - $index * $spine_step}]
+  set y1 [hfe_top_snap_down [expr {$centre - $island_height / 2.0}] $row_height]
+  lappend islands [list $island_x1 $y1 $island_x2 [expr {$y1 + $island_height}]]
+}
 
-foreach channel_box $channels {
-  lassign $channel_box x1 y1 x2 y2
+# The vertical channel's blockage stops at each island, and each island
+# gets a blockage of its own that the clock stage removes once its
+# repeaters stand.
+set pieces [list [lindex $channels 1]]
+set piece_y1 $column_y1
+foreach island [lsort -real -index 1 $islands] {
+  lassign $island - y1 - y2
+  lappend pieces [list $column_x1 $piece_y1 $column_x2 $y1]
+  set piece_y1 $y2
+}
+lappend pieces [list $column_x1 $piece_y1 $column_x2 $column_y2]
+foreach box [concat $pieces $islands] {
+  lassign $box x1 y1 x2 y2
   odb::dbBlockage_create $block \
     [hfe_top_dbu $x1] [hfe_top_dbu $y1] [hfe_top_dbu $x2] [hfe_top_dbu $y2]
 }
@@ -151,22 +188,44 @@ foreach channel_box $channels {
 # Rows are cut at the macros first, then removed from the channels, so that
 # no tap or filler lands where only routes go. Pieces narrower than the
 # minimum row are dropped, because their rails reach no strap.
-cut_rows -halo_width_x $::env(TOP_MACRO_HALO) -halo_width_y $::env(TOP_MACRO_HALO) \
-  -row_min_width $::env(TOP_MIN_ROW)
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(TOP_MIN_ROW)
 foreach channel_box $channels {
   hfe_top_clear_rows $block $channel_box
+}
+
+# Island rows take the orientation of the core's rows at the same height.
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set island_index 0
+foreach island $islands {
+  lassign $island x1 y1 x2 y2
+  set sites [expr {int(round(($x2 - $x1) / $site_width))}]
+  set row_index 0
+  for {set y [hfe_top_dbu $y1]} {$y < [hfe_top_dbu $y2]} {incr y [$site getHeight]} {
+    if {![dict exists $row_orients $y]} {
+      error "floorplan: island $island_index has no core row at [expr {double($y) / $dbu}] um"
+    }
+    odb::dbRow_create $block ISLAND_${island_index}_$row_index $site [hfe_top_dbu $x1] $y \
+      [dict get $row_orients $y] HORIZONTAL $sites [$site getWidth]
+    incr row_index
+  }
+  incr island_index
 }
 
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
+# Rows are already cut, so tapcell takes no halo of its own, which would
+# remove the trunk islands.
 tapcell \
   -distance $::env(TOP_TAP_DISTANCE) \
   -tapcell_master $::env(HFE_TAP_CELL) \
   -endcap_master $::env(HFE_TAP_CELL) \
-  -halo_width_x $::env(TOP_MACRO_HALO) \
-  -halo_width_y $::env(TOP_MACRO_HALO) \
+  -halo_width_x 0 \
+  -halo_width_y 0 \
   -row_min_width $::env(TOP_MIN_ROW)
 
 # ----------------------------------------------------------------------------
@@ -192,10 +251,18 @@ foreach inst $banks {
 foreach channel_box $channels name {"vertical channel" "horizontal channel"} {
   puts $notes [format "%-24s %10.3f %10.3f %10.3f %10.3f" $name {*}$channel_box]
 }
-puts $notes [format "%-24s %10.3f %10.3f %10.3f %10.3f" "north band" \
-  0.0 $array_height $die_width $die_height]
-puts $notes [format "%-24s %10.3f %10.3f %10.3f %10.3f" "east strip" \
-  $array_width 0.0 $die_width $die_height]
+set array_x2 [expr {$west_strip + $array_width}]
+set array_y2 [expr {$south_band + $array_height}]
+foreach name {"west strip" "north band" "south band" "east strip"} \
+  box [list [list 0.0 0.0 $west_strip $die_height] [list 0.0 $array_y2 $die_width $die_height] \
+         [list 0.0 0.0 $die_width $south_band] [list $array_x2 0.0 $die_width $die_height]] {
+  puts $notes [format "%-24s %10.3f %10.3f %10.3f %10.3f" $name {*}$box]
+}
+set island_index 0
+foreach island $islands {
+  puts $notes [format "%-24s %10.3f %10.3f %10.3f %10.3f" "trunk island $island_index" {*}$island]
+  incr island_index
+}
 foreach inst $reorder_macros {
   set box [$inst getBBox]
   puts $notes [format "%-24s %10.3f %10.3f %10.3f %10.3f" [$inst getName] \
@@ -204,4 +271,5 @@ foreach inst $reorder_macros {
 }
 close $notes
 
+write_def $::env(HFE_STAGE_DIR)/floorplan.def
 hfe_save_stage floorplan

@@ -23,9 +23,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The channels carry signal routes only. Obstructions on M5 and M6 keep the
 # top's straps out of them while the grid is built, and are removed after.
+# They stop two rows clear of the trunk islands, whose rails reach M7
+# through their own M5 and M6. Stopped at the island's edge, the M5 straps
+# missed its outer rails (PDN-0178).
+set channel_boxes [hfe_top_channel_boxes $block]
+set island_boxes  [hfe_top_island_boxes $block]
+set island_clear  0.54
+lassign [lindex $channel_boxes 0] column_x1 column_y1 column_x2 column_y2
+set obstructed [list [lindex $channel_boxes 1]]
+set piece_y1 $column_y1
+foreach island [lsort -real -index 1 $island_boxes] {
+  lassign $island - y1 - y2
+  lappend obstructed [list $column_x1 $piece_y1 $column_x2 [expr {$y1 - $island_clear}]]
+  set piece_y1 [expr {$y2 + $island_clear}]
+}
+lappend obstructed [list $column_x1 $piece_y1 $column_x2 $column_y2]
+
 set channel_obstructions {}
-foreach channel_box [hfe_top_channel_boxes $block] {
-  lassign $channel_box x1 y1 x2 y2
+foreach box $obstructed {
+  lassign $box x1 y1 x2 y2
   foreach layer_name {M5 M6} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     lappend channel_obstructions [odb::dbObstruction_create $block $layer \

@@ -25,26 +25,33 @@ set_global_routing_layer_adjustment $ceiling 1.0
 set density $::env(TOP_PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
-# Routing strip over the bank array
+# Routing strips at the banks' pin edges
 # ----------------------------------------------------------------------------
-# About 2,000 bank nets come up through the band's south edge, most of them
-# off M7, and turn there. With cells in the band's first rows, global
-# routing overflowed along that edge, so those rows get a soft blockage.
-# Repair buffers may still be placed in it.
-set array_top   0.0
-set array_right 0.0
+# About 500 bank nets leave each bank's pin edge on M5 and turn into the
+# band there. With cells in the band's first rows, global routing overflowed
+# along that edge, so those rows get a soft blockage on both bands. Repair
+# buffers may still be placed in it.
+set array_x1 {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TOP_BANK_MASTER)} {
     continue
   }
   set box [$inst getBBox]
-  set array_top   [expr {max($array_top, [$box yMax])}]
-  set array_right [expr {max($array_right, [$box xMax])}]
+  if {$array_x1 eq {}} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] array_x1 array_y1 array_x2 array_y2
+  }
+  set array_x1 [expr {min($array_x1, [$box xMin])}]
+  set array_y1 [expr {min($array_y1, [$box yMin])}]
+  set array_x2 [expr {max($array_x2, [$box xMax])}]
+  set array_y2 [expr {max($array_y2, [$box yMax])}]
 }
-set strip_bottom [expr {$array_top + [hfe_top_dbu $::env(TOP_MACRO_HALO)]}]
-set strip_top    [expr {$strip_bottom + [hfe_top_dbu $::env(TOP_BAND_ROUTING_STRIP)]}]
-set strip [odb::dbBlockage_create $block 0 $strip_bottom $array_right $strip_top]
-$strip setSoft
+set halo  [hfe_top_dbu $::env(TOP_MACRO_HALO)]
+set strip [hfe_top_dbu $::env(TOP_BAND_ROUTING_STRIP)]
+foreach box [list \
+  [list $array_x1 [expr {$array_y2 + $halo}] $array_x2 [expr {$array_y2 + $halo + $strip}]] \
+  [list $array_x1 [expr {$array_y1 - $halo - $strip}] $array_x2 [expr {$array_y1 - $halo}]]] {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -112,6 +119,18 @@ estimate_parasitics -placement
 repair_timing -setup -max_passes 10 -skip_buffering -skip_gate_cloning -skip_pin_swap
 hfe_top_lift_off_array $block $::env(TOP_MACRO_HALO)
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+# The trunk islands' blockages come off before the check, since their taps
+# stand under them. The islands stay empty until the clock stage puts its
+# spine repeaters there.
+foreach island [hfe_top_island_boxes $block] {
+  lassign [lmap value $island {hfe_top_dbu $value}] x1 y1 x2 y2
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $x1 && [$box yMin] == $y1 && [$box xMax] == $x2 && [$box yMax] == $y2} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 check_placement -verbose
 hfe_save_stage place
 

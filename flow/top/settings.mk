@@ -6,14 +6,12 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Height of the north band over the bank array. The east strip follows from
-# the 1.5:1 outline and the bank size. At 24 um the band's M2 was asked for
-# 101% of the die's capacity and global routing overflowed along the whole
-# band (the top's routing record, section 7). At 48 um the band's west half
-# still overflowed after the tree and hold repair; at 60 um the placed
-# design routed globally without overflow in 10 of the router's iterations
-# (section 9).
-TOP_BAND_HEIGHT      = 60.0
+# The banks' pin edges face a north and a south band, and a west and an
+# east strip join the bands into a ring around the array. The east strip
+# follows from the 1.5:1 outline.
+TOP_NORTH_BAND       = 34.0
+TOP_SOUTH_BAND       = 34.0
+TOP_WEST_STRIP       = 60.0
 TOP_ASPECT           = 1.5
 TOP_CHANNEL          = 12.0
 # Gap between the reorder macros and the east edge, for the result pins
@@ -22,6 +20,11 @@ TOP_MACRO_EAST_GAP   = 6.0
 TOP_MACRO_HALO       = 2.0
 # Shorter row pieces are removed
 TOP_MIN_ROW          = 10.0
+# Row islands for the clock trunk's repeaters in the vertical channel,
+# spaced evenly between the bands, and their margin to the banks
+TOP_ISLAND_COUNT     = 2
+TOP_ISLAND_HEIGHT    = 6.5
+TOP_ISLAND_MARGIN    = 0.5
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -58,8 +61,8 @@ TOP_SCAN_SLAB        = 10.0
 # Placement
 # ----------------------------------------------------------------------------
 TOP_PLACE_DENSITY    = 0.60
-# Soft placement blockage over the band's first rows above the bank array,
-# where the banks' nets turn from M7 into the band
+# Soft placement blockage over each band's first rows along the banks' pin
+# edges, where the banks' nets turn into the band
 TOP_BAND_ROUTING_STRIP = 4.0
 # Longest wire between repeaters; shorter than about 150 adds delay
 TOP_MAX_WIRE         = 150

@@ -122,31 +122,92 @@ proc hfe_top_channel_boxes {block} {
   return $boxes
 }
 
+# Trunk island boxes in um, one for each group of ISLAND_ rows
+proc hfe_top_island_boxes {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [dict create]
+  foreach row [$block getRows] {
+    if {![regexp {^ISLAND_(\d+)_} [$row getName] -> index]} {
+      continue
+    }
+    set box [$row getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $boxes $index]} {
+      lassign [dict get $boxes $index] x1 y1 x2 y2
+      set edges [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+    dict set boxes $index $edges
+  }
+  set result {}
+  foreach index [lsort -integer [dict keys $boxes]] {
+    set microns {}
+    foreach value [dict get $boxes $index] {
+      lappend microns [expr {$value / double($dbu)}]
+    }
+    lappend result $microns
+  }
+  return $result
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-# Stream input on the west edge of the north band, results on the east edge,
-# and configuration, clock, resets and test on the centre of the north edge.
+# Stream input over the whole west edge and results over the whole east
+# edge, in bit order on alternate M4 and M6 tracks. Configuration, resets
+# and test enter at the north edge's west end, above the register file and
+# TAP. The clock enters at the north edge over the vertical channel, where
+# its trunk starts.
+proc hfe_top_snap_track {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+proc hfe_top_spread_pins {block names x} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set margin 4.0
+  set step [expr {($die_height - 2.0 * $margin) / ([llength $names] - 1)}]
+  set index 0
+  foreach name $names {
+    set y [expr {$margin + $index * $step}]
+    if {$index % 2} {
+      place_pin -pin_name $name -layer M6 -location [list $x [hfe_top_snap_track $y 0.016 0.064]] \
+        -pin_size {0.069 0.032} -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer M4 -location [list $x [hfe_top_snap_track $y 0.012 0.048]] \
+        -pin_size {0.084 0.024} -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
 proc hfe_top_place_pins {block} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set die_width  [expr {[$die xMax] / double($dbu)}]
   set die_height [expr {[$die yMax] / double($dbu)}]
-  set array_top  [expr {[[[$block findInst u_bank0] getBBox] yMax] / double($dbu)}]
+  set west_bank  [[$block findInst u_bank0] getBBox]
+  set east_bank  [[$block findInst u_bank1] getBBox]
 
-  set band_low  [expr {$array_top + 2.0}]
-  set band_high [expr {$die_height - 2.0}]
-  set_io_pin_constraint -region left:${band_low}-${band_high} \
-    -pin_names {s_axis_tdata[*] s_axis_tvalid s_axis_tready}
+  set clock_x [expr {([$west_bank xMax] + [$east_bank xMin]) / 2.0 / $dbu}]
+  place_pin -pin_name clk -layer M5 -location [list [hfe_top_snap_track $clock_x 0.012 0.048] $die_height] \
+    -pin_size {0.024 0.4} -force_to_die_boundary
 
-  set_io_pin_constraint -region right:* \
-    -pin_names {m_axis_tdata[*] m_axis_tvalid m_axis_tready}
+  foreach prefix {s_axis m_axis} x [list 0.0 $die_width] {
+    set names {}
+    for {set bit 0} {$bit < 256} {incr bit} {
+      lappend names ${prefix}_tdata\[$bit\]
+      if {$bit == 127} {
+        lappend names ${prefix}_tvalid ${prefix}_tready
+      }
+    }
+    hfe_top_spread_pins $block $names $x
+  }
 
-  set north_low  [expr {0.25 * $die_width}]
-  set north_high [expr {0.75 * $die_width}]
-  set_io_pin_constraint -region top:${north_low}-${north_high} -pin_names {
-    s_axil_* clk rst_n cfg_rst_n tck tms tdi tdo test_mode scan_en
+  set north_high [expr {([$west_bank xMin] + [$west_bank xMax]) / 2.0 / $dbu}]
+  set_io_pin_constraint -region top:2-${north_high} -pin_names {
+    s_axil_* rst_n cfg_rst_n tck tms tdi tdo test_mode scan_en
     scan_in[*] scan_out[*]
   }
 
@@ -217,8 +278,8 @@ proc hfe_top_place_beside_pin {block port_name flavour} {
 # Cells off the bank array
 # ----------------------------------------------------------------------------
 # Repair puts buffers on the Steiner points of nets that cross the banks,
-# where there are no rows. Each such cell is moved to the nearer edge of the
-# top's region, the north band or the east strip, so that legalization finds
+# where there are no rows. Each such cell is moved to the nearest edge of
+# the array, into the ring of bands and strips, so that legalization finds
 # a site close by instead of searching across a bank.
 proc hfe_top_lift_off_array {block halo_um} {
   set halo [hfe_top_dbu $halo_um]
@@ -233,22 +294,28 @@ proc hfe_top_lift_off_array {block halo_um} {
     set x2 [expr {max($x2, [$box xMax])}]
     set y2 [expr {max($y2, [$box yMax])}]
   }
-  set north [expr {$y2 + $halo}]
+  set west  [expr {$x1 - $halo}]
+  set south [expr {$y1 - $halo}]
   set east  [expr {$x2 + $halo}]
+  set north [expr {$y2 + $halo}]
   set moved 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$x >= $east || $y >= $north || $x < $x1 - $halo || $y < $y1 - $halo} {
+    if {$x >= $east || $y >= $north || $x < $west || $y < $south} {
       continue
     }
-    if {$north - $y <= $east - $x} {
-      $inst setLocation $x $north
-    } else {
-      $inst setLocation $east $y
-    }
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set moves [list \
+      [list [expr {$north - $y}] $x $north] \
+      [list [expr {$y + $height - $south}] $x [expr {$south - $height}]] \
+      [list [expr {$east - $x}] $east $y] \
+      [list [expr {$x + $width - $west}] [expr {$west - $width}] $y]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] - new_x new_y
+    $inst setLocation $new_x $new_y
     incr moved
   }
   puts "HFE-LIFT $moved cells moved off the bank array"
