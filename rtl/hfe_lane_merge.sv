@@ -16,14 +16,25 @@ module hfe_lane_merge (
   output logic [255:0] write_data
 );
 
-  localparam int ENTRIES = 8;
-  localparam int WIDTH   = 71;
+  localparam int BANKS       = 4;
+  localparam int ENTRIES     = 12;
+  localparam int READY_LIMIT = ENTRIES - 2;
+  localparam int WIDTH       = 71;
 
   logic [3:0]            taken;
   logic [3:0]            captured;
   logic [3:0][WIDTH-1:0] captured_result;
   logic [3:0][1:0]       captured_lane;
   logic [3:0]            lane_fits;
+
+  // simulation checks armed
+  // This flop loads only the assertions and is removed in synthesis.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      checking <= 1'b1;
+  end
 
   // ==========================================================================
   // Result capture
@@ -70,22 +81,21 @@ module hfe_lane_merge (
     logic [3:0]                    hits;
     logic [3:0]                    bypass;
     logic [3:0]                    writes;
-    logic [3:0][2:0]               position;
-    logic [3:0][1:0]               port;
+    logic [3:0][3:0]               offset;
+    logic [3:0][3:0]               position;
+    logic [3:0]                    next_pointer;
     logic [2:0]                    write_count;
     logic [2:0]                    hit_count;
-    logic [2:0]                    write_pointer;
+    logic [3:0]                    write_pointer;
     logic [ENTRIES-1:0]            entry_load;
     logic [3:0][WIDTH-1:0]         port_data;
     logic [ENTRIES-1:0][WIDTH-1:0] entry;
     logic [ENTRIES-1:0]            read_select;
     logic [WIDTH-1:0]              head;
     logic [3:0]                    count;
-    logic [3:0]                    held;
+    logic [4:0]                    held;
+    logic [4:0]                    next_count;
     logic                          queue_read;
-    logic [3:0]                    arriving;
-    logic [4:1]                    arriving_at_least;
-    logic [5:0]                    held_at_most;
 
     // captured results of this lane
     always_comb begin
@@ -106,14 +116,18 @@ module hfe_lane_merge (
     assign writes     = hits & ~bypass;
 
     // queue positions, in bank order
-    assign position[0]  = write_pointer;
-    assign position[1]  = write_pointer + {2'b00, writes[0]};
-    assign position[2]  = position[1] + {2'b00, writes[1]};
-    assign position[3]  = position[2] + {2'b00, writes[2]};
-    assign write_count  = position[3] + {2'b00, writes[3]} - write_pointer;
+    // The offsets run past the last entry and wrap once. ENTRIES is a
+    // multiple of four, so the low two bits of an offset pick the same write
+    // port before and after the wrap.
+    assign offset[0]    = write_pointer;
+    assign offset[1]    = offset[0] + {3'b000, writes[0]};
+    assign offset[2]    = offset[1] + {3'b000, writes[1]};
+    assign offset[3]    = offset[2] + {3'b000, writes[2]};
+    assign next_pointer = offset[3] + {3'b000, writes[3]};
+    assign write_count  = {2'b00, writes[0]} + {2'b00, writes[1]} + {2'b00, writes[2]} + {2'b00, writes[3]};
 
-    for (genvar bank = 0; bank < 4; bank++) begin : g_port
-      assign port[bank] = position[bank][1:0];
+    for (genvar bank = 0; bank < 4; bank++) begin : g_position
+      assign position[bank] = (offset[bank] >= 4'(ENTRIES)) ? offset[bank] - 4'(ENTRIES) : offset[bank];
     end
 
     // write ports
@@ -123,12 +137,12 @@ module hfe_lane_merge (
       for (int slot = 0; slot < ENTRIES; slot++) begin
         entry_load[slot] = 1'b0;
         for (int bank = 0; bank < 4; bank++)
-          entry_load[slot] = entry_load[slot] | (writes[bank] & (position[bank] == 3'(slot)));
+          entry_load[slot] = entry_load[slot] | (writes[bank] & (position[bank] == 4'(slot)));
       end
       for (int index = 0; index < 4; index++) begin
         port_data[index] = '0;
         for (int bank = 0; bank < 4; bank++) begin
-          if (writes[bank] && port[bank] == 2'(index))
+          if (writes[bank] && offset[bank][1:0] == 2'(index))
             port_data[index] = port_data[index] | captured_result[bank];
         end
       end
@@ -167,52 +181,45 @@ module hfe_lane_merge (
     assign write_data[64*lane +: 64] = head[63:0];
 
     // queue occupancy
+    assign next_count = {1'b0, count} + {2'b00, write_count} - {4'b0000, queue_read};
+
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
         count         <= '0;
         write_pointer <= '0;
         read_select   <= ENTRIES'(1);
       end else begin
-        count         <= count + {1'b0, write_count} - {3'b000, queue_read};
-        write_pointer <= position[3] + {2'b00, writes[3]};
+        count         <= next_count[3:0];
+        write_pointer <= (next_pointer >= 4'(ENTRIES)) ? next_pointer - 4'(ENTRIES) : next_pointer;
         if (queue_read)
           read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
     end
 
-    // lane fill for res_ready
-    // The lane holds its queue and its captured results, less this cycle's
-    // macro write, all from registers. The results taken this cycle come on
-    // top as thresholds, so that only two gate levels follow the bank pins.
-    assign hit_count = {2'b00, hits[0]} + {2'b00, hits[1]} + {2'b00, hits[2]} + {2'b00, hits[3]};
-    assign held      = count + {1'b0, hit_count} - {3'b000, write_valid[lane]};
-
-    always_comb begin
-      for (int bank = 0; bank < 4; bank++)
-        arriving[bank] = taken[bank] & (res_lane[2*bank +: 2] == 2'(lane));
-      for (int level = 0; level <= 5; level++)
-        held_at_most[level] = (held <= 4'(level));
+    // overflow check
+    // A result written into a full queue would overwrite one not yet sent to
+    // the macro and be lost with it. The check waits for the first core
+    // reset, since a simulation from a random start holds any count.
+    always_ff @(posedge clk) begin
+      if (core_reset_n && checking)
+        assert (next_count <= 5'(ENTRIES));
     end
 
-    assign arriving_at_least[1] = |arriving;
-    assign arriving_at_least[2] = (arriving[0] & arriving[1]) | (arriving[0] & arriving[2])
-                                | (arriving[0] & arriving[3]) | (arriving[1] & arriving[2])
-                                | (arriving[1] & arriving[3]) | (arriving[2] & arriving[3]);
-    assign arriving_at_least[3] = (arriving[0] & arriving[1] & arriving[2]) | (arriving[0] & arriving[1] & arriving[3])
-                                | (arriving[0] & arriving[2] & arriving[3]) | (arriving[1] & arriving[2] & arriving[3]);
-    assign arriving_at_least[4] = &arriving;
+    // lane fill for res_ready
+    // What the lane holds after this edge, its queue and its captured results
+    // less this cycle's macro write, comes from registers alone.
+    assign hit_count = {2'b00, hits[0]} + {2'b00, hits[1]} + {2'b00, hits[2]} + {2'b00, hits[3]};
+    assign held      = {1'b0, count} + {2'b00, hit_count} - {4'b0000, write_valid[lane]};
 
-    assign lane_fits[lane] = held_at_most[5]
-                           & (!arriving_at_least[1] | held_at_most[4])
-                           & (!arriving_at_least[2] | held_at_most[3])
-                           & (!arriving_at_least[3] | held_at_most[2])
-                           & (!arriving_at_least[4] | held_at_most[1]);
+    assign lane_fits[lane] = (held <= (res_ready ? 5'(READY_LIMIT - BANKS) : 5'(READY_LIMIT)));
   end
 
   // res_ready
-  // High when every lane holds at most five results after this edge. Each
-  // lane writes one result into its macro in every cycle in which it holds
-  // one, so the four results that may arrive next cycle always fit in eight.
+  // It is decided from registers alone, since a west bank's result pins are
+  // about 400 um away. Each lane is counted to receive one result from every
+  // bank in a cycle with res_ready high. A lane that holds at most
+  // READY_LIMIT after the next edge then holds at most READY_LIMIT + 3 one
+  // edge later, and its queue at most ENTRIES after that cycle's macro write.
   always_ff @(posedge clk) begin
     if (!core_reset_n)
       res_ready <= 1'b1;

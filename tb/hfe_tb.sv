@@ -1574,6 +1574,28 @@ module hfe_tb;
   // --------------------------------------------------------------------------
   // Back-pressure, tag exhaustion and bank conflicts
   // --------------------------------------------------------------------------
+  function automatic logic [255:0] rotated_beat(input int rotation);
+    return fields_of(key_in_bank(rotation % 4), key_in_bank((rotation + 1) % 4),
+                     key_in_bank((rotation + 2) % 4), key_in_bank((rotation + 3) % 4));
+  endfunction
+
+  // Banks 0 and 1 are put behind the others by beats of four keys each, and
+  // runs of eleven beats then move every lane to the next bank. A bank that
+  // is behind returns an earlier run's lane while the others return a later
+  // run's, so one lane receives results from several banks in a cycle and
+  // res_ready falls for a few cycles.
+  function automatic void push_lane_bursts();
+    for (int beat = 0; beat < 10; beat++)
+      push(plan_of(rotated_beat(0)));
+    for (int beat = 0; beat < 4; beat++)
+      push(plan_of(keys.one_bank(0)));
+    for (int beat = 0; beat < 3; beat++)
+      push(plan_of(keys.one_bank(1)));
+    for (int rotation = 0; rotation < 4; rotation++)
+      for (int beat = 0; beat < 11; beat++)
+        push(plan_of(rotated_beat(rotation)));
+  endfunction
+
   task automatic test_backpressure();
     logic [31:0] data;
     cycle_limit = 80000;
@@ -1612,6 +1634,12 @@ module hfe_tb;
     source_remaining = 1000;
     ready_percent    = 60;
     wait_sent();
+
+    // one lane from several banks at once
+    ready_percent = 100;
+    wait_idle();
+    push_lane_bursts();
+    wait_idle();
 
     // hot keys under back-pressure
     for (int index = 0; index < 24; index++)
