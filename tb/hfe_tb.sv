@@ -1536,9 +1536,12 @@ module hfe_tb;
     time_burst(chosen, 7700, 8320, 2, "five epochs over an epoch tick");
     time_burst(chosen, 8100, 8192, 21, "key in the cycle of an epoch tick");
 
-    // The beat of the stamp tick at 32768 is the third of three beats into one
-    // bank, so it waits for credits at the last hash stage with nothing behind
-    // it. The tick must stay with it, or the pairs from 1200 and 1300 read live.
+    // The beat of the stamp tick at 32768 is the fourth of four beats into one
+    // bank. The third waits for credits in the dispatcher's skid, so the tick's
+    // beat waits behind it in the last hash stage and then in the skid with
+    // nothing behind it. The tick must stay with it in both places, or the
+    // pairs from 1200 and 1300 read live.
+    time_schedule.push_back(plan_of(beat_all(key_apart_in_bank(chosen, stall_bank)), 32765));
     time_schedule.push_back(plan_of(beat_all(key_apart_in_bank(chosen, stall_bank)), 32766));
 
     // The dispatcher is kept stalled over the stamp tick at 65536, which the pair
