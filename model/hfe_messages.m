@@ -10,10 +10,16 @@
 -- and three queue entries, so that one bank can run ahead of the other and
 -- two results of one lane can meet.
 -- A key reaches the FIFO output one cycle after its dequeue, and the FIFO is
--- one entry deeper, as the design's is beside its seven cycles. The lane
--- queue limit leaves room for one result from every bank beside the queue
--- less its own write, as the design's does. The output holds two beats,
--- counting the one at the macro outputs.
+-- one entry deeper, as the design's is beside its seven cycles. A lane
+-- counts its queue and the results that reached it together, and res_ready
+-- is decided from the lanes after their writes and from its own value, with
+-- one result from every bank counted while it is high. The limit is the
+-- depth less BANKS - 1, because the results that reached a lane count
+-- against its depth here. The design's capture registers stand beside its
+-- queue, so its limit is one higher (10 for 12 entries and four banks).
+-- Three entries is the least depth at which res_ready stays high while
+-- every lane is empty, without which a draining cycle could move nothing.
+-- The output holds two beats, counting the one at the macro outputs.
 -- Only one kind of tick is carried, and its count stops at one.
 const
   BANKS:       2;
@@ -21,8 +27,8 @@ const
   QUEUE_DEPTH: 3;
   FIFO_DEPTH:  2;
   TAGS:        3;
-  LANE_DEPTH:  2;
-  READY_LIMIT: 1;
+  LANE_DEPTH:  3;
+  READY_LIMIT: 2;
   OUTPUT_ROOM: 2;
   TICKS_MAX:   1;
 
@@ -192,6 +198,7 @@ var
   room:         boolean;
   merged:       Ticks;
   arrived:      Result;
+  ready_next:   boolean;
   key:          Key;
   new_request:  array[Bank] of Request;
   tag:          Tag;
@@ -300,6 +307,18 @@ begin
     end;
   end;
 
+  -- res_ready for the next cycle, from the lanes after their writes
+  ready_next := true;
+  for lane: Lane do
+    if result_ready then
+      if lane_count[lane] + BANKS > READY_LIMIT then
+        ready_next := false;
+      end;
+    elsif lane_count[lane] > READY_LIMIT then
+      ready_next := false;
+    end;
+  end;
+
   -- banks
   for bank: Bank do
     start := queue_count[bank] > 0 & in_flight[bank] < FIFO_DEPTH;
@@ -384,15 +403,7 @@ begin
     request[bank] := new_request[bank];
   end;
 
-  -- Results that reached a lane queue this cycle are counted, so the limit
-  -- holds one result from every bank beside the entries left after next
-  -- cycle's write.
-  result_ready := true;
-  for lane: Lane do
-    if lane_count[lane] > READY_LIMIT then
-      result_ready := false;
-    end;
-  end;
+  result_ready := ready_next;
 
   -- ticks and the input, stalled as a whole when the beat cannot dispatch
   for bank: Bank do

@@ -19,19 +19,30 @@ TAGS = 128
 RESULT_FIFO_DEPTH = 8
 BANK_PIPELINE = 6           # dequeue to result FIFO write
 OUTPUT_STAGE_BEATS = 3
-LANE_QUEUE_DEPTH = 8
+LANE_QUEUE_DEPTH = 12
 
 DEPTHS = range(4, 17)
 CYCLES = 300_000
 SEED = 1
 TARGET = 3.55
 
-# lane queue depth and res_ready limit of each series: the built rule, the
-# limit that ignores the lane queue's own write, and four-entry lane queues
+# res_ready rules
+# "registered" counts four arrivals for every cycle in which res_ready is
+# high, from the lane's registers alone. "pins" counts the results taken in
+# the cycle, as the lane merge did before.
+REGISTERED = "registered"
+PINS = "pins"
+
+# lane queue depth, res_ready limit and rule of each series: the registered
+# rule at sixteen, twelve (built) and eight entries, the pin rule at eight
+# entries with its limits of five and four, and four-entry lane queues
 SERIES = (
-    (8, 5),
-    (8, 4),
-    (4, 1),
+    (16, 14, REGISTERED),
+    (12, 10, REGISTERED),
+    (8, 6, REGISTERED),
+    (8, 5, PINS),
+    (8, 4, PINS),
+    (4, 1, PINS),
 )
 
 
@@ -66,12 +77,14 @@ def conflict_free_banks(beats, seed):
 # Every step reads the registers as the previous edge left them and is placed
 # ahead of the step that loads them again. Tick bubbles are left out because
 # they take only slots that carry no beat and use no credit.
-def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_delay=0):
+def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_delay=0, rule=REGISTERED):
     # credit_delay 0 is the built dispatcher: a bank's dequeue pulse counts in
     # the check of the cycle that sees it. With 1, the pulse is registered
     # first and counts one cycle later (a registered credit return).
+    # The default limit is the largest with which the queue, less the
+    # results held in the capture registers, never exceeds lane_depth.
     if ready_limit is None:
-        ready_limit = lane_depth - BANKS + 1
+        ready_limit = lane_depth - 2
 
     # top pipeline
     input_slice = deque()
@@ -160,16 +173,21 @@ def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_del
         request = new_request
 
         # lane queues into the reorder macros
+        # A lane holds its queue and its captured results. After its macro
+        # write, what is left is the queue as the RTL holds it after the edge.
         for lane in range(LANES):
             lane_queue = lane_queues[lane]
             if lane_queue:
                 beat = lane_queue.popleft()
                 present[beat] = present.get(beat, 0) + 1
+            assert len(lane_queue) <= lane_depth, "lane queue overflow"
+        if rule == REGISTERED:
+            bound = BANKS if result_ready else 0
+            result_ready = all(len(lane_queue) + bound <= ready_limit for lane_queue in lane_queues)
         for beat, lane in arrivals:
             lane_queues[lane].append(beat)
-        for lane_queue in lane_queues:
-            assert len(lane_queue) <= lane_depth, "lane queue overflow"
-        result_ready = all(len(lane_queue) <= ready_limit for lane_queue in lane_queues)
+        if rule == PINS:
+            result_ready = all(len(lane_queue) <= ready_limit for lane_queue in lane_queues)
         if not result_ready:
             ready_low += 1
 
@@ -213,15 +231,16 @@ def simulate(depth, lane_depth, beat_banks, cycles, ready_limit=None, credit_del
 # ----------------------------------------------------------------------------
 
 def uniform_run(arguments):
-    depth, lane_depth, ready_limit, cycles, seed, *rest = arguments
+    depth, lane_depth, ready_limit, rule, cycles, seed, *rest = arguments
     credit_delay = rest[0] if rest else 0
     beat_banks = uniform_banks(cycles, seed)
-    result = simulate(depth, lane_depth, beat_banks, cycles, ready_limit, credit_delay)
+    result = simulate(depth, lane_depth, beat_banks, cycles, ready_limit, credit_delay, rule)
     keys = LANES * result["accepted"]
     return {
         "req_queue_depth": depth,
         "lane_queue_depth": lane_depth,
         "res_ready_limit": ready_limit,
+        "res_ready_rule": rule,
         "cycles": cycles,
         "keys": keys,
         "keys_per_cycle": round(keys / cycles, 4),
@@ -247,17 +266,18 @@ def main():
                         help="1: the dispatcher registers the dequeue pulses before counting them")
     arguments = parser.parse_args()
 
-    jobs = [(depth, lane_depth, ready_limit, arguments.cycles, arguments.seed, arguments.credit_delay)
-            for lane_depth, ready_limit in SERIES for depth in DEPTHS]
+    jobs = [(depth, lane_depth, ready_limit, rule, arguments.cycles, arguments.seed, arguments.credit_delay)
+            for lane_depth, ready_limit, rule in SERIES for depth in DEPTHS]
     with Pool(min(arguments.processes, 4)) as pool:
         rows = pool.map(uniform_run, jobs)
 
     peak, latency_min, latency_max = conflict_free_run(min(DEPTHS), credit_delay=arguments.credit_delay)
     print(f"conflict-free stream: {peak:.3f} keys per cycle, latency {latency_min} to {latency_max} cycles")
-    print(f"{'depth':>5} {'lane q':>6} {'limit':>5} {'keys/cycle':>10} {'stalls':>7} {'ready low':>9}")
+    print(f"{'depth':>5} {'lane q':>6} {'limit':>5} {'rule':>10} {'keys/cycle':>10} {'stalls':>7} {'ready low':>9}")
     for row in rows:
         mark = " reaches 3.55" if row["keys_per_cycle"] >= TARGET else ""
         print(f"{row['req_queue_depth']:>5} {row['lane_queue_depth']:>6} {row['res_ready_limit']:>5} "
+              f"{row['res_ready_rule']:>10} "
               f"{row['keys_per_cycle']:>10.3f} {row['dispatch_stall_fraction']:>7.3f} "
               f"{row['res_ready_low_fraction']:>9.3f}{mark}")
 
