@@ -249,7 +249,7 @@ Read-modify-write    bank    1       read data, forward, flags, decay, increment
 Minimum, admission   bank    1       minimum of four counts, age, threshold compare
 Row index            bank    2       multiply, base or shared row
 Result FIFO          bank    1       output register, ``res_ready`` back-pressure
-Lane merge           top     1       per-lane queue, four write ports, eight entries
+Lane merge           top     1       per-lane queue, four write ports, twelve entries
 Reorder buffer       top     2       write by tag, read the head beat when complete
 Output stage         top     1       output register and skid entries
 Total                        17      three cycles spare
@@ -341,19 +341,43 @@ registered indices, and the flags from flip-flops read in parallel.
 
 Each bank returns at most one result per cycle (data 64 bits, tag 7, lane 2,
 valid) and holds it while ``res_ready`` is low. ``res_ready`` is registered in
-the top and is common to the four banks. Each lane queue holds eight entries
-and writes one result per cycle into its lane's reorder macro at the result's
-tag, in every cycle in which it holds one, setting that tag's present bit for
-the lane. ``res_ready`` is high in a cycle when every lane held at most five
-results after the previous edge, so the four results that can arrive for one
-lane fit beside the five less the one written. A limit of four, which ignores
-that write, holds the rate at 3.52 keys per cycle at every depth (queue model
-record). The reorder control
-reads the head tag from all four macros when its four present bits are set and
-the output stage has room, clears them, returns the tag to the dispatcher and
-moves to the next tag. The output stage holds up to three beats, counting the
-one being read, so the output runs at one beat per cycle while
-``m_axis_tready`` is high.
+the top and is common to the four banks. A result taken in a cycle with
+``res_ready`` high is registered beside its bank's pins at the end of that
+cycle and enters its lane's queue in the next. Each lane queue holds twelve
+entries. A lane writes one result per cycle into its reorder macro at the
+result's tag, in every cycle in which it holds one in its queue or its
+capture registers, and sets that tag's present bit for the lane.
+
+A west bank's result pins are about 400 um from the lane merge, so
+``res_ready`` is decided from registers alone: each lane's queue count, its
+captured results and ``res_ready`` itself. A lane's fill is its queue count
+plus its captured results, less the result it writes in the cycle, which is
+what it holds after the edge apart from new arrivals. While ``res_ready`` is
+high, every lane is counted to receive one result from each bank in that
+cycle. The rule for the next cycle is given in the table below, with a limit
+of 10.
+
+=================  ======================================  ================
+``res_ready`` now  High in the next cycle when every lane  Fill at most
+=================  ======================================  ================
+high               fill + 4 is at most the limit           6
+low                fill is at most the limit               10
+=================  ======================================  ================
+
+A lane that holds at most 10 results after an edge receives at most four in
+the next cycle and writes one, so it holds at most 13 after the following
+edge and at most 12 in its queue after one more write. The limit is
+therefore the queue depth less two. It is also at least the number of banks,
+so ``res_ready`` stays high while every lane is empty. With eight entries
+(limit 6) the same rule held the rate at 3.31 keys per cycle in the queueing
+model and 3.308 on the bench, and sixteen entries gain nothing over twelve
+(Testbench figures and mutants, section 7).
+
+The reorder control reads the head tag from all four macros when its four
+present bits are set and the output stage has room, clears them, returns the
+tag to the dispatcher and moves to the next tag. The output stage holds up to
+three beats, counting the one being read, so the output runs at one beat per
+cycle while ``m_axis_tready`` is high.
 
 3.5 Request queue depth
 -----------------------
@@ -362,7 +386,7 @@ one being read, so the output runs at one beat per cycle while
 queue and its starting credits. It is set from the project's cycle-level
 queueing model (section 8) and the bank's cell count to 11, the depth nearest
 the planned 24,000 bank cells among those that reach 3.55 keys per cycle in the
-model (3.57 at 11, 3.53 at 10). Its default value in the RTL is the only one
+model (3.58 at 11, 3.53 at 10). Its default value in the RTL is the only one
 built; no parameter override is used.
 
 4. Clocks, resets and modes
@@ -655,9 +679,10 @@ time. Both pass. Their findings, each kept in this specification, are:
 - A tick must also be issued when ``C`` wraps to 0. Without it a stamp written
   shortly before the wrap stays live, and a key 65,541 cycles later reads age
   5 in place of 0xFFFF.
-- ``res_ready`` may admit five results per lane because each lane writes one
-  result per cycle, and its count must include the results taken in the same
-  cycle.
+- ``res_ready``, decided from registers, must count one result from every
+  bank for a cycle in which it is high, and each lane writes one result per
+  cycle, so its limit is the lane queue depth less two. A limit below the
+  number of banks lets ``res_ready`` fall while every lane is empty.
 - Ticks stay in order with keys only as bubbles in the top pipeline (no credit,
   no tag) and at the bank's tail, leaving as a bubble only when the queue is
   empty. A tick count that saturates at two is enough.

@@ -39,9 +39,10 @@ Run                      Cycles      Seconds
 2. Figures
 ==========
 
-The bench figures moved once, when the ``res_ready`` limit was raised from four
+The bench figures moved when the ``res_ready`` limit was raised from four
 results per lane to five and ``REQ_QUEUE_DEPTH`` set to 11. One tag and time
-per request left them unchanged.
+per request left them unchanged. Section 7 gives them for ``res_ready``
+decided from registers.
 
 ==================================  =====================  =====================
 Figure                              depth 12, limit four   depth 11, limit five
@@ -232,3 +233,158 @@ The gate-level runs on the final netlists of both levels were not run,
 because neither exists for this RTL. Mutants were run at the top only,
 as CI does. The 24-bit wrap of the cycle counter (16.7 M cycles) is not
 simulated.
+
+7. res_ready from registers
+===========================
+
+7.1 Cause
+---------
+
+In the revised floorplan the lane merge stands in the east strip, about
+400 um along the bands from the pins of the west banks (``u_bank0`` and
+``u_bank2``). ``res_ready`` was registered, but its next value was decided in
+the same cycle from the banks' ``res_valid`` and ``res_lane`` pins: each lane
+counted the results arriving for it and compared its fill with five less that
+count. A path from a west bank's output pin therefore crossed the band and
+that logic into the ``res_ready`` register in one cycle. On the routed top of
+the first floorplan the worst setup path at SS was already of this kind
+(``u_bank2/res_valid`` to ``u_lane_merge.res_ready``, -218.1 ps, in
+``signoff/pending``).
+
+7.2 Fix
+-------
+
+``res_ready`` is now decided from registers alone: each lane's queue count,
+its captured results and ``res_ready`` itself. In a cycle with ``res_ready``
+high, every lane is counted to receive one result from each of the four
+banks. A lane's fill (queue plus captured results, less the result it writes
+into its macro) must be at most the limit less four while ``res_ready`` is
+high, and at most the limit while it is low. A lane that holds at most the
+limit after an edge then holds at most the limit plus three after the next,
+and its queue at most the limit plus two after its next write, so the limit
+is the lane queue depth less two. The capture registers keep their
+clock-gate enable from ``res_valid`` and ``res_ready`` beside the bank pins,
+and the result path keeps its cycles, so the latency is unchanged.
+
+At the old eight entries the rule costs 0.27 keys per cycle, because
+``res_ready`` falls whenever a lane holds more than two results after its
+write. The lane queues therefore hold twelve entries (limit 10), which cost
+4 lanes x 4 entries x 71 bits = 1,136 flip-flops, plus 16 of read select and
+4 of write pointer, 1,156 in all. Sixteen entries gain nothing in the
+queueing model. The queue positions wrap at twelve, and the four write ports
+are still shared by entries four apart, since twelve is a multiple of four.
+
+An assertion in the lane merge checks after every edge, once a core reset has
+been seen, that no lane queue holds more than twelve results, beyond which a
+captured result would overwrite one not yet written to its macro. The bench
+already fails when a result is missing or wrong at the output. Under uniform
+keys no lane comes near the limit, so ``test=backpressure`` now sends runs of
+beats that put banks 0 and 1 behind the others and then move every lane to
+the next bank each eleven beats. Several banks then return one lane
+together, a lane reaches nine results and ``res_ready`` is low in 6 cycles
+(8 in the queueing model). These counts come from a copy of the RTL under
+``build/`` that prints them.
+
+7.3 Results
+-----------
+
+The table below gives the figures before and after the change. The middle
+column is a copy of the new RTL under ``build/`` with eight entries and a
+limit of 6. Bench runs used ``-j 3`` and synthesis ``HFE_THREADS=3``.
+
+==========================================  ================  ================  ================
+Figure                                      Before            Eight entries     After
+==========================================  ================  ================  ================
+``keys_per_cycle`` (``test=workload``)      3.583             3.308             3.565
+``test=workload``, mean of seeds 1 to 8     3.572             not run           3.576
+``peak_keys_per_cycle`` (``test=peak``)     4.000             4.000             4.000
+``conflict_free_latency_cycles``            17                17                17
+Queueing model, depth 11                    3.571             3.311             3.577
+Lane queue flip-flops (RTL)                 2,272             2,272             3,408
+Top cells (logic), ``make top-synth``       32,683 (29,585)   not run           34,351 (31,261)
+Top flip-flops                              7,713             not run           8,869
+Mutants caught, all                         28 of 30          not run           28 of 30
+Mutants caught, control                     18 of 20          not run           18 of 20
+Lines and branches covered, top             100%, 100%        not run           100%, 100%
+Lines and branches covered, bank            100%, 100%        not run           100%, 100%
+==========================================  ================  ================  ================
+
+The "before" synthesis ran on a copy under ``build/`` with the parent
+commit's lane merge, and gives the cells and flip-flops of the fifth top chain
+(Top clock tree and routing, section 13). The flip-flops rose by exactly the
+1,156 above, the cells by 1,668 and the clock gates from 59 to 75, one for
+each new entry.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 51 s
+   figures: bench_keys_per_cycle=3.565 bench_peak_keys_per_cycle=4 bench_conflict_free_latency_cycles=17
+   PASS  mutants      2 of 2 items passed, 676 s
+   all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   PASS  coverage     3 of 3 items passed, 64 s
+   lines 100 % (at least 90), 929 of 929 covered
+   branches 100 % (at least 90), 424 of 424 covered
+
+The survivors are the four of section 3.3. ``make bench-bank`` passed its 14
+items, and the bank's coverage read 313 of 313 lines and 126 of 126 branches.
+
+The workload run's figure fell by 0.018 keys per cycle, which is the spread of
+one 20,000-beat run. The bench draws ready and valid decisions every cycle,
+so any change in timing gives another key stream. Over eight seeds the new
+RTL is 0.004 faster, and the queueing model, which runs one stream for both
+rules, gives 3.577 against 3.571. ``res_ready`` was low in 57 cycles of the
+old workload run and in none of the new one. The figures of each seed are
+given below.
+
+=====  ======  ======
+Seed   Before  After
+=====  ======  ======
+1      3.583   3.565
+2      3.561   3.568
+3      3.558   3.560
+4      3.581   3.591
+5      3.552   3.566
+6      3.563   3.573
+7      3.589   3.589
+8      3.587   3.598
+=====  ======  ======
+
+7.4 Checks seen to fail
+-----------------------
+
+The assertion was seen to fail on a copy under ``build/`` with four-entry lane
+queues and the limit left at 10. Seven of the eleven runs stopped on it, the
+workload run first:
+
+.. code-block:: text
+
+   [526000] %Error: hfe_lane_merge.sv:205: Assertion failed in hfe_tb.dut.u_lane_merge.g_lane[1]: 'assert' failed.
+
+Copies with a limit one too high (11), with a rule that ignores the arrivals,
+and with a limit of 14 all passed on twelve entries, since no run takes a
+lane above nine results. The bench therefore does not reach the bound, and the
+rule rests on its derivation and on the models. The queueing model's overflow
+check, which now counts the queue without the capture registers as the RTL
+holds it, failed on four entries with a limit of 10 and passed with a limit of
+2. The messages model's failures are given in Harlanbrook-HFE models,
+section 6.
+
+The burst phase of ``test=backpressure`` changed that run's random stream,
+and mutant 94 (``skid_valid`` stuck at 0 in the load of ``hash_ticks``, so a
+beat waiting in the last hash stage takes the ticks of the item behind it)
+survived the first mutants run (control 17 of 20). It had been caught only by
+the old stream's timing. In ``test=time`` the stamp tick at 32768 now rides the fourth of four
+beats into one bank, so it waits in the last hash stage behind the beat in
+the skid. On a copy with that mutant written into ``hfe_hash.sv`` the pair
+from 1200 to 66736 reads age 0 in place of 65535, and the second mutants run
+caught it in ``test=time``.
+
+7.5 Not run
+-----------
+
+The top was not placed or routed with this RTL, so the setup gain at the
+``res_ready`` register is not measured. ``signoff run --only size`` could not
+run, because this build has no bank Liberty. The gate-level runs were not
+made. The new rule and lane queue depth have not been through a design
+review.

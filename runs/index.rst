@@ -83,6 +83,7 @@ top, new grid, -nofsm       global route    -432.0    -3,309.5    --         0  
 top, new grid, -nofsm       DR iteration 0  --        --          --         --        38,467  --              top_routing.rst
 bank, ECO round (trial)     ECO route       -30.6     -1,184.9    +10.0      --        1,025   unrouted nets   bank_eco2.rst
 bank, final from fill       signoff         -29.0     -2,234      +5.4       --        0       21 slews        bank_eco2.rst
+top, res_ready registered   synthesis       --        --          --         --        --      34,351 cells    bench.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the
