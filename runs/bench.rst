@@ -264,7 +264,10 @@ limit after an edge then holds at most the limit plus three after the next,
 and its queue at most the limit plus two after its next write, so the limit
 is the lane queue depth less two. The capture registers keep their
 clock-gate enable from ``res_valid`` and ``res_ready`` beside the bank pins,
-and the result path keeps its cycles, so the latency is unchanged.
+and the result path keeps its cycles, so the latency is unchanged. In Yosys,
+the fan-out cone of the lane merge's ``res_valid`` and ``res_lane`` inputs,
+stopped at flip-flops, reaches the D input of ``res_ready`` in the old lane
+merge and only the lane capture registers in the new one.
 
 At the old eight entries the rule costs 0.27 keys per cycle, because
 ``res_ready`` falls whenever a lane holds more than two results after its
