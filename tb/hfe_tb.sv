@@ -1536,9 +1536,12 @@ module hfe_tb;
     time_burst(chosen, 7700, 8320, 2, "five epochs over an epoch tick");
     time_burst(chosen, 8100, 8192, 21, "key in the cycle of an epoch tick");
 
-    // The beat of the stamp tick at 32768 is the third of three beats into one
-    // bank, so it waits for credits at the last hash stage with nothing behind
-    // it. The tick must stay with it, or the pairs from 1200 and 1300 read live.
+    // The beat of the stamp tick at 32768 is the fourth of four beats into one
+    // bank. The third waits for credits in the dispatcher's skid, so the tick's
+    // beat waits behind it in the last hash stage and then in the skid with
+    // nothing behind it. The tick must stay with it in both places, or the
+    // pairs from 1200 and 1300 read live.
+    time_schedule.push_back(plan_of(beat_all(key_apart_in_bank(chosen, stall_bank)), 32765));
     time_schedule.push_back(plan_of(beat_all(key_apart_in_bank(chosen, stall_bank)), 32766));
 
     // The dispatcher is kept stalled over the stamp tick at 65536, which the pair
@@ -1574,6 +1577,28 @@ module hfe_tb;
   // --------------------------------------------------------------------------
   // Back-pressure, tag exhaustion and bank conflicts
   // --------------------------------------------------------------------------
+  function automatic logic [255:0] rotated_beat(input int rotation);
+    return fields_of(key_in_bank(rotation % 4), key_in_bank((rotation + 1) % 4),
+                     key_in_bank((rotation + 2) % 4), key_in_bank((rotation + 3) % 4));
+  endfunction
+
+  // Banks 0 and 1 are put behind the others by beats of four keys each, and
+  // runs of eleven beats then move every lane to the next bank. A bank that
+  // is behind returns an earlier run's lane while the others return a later
+  // run's, so one lane receives results from several banks in a cycle and
+  // res_ready falls for a few cycles.
+  function automatic void push_lane_bursts();
+    for (int beat = 0; beat < 10; beat++)
+      push(plan_of(rotated_beat(0)));
+    for (int beat = 0; beat < 4; beat++)
+      push(plan_of(keys.one_bank(0)));
+    for (int beat = 0; beat < 3; beat++)
+      push(plan_of(keys.one_bank(1)));
+    for (int rotation = 0; rotation < 4; rotation++)
+      for (int beat = 0; beat < 11; beat++)
+        push(plan_of(rotated_beat(rotation)));
+  endfunction
+
   task automatic test_backpressure();
     logic [31:0] data;
     cycle_limit = 80000;
@@ -1612,6 +1637,12 @@ module hfe_tb;
     source_remaining = 1000;
     ready_percent    = 60;
     wait_sent();
+
+    // one lane from several banks at once
+    ready_percent = 100;
+    wait_idle();
+    push_lane_bursts();
+    wait_idle();
 
     // hot keys under back-pressure
     for (int index = 0; index < 24; index++)
