@@ -318,3 +318,64 @@ specification's expiry flags, in-order ticks and reset rules.
      - ``test=mbist`` and the MBIST runs of the bench; the top's routing
        record, section 13 (setup -262.1 ps at SS on global routes, from
        -432.0 ps).
+
+4. Floorplan revision
+=====================
+
+The first routed top showed that every bank pin on its bank's north edge left
+the lower banks' 950 signal pins and clock pin in the middle of the die,
+about 110 um from any top row, behind an upper bank. The plan's floorplan
+was rewritten as a ring of top rows around a compact array with outward pin
+edges (specification, section 7.1), and the rewrite was read against the
+requirements and the budgets. The cases below were found in that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R28
+     - high
+     - A first rewrite put a 60 um band of top logic between the upper and
+       lower banks, with the upper banks mirrored to face it. The banks
+       were then 60 um apart, against the requirement of at most 12 um
+       between partitions.
+     - The array stays compact with 12 um channels both ways. The upper
+       banks are R0 against a north band, the lower banks MX against a
+       south band, joined by a west strip (front end, dispatcher) and an
+       east strip (result side).
+     - ``make top-check-floorplan`` (every gap between neighbouring banks at
+       most 12 um, every bank's pins on its outer edge against a band of
+       rows, stream ports spread over the west and east edges), with a
+       planted bad floorplan in CI; the top's routing record, section 15.
+   * - R29
+     - high
+     - Band height was judged at global route, which the first floorplan
+       passed with no overflow before detailed routing left 11,153
+       violations, densest under the 262 stream pins packed on 60 um of the
+       west edge (4.4 pins per um).
+     - The stream ports are spread over the whole west and east edges (one
+       pin per um). Bands and strips are sized at global route with margin
+       and confirmed by the first detailed-route iteration's violations per
+       region.
+     - The top's routing record, section 15: global-route congestion of the
+       ring. Open: the first detailed-route iteration per region and a
+       final route with no violation.
+   * - R30
+     - medium
+     - A clock port on the north edge over the vertical channel gives a
+       first trunk segment of 95 um down a channel that is a placement
+       blockage, beyond the measured 80 um repeater reach (285 um
+       unrepeated read 694 ps of slew).
+     - The trunk buffer stands at the channel's north mouth, in the band.
+       The channel holds two row islands for the spine's repeaters alone,
+       so every trunk segment ends at a placeable repeater within 80 um
+       (specification, section 7.2).
+     - The top's routing record, section 15 (trunk slew and bank clock pins
+       after the clock stages). Open: the project's clock-tree script on a
+       routed ring top (bank pins at most 295 ps, 595 ps and 100 ps flat).
+

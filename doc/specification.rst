@@ -530,42 +530,70 @@ straight from the bank's pins.
 7.1 Floorplan
 -------------
 
-The top is a rectangle of about 1.5:1 with its origin at the lower-left
-corner. The four banks form a 2 x 2 array in the south-west, all in orientation
-R0, with 12 um channels between them that carry routes only (placement
-blockage). The top logic is an L-shaped region: a north band over the array and
-an east strip over the full height.
+The top is a rectangle of 1.5:1 with its origin at the lower-left corner. The
+four banks form a compact 2 x 2 array with 12 um channels between them in both
+directions, and every bank's pin edge faces outward. The upper banks are in
+orientation R0 with their pins on their north edges, against a north band of
+top rows. The lower banks are in orientation MX with their pins on their south
+edges, against a south band. A west strip and an east strip join the bands, so
+the top's logic stands in a ring around the array. The channels carry routes
+only (placement blockage), except for two row islands in the vertical channel
+that hold the clock trunk's spine repeaters (section 7.2).
 
 ================  ==========================================  ==============================
 Region            Contents                                    Pins
 ================  ==========================================  ==============================
-North band, west  input slice, cross builder, hash unit       ``s_axis_`` on the west edge
-North band, mid   dispatcher, register file, TAP, clocks      ``s_axil_``, ``clk``, resets,
-                  and resets                                  test ports on the north edge
-East strip        lane merge, reorder control, 4 reorder      ``m_axis_`` on the east edge
-                  macros stacked with pins facing west,
-                  output stage
-Bank array        ``u_bank0`` (NW), ``u_bank1`` (NE),         bank pins on each bank's
-                  ``u_bank2`` (SW), ``u_bank3`` (SE)          north edge
+West strip        input slice, cross builder, hash unit,      ``s_axis_`` over the whole
+                  dispatcher and credit check, clock and      west edge
+                  reset generation
+North band        request copies and result capture of        ``s_axil_``, resets, TAP and
+                  ``u_bank0`` and ``u_bank1``, each against   test ports on the north edge's
+                  its bank's pins; AXI4-Lite slave, register  west end, ``clk`` over the
+                  file and TAP at the west end                vertical channel
+South band        request copies and result capture of        none
+                  ``u_bank2`` and ``u_bank3``
+East strip        lane merge, reorder control, 4 reorder      ``m_axis_`` over the whole
+                  macros along the east edge with pins        east edge
+                  facing west, output stage
+Bank array        ``u_bank0`` (NW, R0), ``u_bank1`` (NE, R0), each bank's pins on its outer
+                  ``u_bank2`` (SW, MX), ``u_bank3`` (SE, MX)  edge, against its band
 ================  ==========================================  ==============================
 
-Banks route to M6 and the top to M7. The top reaches the lower banks' pins
-over the upper banks on M7. M8 and M9 carry only power. The global router
-counts M8 in its layer range with no capacity, because with M7 as its top
-layer it treats M7 over a hardened block as full; detailed routing stays on
-M2 to M7.
+No top net is meant to cross a bank, and no bank pin is reached through a
+channel. The dispatcher stands at the west strip's east edge, level with the
+row channel, because its credit check takes ``req_dequeue`` from all four
+banks in one cycle. Each bank's request copies are registered in its band,
+beside the pins they drive, and results travel along the bands to the east
+strip. Banks route to M6 and the top to M7. M8 and M9 carry only power. The
+global router counts M8 in its layer range with no capacity, because with M7 as
+its top layer it treats M7 over a hardened block as full; detailed routing
+stays on M2 to M7.
 
-The die is 393.282 x 262.170 um. Banks are 139.104 x 95.040 um; the east bank
-column stands at x = 150.768 um, on a common multiple of the site width and
-the M5 pitch, so the vertical channel is 11.664 um and the horizontal channel
-11.880 um. The north band is 60.21 um high and the east strip 103.410 um wide.
-The band was first 24 um, sized for the plan's 15,000 top cells. The top
-synthesizes to about 33,000 cells, and in a 24 um band its M2 was asked for
-101% of the die's M2 capacity. At 48 um the band's west half, which holds the
-input slice, cross builder and hash unit beside the west banks' request
-copies, still overflowed in global routing after the clock tree and hold
-repair. The band height is the floorplan's setting ``TOP_BAND_HEIGHT``, and
-the die follows from it, the bank size and the 1.5:1 outline.
+The stream ports are spread in bit order over the whole west and east edges,
+about one pin per micron on alternate M4 and M6 tracks. In the first
+floorplan the 262 stream pins stood on 60 um of the west edge, and detailed
+routing left its densest violations under them (Design review, R29).
+
+The sizes follow from the bank and the routing. Banks are 139.104 x 95.040 um.
+The east bank column stands 150.768 um east of the west column, on a common
+multiple of the site width and the M5 pitch, so the vertical channel is
+11.664 um and the horizontal channel 11.880 um, and the array is 289.872 x
+201.960 um. Each band carries its two banks' request and result buses along
+its length. At the busiest point, over the east bank's request pins, about
+510 nets run along the band: that bank's request bus (about 310 nets from
+the west strip), the west bank's results (74), the register bus (75) and
+resets, ticks and test nets. M4 and M6 give 36 horizontal tracks per micron,
+and with half of them left for the straps, vias and pin access the bus needs
+28 um. The 2 um halo and the 4 um routing strip along the pin edge make a
+band of 34 um. The west strip sends about 620 request nets each way, north and
+south, which takes about 20 um of its vertical tracks, beside about 4,000 um2
+of cells at 40% density (37 um over the die's height), so it is 60.048 um. The
+1.5:1 outline then gives the east strip 55.080 um, which holds the reorder
+macros (8.36 um wide, 6 um from the east edge) and the result side. The die is
+405.000 x 270.000 um, or 109,350 um2 against the specification's goal of
+110,000 um2. The sizes are the floorplan's settings ``TOP_NORTH_BAND``,
+``TOP_SOUTH_BAND`` and ``TOP_WEST_STRIP``, and are confirmed at global route
+and by the first detailed-route iteration's violations per region.
 
 In a bank, the request pins, result pins and register port lie on the north
 edge, and the five macros stand on the south edge, paired pin edge to pin edge
@@ -582,15 +610,28 @@ macro pin and 714 ps through the divider, with at most 100 ps of skew over all
 core-clock sinks, flat. The bank's own tree takes at most 300 ps from its clock
 pin and the top's path to each bank's clock pin at most 295 ps.
 
-At the top, the clock port on the north edge, near the die's north-east
-corner, feeds one trunk buffer. The trunk drives the register tree's root,
-one driver for each bank's clock pin (in the north band above the pin) and
-the divider's branch, through repeaters of the trunk buffer's size at most
-80 um apart (``TOP_CTS_TRUNK_REACH``). Unrepeated, the trunk net ran 285 um
-to the west banks' drivers and read 694 ps of slew on global routes. A lower
-bank's driver net crosses the upper bank on M7. Delay buffers then bring the
-bank pins to the latest of them, and the register tree to the banks'
-registers: the bank's latest latency in its Liberty, less 20 ps.
+At the top, the clock port stands on the north edge over the vertical channel
+and feeds one trunk buffer at the channel's north mouth, between the upper
+banks' clock pins (each at 69.55 um along its bank's pin edge, about 75 um
+either side of the channel). The trunk buffer drives the register tree's root,
+the upper banks' drivers and a spine of repeaters down the channel to its
+south mouth, between the lower banks' clock pins. The channel is a placement
+blockage, and the spine of about 206 um would exceed the 80 um reach of one
+repeater (``TOP_CTS_TRUNK_REACH``; unrepeated, a trunk net of 285 um read
+694 ps of slew on global routes), so the channel holds two row islands,
+spaced evenly between the bands, for the spine's repeaters alone. Each
+island is 10.6 x 6.5 um, with its own M5 and M6 straps under the M7 pair
+that crosses the channel. The spine's south end drives the lower banks'
+drivers. Every bank driver stands in its band just outside the bank's pin
+edge, beside the clock pin, and any other trunk load more than 80 um from a
+tap gets repeaters along the band. Delay buffers then bring the bank pins to
+the latest of them, and the register tree to the banks' registers: the bank's
+latest latency in its Liberty, less 20 ps.
+
+The bank's clock pin and the east column's orientation are kept. The clock
+pin stands at the middle of the bank's pin edge, so mirroring the east column
+(MY) alone would not shorten the trunk, and it would turn those banks' result
+pins away from the east strip.
 
 7.3 Bank port budgets
 ---------------------

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(HFE_ROOT)/flow/common/stages.tcl
+source $::env(HFE_ROOT)/flow/top/top_setup.tcl
 
 hfe_load_corners $::env(HFE_FROM_STAGE)
 hfe_read_sdc $::env(HFE_SDC)

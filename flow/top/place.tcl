@@ -54,6 +54,31 @@ foreach box [list \
 }
 
 # ----------------------------------------------------------------------------
+# Seeds
+# ----------------------------------------------------------------------------
+# The dispatcher's credit check takes req_dequeue from all four banks in
+# one cycle, and its registers were drawn toward the middle of the array,
+# where no cell can stand: legalized, the path ran through six long wires
+# (-929 ps at placement). They stand at the west strip's edge by the row
+# channel's mouth, level with the middle of the array, and the request
+# copies in their banks' bands. Both are held until global placement ends.
+set seeded [hfe_top_seed_request_copies $block $::env(TOP_BAND_ROUTING_STRIP)]
+set control {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_dispatcher\.(credits|req_valid|next_tag|tags_in_flight|skid_valid|skid_banks|tag_available)} [$inst getName]]} {
+    lappend control $inst
+  }
+}
+lassign [lindex [hfe_top_channel_boxes $block] 1] - channel_y1 - channel_y2
+set control_x2 [expr {$array_x1 - $halo}]
+set control_x1 [expr {$control_x2 - [hfe_top_dbu $::env(TOP_DISPATCH_SEED_WIDTH)]}]
+set control_y  [hfe_top_dbu [expr {($channel_y1 + $channel_y2) / 2.0}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+hfe_top_seed_rows $block $control $control_x1 $control_x2 [expr {($control_y / $row_height) * $row_height}] 1
+puts "HFE-SEED [llength $control] dispatcher control registers by the row channel's west mouth"
+lappend seeded {*}$control
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -61,13 +86,17 @@ global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 hfe_top_place_pins $block
 
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 hfe_save_stage place_global
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
-hfe_top_stitch_chains $block $::env(TOP_SCAN_SLAB)
+hfe_top_stitch_chains $block
 
 # ----------------------------------------------------------------------------
 # Ports and repair

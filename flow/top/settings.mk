@@ -54,8 +54,9 @@ TOP_BANK_M7_EDGE     = 0.128
 # Scan
 # ----------------------------------------------------------------------------
 TOP_SCAN_CHAINS      = 8
-# Height of the slabs along which the top's flops are ordered
-TOP_SCAN_SLAB        = 10.0
+# Sectors about the die's centre in which the top's flops are ordered
+# outward and inward in turn, about 10 um of the ring's length each
+TOP_SCAN_SECTORS     = 136
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -64,6 +65,11 @@ TOP_PLACE_DENSITY    = 0.60
 # Soft placement blockage over each band's first rows along the banks' pin
 # edges, where the banks' nets turn into the band
 TOP_BAND_ROUTING_STRIP = 4.0
+# Width of the rows that seed the dispatcher's control registers at the
+# west strip's edge, and of the rows from each bank's west edge that seed
+# its request copies (its request pins span 84 um of its pin edge)
+TOP_DISPATCH_SEED_WIDTH = 14.0
+TOP_REQUEST_SEED_WIDTH  = 84.0
 # Longest wire between repeaters; shorter than about 150 adds delay
 TOP_MAX_WIRE         = 150
 # Legalization search, in um across and up

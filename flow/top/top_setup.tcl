@@ -275,6 +275,124 @@ proc hfe_top_place_beside_pin {block port_name flavour} {
 }
 
 # ----------------------------------------------------------------------------
+# Seeded registers
+# ----------------------------------------------------------------------------
+# Lays cells FIRM in rows from a corner, left to right, one row after the
+# other up (step 1) or down (step -1), for global placement to work around.
+# Detailed placement legalizes them once they are set PLACED again.
+proc hfe_top_seed_rows {block cells x1 x2 y step} {
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set gap [$site getWidth]
+  set x $x1
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x2} {
+      set x $x1
+      incr y [expr {$step * $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [expr {$width + $gap}]
+  }
+}
+
+# The request copies of each bank stand in its band just beyond the routing
+# strip, in the order of the pins that they drive, so that each bank's
+# request bus leaves its band's rows straight into the pins. The copies are
+# found from the bank's request pins back through buffers and inverters.
+# The fifth chain's worst path ran from u_bank2's BIST status to a register
+# placed beside the sequencer, so capture registers are seeded the same way.
+proc hfe_top_seed_request_copies {block strip_um} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set halo  [hfe_top_dbu $::env(TOP_MACRO_HALO)]
+  set strip [hfe_top_dbu $strip_um]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set seeded {}
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set bank [$block findInst $name]
+    set box  [$bank getBBox]
+    set copies {}
+    foreach iterm [$bank getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^req_(hash|feature|time|tag|ticks)} $pin] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set source [hfe_top_source_of [$iterm getNet]]
+      if {[lindex $source 0] ne "flop" || [[lindex $source 1] getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      lappend copies [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [lindex $source 1]]
+    }
+    # Synthesis merged copies that carry the same value into one register,
+    # which stands with the first bank that reaches it.
+    set cells {}
+    foreach copy [lsort -integer -index 0 $copies] {
+      if {[lindex $copy 1] ni $cells} {
+        lappend cells [lindex $copy 1]
+      }
+    }
+    if {[$bank getOrient] eq "MX"} {
+      set y [expr {(([$box yMin] - $halo - $strip) / $row_height - 1) * $row_height}]
+      set step -1
+    } else {
+      set y [expr {(([$box yMax] + $halo + $strip + $row_height - 1) / $row_height) * $row_height}]
+      set step 1
+    }
+    set x1 [expr {[$box xMin] + $halo}]
+    hfe_top_seed_rows $block $cells $x1 [expr {[$box xMin] + [hfe_top_dbu $::env(TOP_REQUEST_SEED_WIDTH)]}] $y $step
+    puts "HFE-SEED $name: [llength $cells] request copies in its band"
+    lappend seeded {*}$cells
+
+    # Registers that take a bank output straight, or through buffers and
+    # inverters, stand east of the request copies, under the result and
+    # register pins.
+    set captures {}
+    foreach iterm [$bank getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+          || [string match scan_out* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set nets [list [$iterm getNet]]
+      for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
+              if {[$inst getPlacementStatus] ne "FIRM"} {
+                lappend captures [list $pin_x $inst]
+              }
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+              lappend next [[$inst findITerm Y] getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+    set cells {}
+    foreach capture [lsort -integer -index 0 $captures] {
+      if {[lindex $capture 1] ni $cells} {
+        lappend cells [lindex $capture 1]
+      }
+    }
+    set x1 [expr {[$box xMin] + [hfe_top_dbu $::env(TOP_REQUEST_SEED_WIDTH)]}]
+    hfe_top_seed_rows $block $cells $x1 [expr {[$box xMax] + $halo}] $y $step
+    puts "HFE-SEED $name: [llength $cells] capture registers in its band"
+    lappend seeded {*}$cells
+  }
+  return $seeded
+}
+
+# ----------------------------------------------------------------------------
 # Cells off the bank array
 # ----------------------------------------------------------------------------
 # Repair puts buffers on the Steiner points of nets that cross the banks,
