@@ -38,7 +38,18 @@ Counters                               8 bits, 7 to a word, saturating at 255
 Age                                    cycles since last access, below 32,768
 Memories                               24 ``fakeregfile_128x64`` (1R1W)
 Test                                   full scan, 8 chains, MBIST by a TAP
+Bank size                              about 39,600 cells, 139.104 x 95.040 um
+                                       (goal at most 13,350 um2)
+Top size, own cells                    about 34,400 cells (planned 33,000,
+                                       size check at 44,000 cells)
+Die                                    405.000 x 270.000 um (goal at most
+                                       110,000 um2)
 =====================================  ======================================
+
+The plan's first estimate of the top's own logic was 15,000 cells. The frozen
+RTL synthesizes to about 33,000, and the size check's figure was corrected to
+44,000 cells. The twelve-entry lane queues of the register-decided
+``res_ready`` (section 3.4) add 1,156 flip-flops.
 
 The RTL is frozen at the dispatcher skid and the registered register read
 data (the bench's 3.583 keys per cycle, peak 4.0, latency 17, with 100% line
@@ -636,14 +647,15 @@ pins away from the east strip.
 7.3 Bank port budgets
 ---------------------
 
-The bank's port budgets follow from where the top's registers sit. The
-dispatcher's request registers are in the north band, up to about 300 um of M7
-from a lower bank's north pins. Buffered M7 takes about 35 to 40 ps per 100 um
-at SS, so the wire takes about 120 ps, and with the low-Vt launch (about 65 ps)
-and about 40 ps of skew the top uses about 225 ps. The result capture is in the
-east strip, up to about 350 um from the south-west bank's pins, which is about
-130 ps of wire and about 150 ps of capture logic, setup and skew. The budgets
-below leave margin over those figures.
+The bank's port budgets follow from where the top's registers sit. They were
+set for the first floorplan, where the dispatcher's request registers stood in
+the north band up to about 300 um of M7 from a lower bank's pins and the result
+capture up to about 350 um from the south-west bank's pins. In the ring, each
+bank's request copies and capture registers stand in its band beside its pins,
+so those paths are short. The budgets are kept because two paths still cross
+the ring in one cycle at the bank's pins: ``req_valid`` from the dispatcher's
+control registers at the west strip's edge, and ``req_dequeue`` into its
+credit check, up to about 390 um from the east banks' pins.
 
 =========  ============================  ===================================
 Ports      Outside the bank              Left to the bank at SS
@@ -654,9 +666,10 @@ shift      40% of 5 ns, both ways        3 ns
 =========  ============================  ===================================
 
 Minimum delays are 0 both ways. Every input is driven by ``BUFx4_ASAP7_75t_R``.
-Every output is loaded with 30 fF, which is about 150 um of M4 and M5 in the
-row-free channel that a lower bank's outputs cross before the top can buffer
-them. The bank buffers every port beside its pin.
+Every output is loaded with 30 fF, about 150 um of M4 and M5. In the first
+floorplan a lower bank's outputs crossed that much of a row-free channel before
+the top could buffer them. In the ring the band's rows begin about 6 um from
+the pins, so the load has margin. The bank buffers every port beside its pin.
 
 7.4 Power grid
 --------------

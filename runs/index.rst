@@ -84,6 +84,12 @@ top, new grid, -nofsm       DR iteration 0  --        --          --         -- 
 bank, ECO round (trial)     ECO route       -30.6     -1,184.9    +10.0      --        1,025   unrouted nets   bank_eco2.rst
 bank, final from fill       signoff         -29.0     -2,234      +5.4       --        0       21 slews        bank_eco2.rst
 top, res_ready registered   synthesis       --        --          --         --        --      34,351 cells    bench.rst
+top, ring 3 (first seeds)   placement       -129.0    -722.4      +11.5      --        --      15.9% of rows   top_routing.rst
+top, ring 3 (first seeds)   clock tree      -134.0    -5,355.4    -53.8      --        --      --              top_routing.rst
+top, ring 3 (first seeds)   global route    -239.2    -12,085.5   --         0         --      109 slews       top_routing.rst
+top, ring 4 (captures)      placement       -63.8     -1,163.0    +11.7      --        --      --              top_routing.rst
+top, ring 4 (captures)      clock tree      -166.5    -177,193.4  -72.2      --        --      --              top_routing.rst
+top, ring 4 (captures)      global route    -185.1    -113,277.0  --         0         --      60 slews        top_routing.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

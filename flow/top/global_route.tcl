@@ -96,11 +96,13 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 # Without it the top read -290.0 ps of setup at SS and 1,825 slew misses on
 # its global routes (the top's routing record, section 9.7).
-global_route -start_incremental
+# The repair is routed again in full. The router's incremental mode stopped
+# on an edge usage of 65,535 (GRT-0228, GRT-0229) on two placements, and a
+# full route of the top takes about two minutes.
 repair_design
 repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
+global_route -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
 
 # ----------------------------------------------------------------------------
 # Guides above the top routing layer

@@ -297,12 +297,46 @@ proc hfe_top_seed_rows {block cells x1 x2 y step} {
   }
 }
 
-# The request copies of each bank stand in its band just beyond the routing
+# Banks whose pins a register reaches through buffers and inverters
+proc hfe_top_banks_reached {inst} {
+  set banks {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {[[$load_inst getMaster] isBlock]} {
+          lappend banks [$load_inst getName]
+        } elseif {[regexp {^(BUF|INV)} [[$load_inst getMaster] getName]]} {
+          lappend next [[$load_inst findITerm Y] getNet]
+        } else {
+          lappend banks {}
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $banks]
+}
+
+# The registers that drive one bank's inputs alone (its request copies,
+# resets and register select) stand in its band just beyond the routing
 # strip, in the order of the pins that they drive, so that each bank's
-# request bus leaves its band's rows straight into the pins. The copies are
-# found from the bank's request pins back through buffers and inverters.
-# The fifth chain's worst path ran from u_bank2's BIST status to a register
-# placed beside the sequencer, so capture registers are seeded the same way.
+# request bus leaves its band's rows straight into the pins. They are found
+# from the bank's pins back through buffers and inverters. The request
+# valids stay with the dispatcher, since they take its dispatch decision in
+# the cycle of the credit check. The fifth chain's worst path ran from
+# u_bank2's BIST status to a register placed beside the sequencer, so the
+# registers that capture a bank's outputs are seeded the same way.
 proc hfe_top_seed_request_copies {block strip_um} {
   set dbu   [$block getDbUnitsPerMicron]
   set halo  [hfe_top_dbu $::env(TOP_MACRO_HALO)]
@@ -314,19 +348,18 @@ proc hfe_top_seed_request_copies {block strip_um} {
     set box  [$bank getBBox]
     set copies {}
     foreach iterm [$bank getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {![regexp {^req_(hash|feature|time|tag|ticks)} $pin] || [$iterm getNet] eq "NULL"} {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+          || [regexp {^(clk|scan_|req_valid)} [[$iterm getMTerm] getName]]} {
         continue
       }
       set source [hfe_top_source_of [$iterm getNet]]
-      if {[lindex $source 0] ne "flop" || [[lindex $source 1] getPlacementStatus] eq "FIRM"} {
+      if {[lindex $source 0] ne "flop" || [[lindex $source 1] getPlacementStatus] eq "FIRM"
+          || [hfe_top_banks_reached [lindex $source 1]] ne [list $name]} {
         continue
       }
       set pin_box [$iterm getBBox]
       lappend copies [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [lindex $source 1]]
     }
-    # Synthesis merged copies that carry the same value into one register,
-    # which stands with the first bank that reaches it.
     set cells {}
     foreach copy [lsort -integer -index 0 $copies] {
       if {[lindex $copy 1] ni $cells} {

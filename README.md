@@ -22,6 +22,20 @@ from a report, a review or a failing test, given in the commit and the run
 records. CI runs signoff's coverage check (90% of lines and branches; 100%
 at both levels in the last CI run).
 
+The top now has a ring floorplan (specification, section 7.1; runs/
+top_routing.rst section 15): the bank array stays compact with 12 um
+channels, the upper banks face a north band and the lower banks (MX) a
+south band, and a west and an east strip join the bands; the die is
+405.000 x 270.000 um. The clock trunk runs down the vertical channel
+through two row islands. On the ring, the first chains place at -63.8 ps
+of setup at SS and route globally with no overflow after 3 extra
+iterations (20% of the routing resources used), and the bank clock pins
+read 247 to 268 ps. The register tree that the stock builder draws over
+the whole ring is the open cause: its registers spread over 190 to 666 ps,
+and on global routes the worst path loses 151 ps to skew. The ring has not
+been through detailed routing or `signoff`; the figures below from the
+clean run are those of the first floorplan.
+
 Both levels are placed at the specification's clock. The bank is routed
 from the committed flow with its new power grid (M2 rails beside the M1
 rails, M5 straps every 2.7 um). Its final database now comes from the
