@@ -365,6 +365,33 @@ the planned 24,000 bank cells among those that reach 3.55 keys per cycle in the
 model (3.57 at 11, 3.53 at 10). Its default value in the RTL is the only one
 built; no parameter override is used.
 
+3.6 Queue writes and row-index arithmetic
+-----------------------------------------
+
+The request valids arrive at the bank 55% of the period after the clock, so
+the queue's write logic is arranged to put as little behind them as
+possible. The valids steer the four lane keys into four places (the first to
+the fourth key of the request) and count the keys. An entry takes place
+``d`` when the tail pointer is ``d`` entries behind it, which comes from
+registers alone, and its clock gate opens when more than ``d`` keys arrive.
+The tag and time are common to the keys of a request and go to every entry
+without a select.
+
+Synthesis maps every path of a module to about the delay of its longest
+path, and it takes each input of the module as arriving at the clock edge.
+The row index therefore starts each cycle's arithmetic at its own registers
+and keeps every carry chain short. Its cycles do the following work.
+
+=========  ===========================================================
+Cycle      Work
+=========  ===========================================================
+1          four 24 x 6 partial products of the slice and ``SIZE[f]``
+2          their sum, of which bits 47:24 are kept, and the lookup of ``BASE[f]``
+3          ``BASE[f][23:0]`` plus the scaled product, with bits 39:24
+           taken as ``BASE[f][39:24]`` or that plus one by the carry out
+           of bit 23
+=========  ===========================================================
+
 4. Clocks, resets and modes
 ===========================
 

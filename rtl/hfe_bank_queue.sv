@@ -35,6 +35,7 @@ module hfe_bank_queue #(
 
   // Entry: ticks, lane, time, feature, tag, hash slice, hash fold
   localparam int ENTRY_BITS  = 4 + 2 + 24 + 4 + 7 + 24 + 16;
+  localparam int KEY_BITS    = 2 + 4 + 24 + 16;
   localparam int COUNT_BITS  = $clog2(DEPTH + 1);
   localparam int FLIGHT_BITS = $clog2(RESULT_DEPTH + 1);
 
@@ -51,9 +52,12 @@ module hfe_bank_queue #(
   logic [3:0]                       merged_ticks;
   logic [2:0]                       written;
   logic [3:0][1:0]                  offset;
+  logic [3:0]                       beyond;
+  logic [3:0][3:0]                  place;
   logic [4:0][DEPTH-1:0]            tail_step;
-  logic [3:0][DEPTH-1:0]            target;
-  logic [3:0][ENTRY_BITS-1:0]       slot_entry;
+  logic [DEPTH-1:0]                 tail_next;
+  logic [3:0][KEY_BITS-1:0]         lane_key;
+  logic [3:0][KEY_BITS-1:0]         placed_key;
   logic [ENTRY_BITS-1:0]            head_entry;
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value, input int amount);
@@ -74,6 +78,10 @@ module hfe_bank_queue #(
   assign bubble  = count == '0 && tail_ticks != 4'd0;
 
   // Slot placement in lane order
+  // The request valids arrive late in the cycle, so they only steer the
+  // keys into four places (the first to fourth key of the request) and
+  // count them. Entry e takes place d when the tail is d entries behind
+  // it, which comes from registers alone.
   assign offset[0] = 2'd0;
   assign offset[1] = 2'(req_valid[0]);
   assign offset[2] = 2'(req_valid[0]) + 2'(req_valid[1]);
@@ -81,10 +89,19 @@ module hfe_bank_queue #(
   assign written   = 3'(req_valid[0]) + 3'(req_valid[1]) + 3'(req_valid[2]) + 3'(req_valid[3]);
 
   always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      beyond[d] = written > 3'(d);
+      for (int l = 0; l < 4; l++)
+        place[d][l] = req_valid[l] && offset[l] == 2'(d);
+    end
+  end
+
+  always_comb begin
     for (int k = 0; k < 5; k++)
       tail_step[k] = rotate(tail, k);
-    for (int l = 0; l < 4; l++)
-      target[l] = req_valid[l] ? tail_step[offset[l]] : '0;
+    tail_next = '0;
+    for (int k = 0; k < 5; k++)
+      tail_next = tail_next | (written == 3'(k) ? tail_step[k] : '0);
   end
 
   // Ticks go ahead of the first key of the request, or wait at the tail.
@@ -94,40 +111,49 @@ module hfe_bank_queue #(
   // Only the fold and the top slice of the key hash are used after the
   // queue, so the fold is taken here and the other bits are not stored.
   for (genvar l = 0; l < 4; l++) begin : g_slot
-    logic [3:0]  ticks;
     logic [15:0] fold;
 
-    assign ticks         = req_valid[l] && offset[l] == 2'd0 ? merged_ticks : 4'd0;
-    assign fold          = req_hash[l][15:0] ^ req_hash[l][31:16] ^ req_hash[l][47:32] ^ req_hash[l][63:48];
-    assign slot_entry[l] = {ticks, 2'(l), req_time, req_feature[l], req_tag, req_hash[l][63:40], fold};
+    assign fold        = req_hash[l][15:0] ^ req_hash[l][31:16] ^ req_hash[l][47:32] ^ req_hash[l][63:48];
+    assign lane_key[l] = {2'(l), req_feature[l], req_hash[l][63:40], fold};
+  end
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      placed_key[d] = '0;
+      for (int l = 0; l < 4; l++)
+        placed_key[d] = placed_key[d] | (place[d][l] ? lane_key[l] : '0);
+    end
   end
 
   // Entries
+  // The tag and time are shared by the keys of a request, and an entry's
+  // clock runs only when it takes a key, so they need no select.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [3:0]            chosen;
-    logic [ENTRY_BITS-1:0] data;
+    logic [3:0]            distance;
+    logic [KEY_BITS-1:0]   key;
+    logic [3:0]            ticks;
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] stored;
 
-    for (genvar l = 0; l < 4; l++) begin : g_slot
-      assign chosen[l] = target[l][e];
+    always_comb begin
+      for (int d = 0; d < 4; d++)
+        distance[d] = tail_step[d][e];
+      key = '0;
+      for (int d = 0; d < 4; d++)
+        key = key | (distance[d] ? placed_key[d] : '0);
     end
 
-    always_comb begin
-      data = '0;
-      for (int l = 0; l < 4; l++)
-        data = data | (chosen[l] ? slot_entry[l] : '0);
-    end
+    assign ticks = distance[0] ? merged_ticks : 4'd0;
 
     hfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (chosen != 4'd0),
+      .enable      ((distance & beyond) != 4'd0),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= data;
+      stored <= {ticks, key[45:44], req_time, key[43:40], req_tag, key[39:0]};
     end
 
     assign entry[e] = stored;
@@ -144,7 +170,7 @@ module hfe_bank_queue #(
     end else begin
       if (dequeue)
         head <= rotate(head, 1);
-      tail       <= tail_step[written];
+      tail       <= tail_next;
       count      <= count + COUNT_BITS'(written) - COUNT_BITS'(dequeue);
       tail_ticks <= req_valid != 4'd0 ? 4'd0 : merged_ticks;
       in_flight  <= in_flight + FLIGHT_BITS'(dequeue) - FLIGHT_BITS'(result_taken);

@@ -32,56 +32,69 @@ module hfe_bank_row_index (
   output logic [1:0]  out_lane
 );
 
-  // The multiply runs alongside the read-modify-write and minimum stages,
-  // split so that each cycle holds at most one carry chain.
-  logic [23:0] slice;
-  logic [23:0] size;
-  logic [3:0]  size_feature;
-  logic [23:0] low_product;
-  logic [35:0] high_product;
-  logic [3:0]  product_feature;
-  logic [35:0] product_sum;
-  logic [23:0] scaled;
-  logic [39:0] scaled_base;
-  logic [3:0]  scaled_feature;
-  logic [39:0] hashed;
-  logic [3:0]  hashed_feature;
-  logic        row_valid;
-  logic [7:0]  row_count;
-  logic [15:0] row_age;
-  logic        row_admitted;
-  logic [6:0]  row_tag;
-  logic [1:0]  row_lane;
-  logic [39:0] row;
+  // The multiply runs alongside the read-modify-write and minimum stages.
+  // Synthesis maps every path of this module to about the delay of its
+  // longest one, and takes the base from the register file as arriving at
+  // the clock edge. Each cycle is therefore built from short pieces that
+  // start at this module's own registers: four 24 x 6 partial products, a
+  // sum that keeps only bits 47:24, and a base add whose upper 16 bits are
+  // chosen by the carry out of bit 23.
+  logic [23:0]      slice;
+  logic [23:0]      size;
+  logic [3:0]       size_feature;
+  logic [3:0][29:0] partial;
+  logic [3:0]       product_feature;
+  logic [47:0]      product;
+  logic [23:0]      scaled;
+  logic [39:0]      scaled_base;
+  logic [15:0]      base_next;
+  logic [3:0]       scaled_feature;
+  logic [24:0]      hashed_low;
+  logic [39:0]      hashed;
+  logic [3:0]       hashed_feature;
+  logic             row_valid;
+  logic [7:0]       row_count;
+  logic [15:0]      row_age;
+  logic             row_admitted;
+  logic [6:0]       row_tag;
+  logic [1:0]       row_lane;
+  logic [39:0]      row;
 
-  // Half products, cycle 4
+  // Operands
   always_ff @(posedge clk) begin
     slice        <= in_slice;
     size         <= in_size;
     size_feature <= in_feature;
   end
 
+  // Partial products, cycle 4
   always_ff @(posedge clk) begin
-    low_product     <= 24'((36'(slice) * 36'(size[11:0])) >> 12);
-    high_product    <= 36'(slice) * 36'(size[23:12]);
+    for (int p = 0; p < 4; p++)
+      partial[p] <= 30'(slice) * 30'(size[6*p +: 6]);
     product_feature <= size_feature;
   end
 
   // Product bits 47:24, cycle 5
-  // Bits 11:0 of the low half product never carry into bit 12, so only its
-  // upper bits are kept to meet the high half product.
-  assign product_sum  = 36'(low_product) + high_product;
+  assign product = 48'(partial[0])
+                 + (48'(partial[1]) << 6)
+                 + (48'(partial[2]) << 12)
+                 + (48'(partial[3]) << 18);
   assign base_feature = product_feature;
 
   always_ff @(posedge clk) begin
-    scaled         <= product_sum[35:12];
+    scaled         <= product[47:24];
     scaled_base    <= base;
     scaled_feature <= product_feature;
   end
 
   // Base offset, cycle 6
+  // The scaled product has 24 bits, so bits 39:24 of the sum are the base's
+  // own bits or those plus one.
+  assign hashed_low = 25'(scaled_base[23:0]) + 25'(scaled);
+  assign base_next  = scaled_base[39:24] + 16'd1;
+
   always_ff @(posedge clk) begin
-    hashed         <= scaled_base + 40'(scaled);
+    hashed         <= {hashed_low[24] ? base_next : scaled_base[39:24], hashed_low[23:0]};
     hashed_feature <= scaled_feature;
   end
 
