@@ -16,23 +16,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells and the macros at the starting
-# utilization, about 1.5 times as wide as tall. The die has its origin at
-# the lower-left corner, and the core spans its width, clear of the south
-# and north edges by a margin.
+# The die has its origin at the lower-left corner, and the core spans its
+# width, clear of the south and north edges by a margin. The outline is
+# fixed in the settings, and the utilization that it gives is reported.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-set core_area   [expr {$cell_area / ($::env(BANK_UTILIZATION) / 100.0)}]
-set width_step  $::env(BANK_WIDTH_STEP)
-set height_step $::env(BANK_HEIGHT_STEP)
-set height [expr {$height_step * round(sqrt($core_area / $::env(BANK_ASPECT)) / $height_step)}]
-set width  [expr {$width_step  * round($core_area / $height / $width_step)}]
-
 set margin $::env(BANK_CORE_MARGIN_Y)
+set width  $::env(BANK_DIE_WIDTH)
+set height [expr {$::env(BANK_DIE_HEIGHT) - 2 * $margin}]
 
 initialize_floorplan \
   -die_area  [list 0 0       $width [expr {$height + 2 * $margin}]] \

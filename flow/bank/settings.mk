@@ -9,10 +9,13 @@
 # Cells and macros over the core, in percent, and width over height
 BANK_UTILIZATION       = 53
 BANK_ASPECT            = 1.5
-# Steps of the outline: sites (0.054) with M5 tracks (0.048) across, rows
-# (0.27) with M4 tracks (0.048) up
-BANK_WIDTH_STEP        = 0.432
-BANK_HEIGHT_STEP       = 2.16
+# Die outline. It was derived from the first synthesized netlist at the
+# utilization and aspect above, with the core on steps of 0.432 um across
+# (sites and M5 tracks) and 2.16 um up (rows and M4 tracks). It is held at
+# that size since the top places the bank by its LEF and pins, and the
+# request queue and row index changes for setup moved the cell count.
+BANK_DIE_WIDTH         = 139.104
+BANK_DIE_HEIGHT        = 95.040
 # Rows stop this far from the south and north die edges. A rail centred on
 # the die edge loses its vias to the straps (PDN-0195) and leaves its row's
 # cells off the grid.
