@@ -23,7 +23,7 @@ buffer_ports -inputs -outputs
 # constant net alone. It is released for the electrical repair, so that its
 # net of some 7,000 scan flops and clock gates gets a buffer tree.
 hfe_release_ports scan_en
-repair_design
+repair_design -slew_margin $::env(BANK_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -repair_tns 100

@@ -89,6 +89,11 @@ BANK_CTS_GATE_CELL     = ICGx4_ASAP7_75t_SL
 # than alone, and routing takes some of either margin.
 BANK_SETUP_MARGIN      = 10
 BANK_HOLD_MARGIN       = 10
+# Electrical repair before routing aims this far, in percent, under the slew
+# limit of 320 ps at SS. With none, 21 pins of a 54-load net in the register
+# file read up to 329.7 ps on the routed extraction after passing on the
+# global routes.
+BANK_SLEW_MARGIN       = 20
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -46,9 +46,16 @@ global_route -congestion_report_file [file join $reports congestion.rpt] -verbos
 # alone is repaired with the scan enable released.
 estimate_parasitics -global_routing
 
+# A level may keep a slew margin, since routed wires read slower than their
+# global routes.
+set slew_margin 0
+if {[info exists ::env($::env(HFE_LEVEL)_SLEW_MARGIN)]} {
+  set slew_margin [hfe_setting SLEW_MARGIN]
+}
+
 global_route -start_incremental
 hfe_balance_gate_copies global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
 hfe_release_ports scan_en
 repair_timing -hold  -hold_margin  [hfe_setting HOLD_MARGIN]
