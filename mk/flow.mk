@@ -140,7 +140,13 @@ bank-place: bank-place_detail bank-report
 # values from settings.mk under the BANK_ prefix. Repair may change the
 # flavour and size of the clock gates, which it never adds.
 BANK_ROUTE_STAGES := cts global_route detail_route fill eco final
-BANK_STAGE_ENV    := HFE_LEVEL=BANK HFE_SDC=$(BANK_SDC) HFE_DONT_USE="$(filter-out ICG*,$(HFE_DONT_USE))"
+# The request queue's entry gates and registers are clocked this many ps
+# after the registers' mean (flow/common/stages.tcl). Their enables and data
+# come from the request ports, whose budget counts from the mean, and the
+# gates' enables missed setup by up to 14.0 ps on the global routes without.
+BANK_GATE_COPY_LATE := 25
+BANK_STAGE_ENV    := HFE_LEVEL=BANK HFE_SDC=$(BANK_SDC) HFE_DONT_USE="$(filter-out ICG*,$(HFE_DONT_USE))" \
+                     BANK_GATE_COPY_LATE=$(BANK_GATE_COPY_LATE)
 BANK_STAGE_COMMON := $(BANK_COMMON) $(HFE_ROOT)/flow/common/stages.tcl
 
 $(BANK_BUILD)/cts.odb: $(BANK_BUILD)/place_detail.odb $(HFE_ROOT)/flow/common/cts.tcl $(BANK_STAGE_COMMON)
@@ -183,9 +189,12 @@ $(BANK_BUILD)/eco_round.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HF
 bank-eco-round: $(BANK_BUILD)/eco_round.odb
 
 # The final database comes from the filled route. The ECO stage repairs on
-# global-route estimates and took the bank from -29.0 ps to -50.8 ps of
-# setup on the routed extraction (runs/bank_eco2.rst), in 82 minutes.
-# BANK_FINAL_FROM = eco brings it back.
+# global-route estimates, which read slower than the routed extraction, and
+# took the bank from -29.0 ps to -50.8 ps of setup (runs/bank_eco2.rst) in
+# 82 minutes. The round on the extraction leaves about 1,000 router
+# violations with nets unrouted, so neither feeds the final database, and
+# setup and slew are closed before routing instead (runs/bank_closure.rst).
+# BANK_FINAL_FROM = eco brings the stage back.
 BANK_FINAL_FROM ?= fill
 
 $(BANK_BUILD)/final.odb: $(BANK_BUILD)/$(BANK_FINAL_FROM).odb $(HFE_ROOT)/flow/common/final.tcl $(BANK_STAGE_COMMON)

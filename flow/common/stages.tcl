@@ -72,6 +72,8 @@ proc hfe_read_routed_timing {sdc spef} {
 # of a chain of tree buffers. Buffers are added at the head of the chain
 # until the copies' registers are within 15 ps of the registers' mean clock
 # arrival at SS, with parasitics estimated from placement or global routes.
+# A level may set GATE_COPY_LATE (ps) to aim that many ps after the mean,
+# where the gates' enables come from input ports.
 proc hfe_clock_arrival {pin} {
   set worst 0.0
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -84,7 +86,11 @@ proc hfe_clock_arrival {pin} {
 
 proc hfe_balance_gate_copies {parasitics} {
   set block  [ord::get_db_block]
-  set target [mean_clock_arrival clk ss]
+  set late   0.0
+  if {[info exists ::env($::env(HFE_LEVEL)_GATE_COPY_LATE)]} {
+    set late [hfe_setting GATE_COPY_LATE]
+  }
+  set target [expr {[mean_clock_arrival clk ss] + $late}]
   foreach feed [$block getNets] {
     if {![string match *_feed [$feed getName]]} {
       continue
@@ -128,7 +134,7 @@ proc hfe_balance_gate_copies {parasitics} {
       set head $buffer
       estimate_parasitics -$parasitics
     }
-    puts [format "HFE-CLOCK %s copies %d buffers added, registers %.1f ps from the mean" $name $count [expr {-$early}]]
+    puts [format "HFE-CLOCK %s copies %d buffers added, registers %.1f ps from the mean" $name $count [expr {$late - $early}]]
   }
 }
 
