@@ -83,10 +83,19 @@ top, new grid, -nofsm       global route    -432.0    -3,309.5    --         0  
 top, new grid, -nofsm       DR iteration 0  --        --          --         --        38,467  --              top_routing.rst
 bank, ECO round (trial)     ECO route       -30.6     -1,184.9    +10.0      --        1,025   unrouted nets   bank_eco2.rst
 bank, final from fill       signoff         -29.0     -2,234      +5.4       --        0       21 slews        bank_eco2.rst
+bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
+bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
+bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst
+bank, queue gates at mean   global route    -14.0     -188.7      +8.9       0         --      --              bank_closure.rst
+bank, queue gates 25 ps on  clock tree      -3.2      -3.2        +7.3       --        --      62.1% of core   bank_closure.rst
+bank, queue gates 25 ps on  global route    +1.4      0           +7.2       0         --      62.4% of core   bank_closure.rst
+bank, queue gates 25 ps on  detailed route  -1.7      -1.7        +2.8       --        0       62.4% of core   bank_closure.rst
+bank, queue gates 25 ps on  signoff         -1.5      --          +2.8       --        0       62.4% of core   bank_closure.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the
 ``res_ready`` limit of four; the depth-11 row is for the RTL with four tags and
 times per request, and the last bank row and top run 7 for the committed RTL,
 with one tag and one time per request. The top rows are for the depth-12 RTL
-up to run 3.
+up to run 3. The rows of bank_closure.rst are for the bank RTL of that record,
+with the queue's new write steering and the split row-index arithmetic.

@@ -2,18 +2,18 @@ name,figure,value
 hfe_bank,bench_conflict_free_latency_cycles,17
 hfe_bank,bench_keys_per_cycle,3.583
 hfe_bank,bench_peak_keys_per_cycle,4
-hfe_bank,cell_area_um2,6383.11
+hfe_bank,cell_area_um2,6411.48
 hfe_bank,core_area_um2,12619.5
 hfe_bank,die_area_um2,13220.4
 hfe_bank,excepted_endpoints,0
 hfe_bank,exceptions,2
-hfe_bank,hold_slack_ns,0.005362
+hfe_bank,hold_slack_ns,0.002807
 hfe_bank,period_ns,0.8889
-hfe_bank,power_mw,48.3645
-hfe_bank,setup_slack_ns,-0.029002
-hfe_bank,synth_cells,38990
-hfe_bank,timed_endpoints,28212
-hfe_bank,wire_length_um,217804
+hfe_bank,power_mw,48.6186
+hfe_bank,setup_slack_ns,-0.001508
+hfe_bank,synth_cells,39623
+hfe_bank,timed_endpoints,28428
+hfe_bank,wire_length_um,216095
 hfe_top,bench_conflict_free_latency_cycles,17
 hfe_top,bench_keys_per_cycle,3.583
 hfe_top,bench_peak_keys_per_cycle,4

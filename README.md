@@ -24,15 +24,14 @@ at both levels in the last CI run).
 
 Both levels are placed at the specification's clock. The bank is routed
 from the committed flow with its new power grid (M2 rails beside the M1
-rails, M5 straps every 2.7 um). Its final database now comes from the
-filled route, since the ECO stage lost setup (runs/bank_eco2.rst), and its
-whole `signoff` run ends SIGNOFF OPEN with 25 checks passed: setup misses
-by 29.0 ps at SS on 300 endpoints (a ripple carry into
-`u_row_index/hashed`) and 21 pins miss the 320 ps slew limit by at most
-9.7 ps, both in `signoff/pending`; IR, DRC, LVS and routing pass
-(runs/clean_build.rst section 5.2; the recorded run of
-runs/hfe_bank_signoff.txt ended FAIL before the slew rows were listed;
-picture runs/hfe_bank_routed.png). The top's floorplan has a 60 um north
+rails, M5 straps every 2.7 um) and its final database comes from the
+filled route, since the ECO stage lost setup (runs/bank_eco2.rst). With
+the request queue's write steering and the row index's arithmetic rebuilt,
+the queue's entry gates clocked 25 ps after the mean and a 20% slew margin
+in repair, its whole `signoff` run misses setup by 1.5 ps at SS on one
+endpoint (`u_queue/count[3]`, in `signoff/pending`) and has no slew miss;
+IR, DRC, LVS, routing and its own checks pass (runs/bank_closure.rst,
+runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png). The top's floorplan has a 60 um north
 band (die 393.282 x 262.170 um).
 
 `make signoff` ran a second time from a clean checkout (commit 5fc5958,
@@ -65,16 +64,16 @@ power grid has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and
 | Conflict-free latency | at most 20 cycles | 17 | same, `test=peak` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` in CI, runs/bench.rst |
 | Line and branch coverage | at least 90% | 100% at both levels | `make coverage` in CI, runs/bench.rst |
-| `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 38,995 (35,318) | `make bank-synth`, `signoff run --only size` |
+| `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,628 (35,943) | `make bank-synth`, runs/bank_closure.rst |
 | `hfe_top` own synthesized cells (logic) | about 15,000 planned, ceiling 30,000 | 32,519 (29,436) | `make top-synth`, record "Dispatch stall and register read data" |
-| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | -27.2 ps | `make bank-place`, runs/bank_routing.rst |
-| `hfe_bank` clock tree, global route | per the specification | 205 to 285 ps, 80 ps skew, WNS -35.7 ps at global route, no overflow | `make signoff-bank` stages, runs/bank_routing.rst section 5 |
-| `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,685 s, 8 threads); setup -29.0 ps at SS, hold +5.6 ps at FF, 21 slew misses | bank chain with the new grid, runs/bank_routing.rst section 8 |
+| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | +0.9 ps | `make bank-place`, runs/bank_closure.rst |
+| `hfe_bank` clock tree, global route | per the specification | 197 to 281 ps, 84 ps skew, WNS +1.4 ps at global route, no overflow | `make bank-final` stages on 6 threads, runs/bank_closure.rst |
+| `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,939 s, 6 threads); setup -1.7 ps at SS, hold +2.8 ps at FF, no slew miss | `make bank-final` on 6 threads, runs/bank_closure.rst |
 | `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
 | `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 306.1 to 320.8 ps (four trunk repeaters); registers 121.8 to 583.8 ps; setup -28.2 ps at SS after hold repair | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 (fifth chain, three repeaters: 279.5 to 288.5 ps, runs/top_routing.rst section 13) |
 | `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.3 ps | `make top-place`, runs/top_routing.rst section 9.3 |
 | `hfe_top` global route | no overflow | 0 after 23 extra iterations (2,466 s); setup -204.8 ps at SS | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
-| `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -29.0 ps at SS on 300 endpoints, 21 slew misses (329.7 ps against 320); IR, DRC, LVS, routing, gatesim pass; power 48.36 mW | `signoff run signoff/hfe_bank.toml --record` on the final database from the filled route, runs/bank_eco2.rst section 6 |
+| `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -1.5 ps at SS on 1 endpoint, and the two slew rows of `signoff/pending` with nothing under them (removed since); no slew miss; IR, DRC, LVS, routing, gatesim pass; power 48.62 mW | `signoff run signoff/hfe_bank.toml -j 4 --record` on the final database of `make bank-final`, runs/bank_closure.rst |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
 | `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -218.1 ps at SS, hold -128.9 ps at FF, 892 slew misses, IR VDD pass / VSS 2.15% against 1.8%, 770 LVS shorts, 15 DRC rules; power 254.5 mW | `make signoff` from a clean checkout (`signoff run signoff/hfe_top.toml --record`), runs/clean_build.rst section 5.4 |
@@ -234,17 +233,19 @@ The Murphi models need the Debian package `rumur`.
   session's six hours of runs (runs/clean_build.rst section 5). The top's
   own IR check at 1.25 times power reads VDD 1.868% and VSS 2.441% against
   2.25%, every bank within 3%.
-- The bank's worst setup path is a ripple carry into `u_row_index/hashed`,
-  already all SLVT, whose capture register is clocked 30.5 ps before the
-  launching one: useful skew or a faster adder from synthesis is the next
-  step, then the request-queue paths behind it (runs/bank_eco2.rst).
+- The bank's one setup miss (-1.5 ps at SS) is the request queue's key
+  count, clocked 39.3 ps before the input budget's reference register:
+  clocking the queue's ungated registers late as well, or choosing the next
+  count from precomputed sums, is the next step (runs/bank_closure.rst).
+  Its hold at FF is +2.8 ps, below the 4 to 6 ps that flat timing has taken
+  from a bank.
 - The IR script's first run on development power (0.1 activity, 47 mW a bank)
   read 3.2% of drop in the bank against its 0.75% share and 9.9% at the top's
   bank pins against 2.25%, on short row pieces above the timestamp macro and
   on the 1.6 um M8 and M9 straps. The grids have to be checked with the
   workload's power before they are changed.
-- The bank's whole `signoff` run (`--record`, runs/signoff.csv) is OPEN on
-  the one item of `signoff/pending`. Its own checks on the final database
-  pass (`make checks-final-bank`: scan shift through all 8 chains,
-  four-state reset, SLVT 24.5%, insertion 287.2 ps on placement-estimated
-  wires; runs/bank_routing.rst section 8). The top's whole run is in section 10 of runs/top_routing.rst.
+- The bank's own checks on its final database pass (`make
+  checks-final-bank`: scan shift through all 8 chains, four-state reset,
+  SLVT 20.8%, insertion 210.8 to 260.2 ps on the extraction; `make
+  check-ir-bank`: 0.580% on VDD and 0.612% on VSS at 1.25 times power
+  against 0.75%; runs/bank_closure.rst). The top's whole run is in section 10 of runs/top_routing.rst.
