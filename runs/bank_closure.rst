@@ -100,15 +100,17 @@ route needs no repair.
 4. Runs
 =======
 
-Every stage ran with ``make bank-final BANK_THREADS=6 HFE_THREADS=6`` in the
-bank's build folder, beside other runs on the machine. Synthesis gave 39,628
-cells against 38,995 (``hfe_bank_row_index`` 3,935 against 3,615,
-``hfe_bank_queue`` 4,642 against 4,149), and 317 flip-flops in the row index
-against 263. On that netlist at SS without wires ``u_row_index/hashed`` kept
-137.2 ps and the product sum 152.1 ps. The bench (``make bench-bank``) and
-``signoff run --only coverage,mutants`` passed on the new RTL with the same
-figures: 3.583 keys per cycle, 4.0 at peak, 17 cycles of latency, 27 of 30
-and 17 of 20 mutants caught, 100% of lines and branches.
+Synthesis and placement ran with ``make bank-place BANK_THREADS=6
+HFE_THREADS=6`` and the later stages with ``make bank-final`` at the same
+counts, in the bank's build folder beside other runs on the machine.
+Synthesis gave 39,628 cells against 38,995 (``hfe_bank_row_index`` 3,935
+against 3,615, ``hfe_bank_queue`` 4,642 against 4,149), and 317 flip-flops
+in the row index against 263. On that netlist at SS without wires
+``u_row_index/hashed`` kept 137.2 ps and the product sum 152.1 ps. The bench
+(``make bench-bank``) and ``signoff run --only coverage,mutants`` passed on
+the new RTL with the same figures: 3.583 keys per cycle, 4.0 at peak, 17
+cycles of latency, 27 of 30 and 17 of 20 mutants caught, 100% of lines and
+branches.
 
 .. code-block:: text
 
