@@ -362,8 +362,10 @@ requirements and the budgets. The cases below were found in that reading.
        pin per um). Bands and strips are sized at global route with margin
        and confirmed by the first detailed-route iteration's violations per
        region.
-     - The top's routing record, section 15: global-route congestion of the
-       ring. Open: the first detailed-route iteration per region and a
+     - The top's routing record, sections 15.3 and 15.6: no global-route
+       overflow after at most 4 extra iterations, and the first
+       detailed-route iteration by region (23,329 violations, 13,935 of
+       them in the east strip). Open: the strips resized from it and a
        final route with no violation.
    * - R30
      - medium

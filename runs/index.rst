@@ -90,6 +90,9 @@ top, ring 3 (first seeds)   global route    -239.2    -12,085.5   --         0  
 top, ring 4 (captures)      placement       -63.8     -1,163.0    +11.7      --        --      --              top_routing.rst
 top, ring 4 (captures)      clock tree      -166.5    -177,193.4  -72.2      --        --      --              top_routing.rst
 top, ring 4 (captures)      global route    -185.1    -113,277.0  --         0         --      60 slews        top_routing.rst
+top, ring 4 (captures)      DR iteration 0  --        --          --         --        23,329  --              top_routing.rst
+top, ring 5 (bank resets)   placement       -70.1     -15,047.5   +11.4      --        --      15.0% of rows   top_routing.rst
+top, ring 5, closed bank    clock tree      -242.1    -125,207.0  -61.6      --        --      --              top_routing.rst
 bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
 bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
 bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst

@@ -646,6 +646,9 @@ proc hfe_top_gated_pins {copies} {
   set pins {}
   set nets [lmap copy $copies {[$copy findITerm GCLK] getNet}]
   for {set index 0} {$index < [llength $nets]} {incr index} {
+    if {[lindex $nets $index] eq "NULL"} {
+      continue
+    }
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -666,6 +669,10 @@ set copy_clock [dict create]
 dict for {name feeds} $gate_feeds {
   foreach copy [lindex $feeds 1] {
     set pins [hfe_top_gated_pins [list $copy]]
+    if {[llength $pins] == 0} {
+      puts "HFE-CTS [$copy getName] drives no register and is left out of the balance"
+      continue
+    }
     foreach iterm $pins {
       dict set gated [[$iterm getInst] getName] 1
     }
@@ -714,6 +721,16 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {name feeds} $gate_feeds {
     lassign $feeds driver copies
     if {$driver eq {}} {
+      continue
+    }
+    set timed {}
+    foreach copy $copies {
+      if {[dict exists $::copy_clock $copy]} {
+        lappend timed $copy
+      }
+    }
+    set copies $timed
+    if {[llength $copies] == 0} {
       continue
     }
     set offsets [lmap copy $copies {hfe_top_copy_offset $copy}]

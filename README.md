@@ -8,12 +8,14 @@ counts them in four hardened count-min sketch banks (`hfe_bank`, instances
 count and age per key in beat order. Configuration uses AXI4-Lite on a divided
 clock, and all 24 SRAM macros have memory BIST behind a TAP.
 
-![hfe_top routed](runs/hfe_top_routed.png)
+![hfe_top placed](runs/hfe_top_placed.png)
 
-The top level of the clean `make signoff` run (runs/clean_build.rst
-section 5, GDS with the banks' own layout): four banks in a 2 x 2 array
-with 12 um channels, the north band and the east strip with the four
-reorder macros.
+The placed top of the ring floorplan (ring 5, runs/top_routing.rst section
+15): the bank array with its channels and the two trunk islands, the west
+strip with the front end and the dispatcher, the north and south bands with
+each bank's request copies and captures beside its pins, and the east strip
+with the lane merge and the four reorder macros. The routed top of the first
+floorplan is runs/hfe_top_routed.png.
 
 ## Status
 
@@ -27,14 +29,16 @@ top_routing.rst section 15): the bank array stays compact with 12 um
 channels, the upper banks face a north band and the lower banks (MX) a
 south band, and a west and an east strip join the bands; the die is
 405.000 x 270.000 um. The clock trunk runs down the vertical channel
-through two row islands. On the ring, the first chains place at -63.8 ps
-of setup at SS and route globally with no overflow after 3 extra
-iterations (20% of the routing resources used), and the bank clock pins
-read 247 to 268 ps. The register tree that the stock builder draws over
+through two row islands. On the ring, the chains place at -63.8 to -70.1 ps
+of setup at SS and route globally with no overflow after 3 or 4 extra
+iterations (15 to 20% of the routing resources used), and the bank clock
+pins read 247 to 268 ps. The register tree that the stock builder draws over
 the whole ring is the open cause: its registers spread over 190 to 666 ps,
-and on global routes the worst path loses 151 ps to skew. The ring has not
-been through detailed routing or `signoff`; the figures below from the
-clean run are those of the first floorplan.
+and on global routes the worst path loses 151 ps to skew. The first detailed-route
+iteration on the ring left 23,329 violations against 36,985 on the first
+floorplan, 60% of them in the east strip, which is to be widened. The
+ring has not been routed to the end or through `signoff`; the figures below
+from the clean run are those of the first floorplan.
 
 Both levels are placed at the specification's clock. The bank is routed
 from the committed flow with its new power grid (M2 rails beside the M1
@@ -45,8 +49,9 @@ the queue's entry gates clocked 25 ps after the mean and a 20% slew margin
 in repair, its whole `signoff` run misses setup by 1.5 ps at SS on one
 endpoint (`u_queue/count[3]`, in `signoff/pending`) and has no slew miss;
 IR, DRC, LVS, routing and its own checks pass (runs/bank_closure.rst,
-runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png). The top has
-not yet been built on these bank views.
+runs/hfe_bank_signoff.txt, picture runs/hfe_bank_routed.png). The top's
+clock stages have run on these bank views once (ring 5, runs/top_routing.rst
+section 15.5).
 
 `make signoff` ran a second time from a clean checkout (commit 5fc5958,
 14 threads, runs/clean_build.rst section 5). Its bank is byte for byte the
@@ -84,9 +89,9 @@ power grid has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and
 | `hfe_bank` clock tree, global route | per the specification | 197 to 281 ps, 84 ps skew, WNS +1.4 ps at global route, no overflow | `make bank-final` stages on 6 threads, runs/bank_closure.rst |
 | `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,939 s, 6 threads); setup -1.7 ps at SS, hold +2.8 ps at FF, no slew miss | `make bank-final` on 6 threads, runs/bank_closure.rst |
 | `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
-| `hfe_top` clock tree | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 306.1 to 320.8 ps (four trunk repeaters); registers 121.8 to 583.8 ps; setup -28.2 ps at SS after hold repair | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 (fifth chain, three repeaters: 279.5 to 288.5 ps, runs/top_routing.rst section 13) |
-| `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.3 ps | `make top-place`, runs/top_routing.rst section 9.3 |
-| `hfe_top` global route | no overflow | 0 after 23 extra iterations (2,466 s); setup -204.8 ps at SS | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
+| `hfe_top` clock tree (ring) | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 247.2 to 267.2 ps (spine repeaters in the channel islands); registers 193.3 to 666.0 ps; setup -166.5 ps at SS after the clock stages | ring 4, runs/top_routing.rst section 15.3 (first floorplan, clean run: bank pins 306.1 to 320.8 ps, runs/clean_build.rst section 5.3) |
+| `hfe_top` placed setup WNS at SS (ring) | no worse than -45 ps | -63.8 ps (ring 4); -70.1 ps with the banks' resets seeded too (ring 5, the committed flow, 4 threads) | `make top-place`, runs/top_routing.rst sections 15.3 and 15.5 |
+| `hfe_top` global route (ring) | no overflow | 0 after at most 4 extra iterations, 15.1% of the routing resources; setup -185.1 ps at SS after repair | ring 4, runs/top_routing.rst section 15.3 (first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -1.5 ps at SS on 1 endpoint, and the two slew rows of `signoff/pending` with nothing under them (removed since); no slew miss; IR, DRC, LVS, routing, gatesim pass; power 48.62 mW | `signoff run signoff/hfe_bank.toml -j 4 --record` on the final database of `make bank-final`, runs/bank_closure.rst |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
