@@ -93,6 +93,7 @@ top, ring 4 (captures)      global route    -185.1    -113,277.0  --         0  
 top, ring 4 (captures)      DR iteration 0  --        --          --         --        23,329  --              top_routing.rst
 top, ring 5 (bank resets)   placement       -70.1     -15,047.5   +11.4      --        --      15.0% of rows   top_routing.rst
 top, ring 5, closed bank    clock tree      -242.1    -125,207.0  -61.6      --        --      --              top_routing.rst
+top, ring 5, closed bank    global route    -135.8    -61,132.7   --         0         --      22 slews        top_routing.rst
 bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
 bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
 bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst

@@ -91,7 +91,7 @@ power grid has M8 and M9 pairs every 5 um, which reads 1.52% (VDD) and
 | `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
 | `hfe_top` clock tree (ring) | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | bank pins 247.2 to 267.2 ps (spine repeaters in the channel islands); registers 193.3 to 666.0 ps; setup -166.5 ps at SS after the clock stages | ring 4, runs/top_routing.rst section 15.3 (first floorplan, clean run: bank pins 306.1 to 320.8 ps, runs/clean_build.rst section 5.3) |
 | `hfe_top` placed setup WNS at SS (ring) | no worse than -45 ps | -63.8 ps (ring 4); -70.1 ps with the banks' resets seeded too (ring 5, the committed flow, 4 threads) | `make top-place`, runs/top_routing.rst sections 15.3 and 15.5 |
-| `hfe_top` global route (ring) | no overflow | 0 after at most 4 extra iterations, 15.1% of the routing resources; setup -185.1 ps at SS after repair | ring 4, runs/top_routing.rst section 15.3 (first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
+| `hfe_top` global route (ring) | no overflow | 0 after 3 extra iterations, 15.3% of the routing resources; setup -135.8 ps at SS and -81.0 ps at FF after repair, 22 slew misses | ring 5 on the closed bank's views, runs/top_routing.rst section 15.5 (ring 4: -185.1 ps, section 15.3) (first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -1.5 ps at SS on 1 endpoint, and the two slew rows of `signoff/pending` with nothing under them (removed since); no slew miss; IR, DRC, LVS, routing, gatesim pass; power 48.62 mW | `signoff run signoff/hfe_bank.toml -j 4 --record` on the final database of `make bank-final`, runs/bank_closure.rst |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
