@@ -115,8 +115,9 @@ coverage`, and `signoff run --only mutants` at the top. The second takes the
 bank through global placement with the flow's own checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected supply)
 and each check's planted fault, runs `signoff run --early` on the placed bank
-and on the top's synthesized netlist, and runs `scripts/check_floorplan.py`
-and `scripts/vt_share.py` on their planted bad inputs. The Murphi models
+and on the top's synthesized netlist, and runs `scripts/check_floorplan.py`,
+`scripts/check_top_floorplan.py` and `scripts/vt_share.py` on their planted
+bad inputs. The Murphi models
 (`make model`) run outside CI.
 
 `make signoff` takes both levels to GDS and runs their whole `signoff` and
