@@ -242,6 +242,24 @@ sources.VDD = [
   ["M9", 353.750, 244.0],
   ["M9", 353.750, 250.0],
   ["M9", 353.750, 256.0],
+  ["M9", 393.750, 94.0],
+  ["M9", 393.750, 100.0],
+  ["M9", 393.750, 106.0],
+  ["M9", 398.750, 94.0],
+  ["M9", 398.750, 100.0],
+  ["M9", 398.750, 106.0],
+  ["M9", 403.750, 94.0],
+  ["M9", 403.750, 100.0],
+  ["M9", 403.750, 106.0],
+  ["M9", 393.750, 194.0],
+  ["M9", 393.750, 200.0],
+  ["M9", 393.750, 206.0],
+  ["M9", 398.750, 194.0],
+  ["M9", 398.750, 200.0],
+  ["M9", 398.750, 206.0],
+  ["M9", 403.750, 194.0],
+  ["M9", 403.750, 200.0],
+  ["M9", 403.750, 206.0],
 ]
 sources.VSS = [
   ["M9", 46.250, 94.0],
@@ -397,5 +415,23 @@ sources.VSS = [
   ["M9", 356.250, 194.0],
   ["M9", 356.250, 200.0],
   ["M9", 356.250, 206.0],
+  ["M9", 396.250, 44.0],
+  ["M9", 396.250, 50.0],
+  ["M9", 396.250, 56.0],
+  ["M9", 401.250, 44.0],
+  ["M9", 401.250, 50.0],
+  ["M9", 401.250, 56.0],
+  ["M9", 396.250, 144.0],
+  ["M9", 396.250, 150.0],
+  ["M9", 396.250, 156.0],
+  ["M9", 401.250, 144.0],
+  ["M9", 401.250, 150.0],
+  ["M9", 401.250, 156.0],
+  ["M9", 396.250, 244.0],
+  ["M9", 396.250, 250.0],
+  ["M9", 396.250, 256.0],
+  ["M9", 401.250, 244.0],
+  ["M9", 401.250, 250.0],
+  ["M9", 401.250, 256.0],
 ]
 # <<< power sources
