@@ -145,7 +145,7 @@ The Murphi models need the Debian package `rumur`.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `mk/` | synthesis settings and the own OpenROAD stages |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `scripts/` | own checks (scan shift, four-state reset, memory BIST through the TAP, Vt share, clock tree, IR at 1.25 times), netlist, fan-out cone and congestion report tools |
 | `runs/` | run table and records |
 
