@@ -372,7 +372,7 @@ define ir_drop
 	cd $(IR_BUILD) && HFE_IR_WORK=$(IR_BUILD)/$(1) HFE_IR_CASE=$(3) \
 	HFE_IR_SCALE=$(IR_SCALE) HFE_IR_MACRO=$(HFE_MACRO) HFE_IR_MACRO_MW=$(IR_MACRO_MW) $(2) \
 	    $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(HFE_ROOT)/scripts/ir_drop.tcl \
-	    > $(1).log 2>&1; status=$$?; grep -E "^(ir_drop|power|sources|Rail|VDD|VSS|FAIL)" $(1).log; \
+	    > $(1).log 2>&1; status=$$?; grep -E "^(ir_drop|power|sources|Rail|VDD|VSS|bump report|FAIL)" $(1).log; \
 	    test $$status -eq 0 -a -n "$$(grep '^ir_drop: PASS' $(1).log)"
 endef
 
@@ -380,12 +380,14 @@ IR_BANK_ENV = HFE_IR_DATABASE=$(IR_BANK_DATABASE) HFE_IR_POWER=$(IR_BANK_POWER) 
 
 # Each bump feeds its rail's M9 straps under its pad at their crossings with
 # the rail's M8 strap, so a source as wide as a strap covers each crossing.
+# The top's run also writes the bump report (hfe_top/bump_report.txt).
 IR_TOP_ENV = HFE_IR_DATABASE=$(IR_TOP_DATABASE) HFE_IR_POWER=$(IR_TOP_POWER) HFE_IR_LIMIT_PCT=$(IR_TOP_PCT) \
              HFE_IR_TOTAL_PCT=$(IR_TOTAL_PCT) HFE_IR_BUMPS=$(IR_BUMPS) HFE_IR_SOURCE_SIZE=$(TOP_BUMP_STRAP) \
-             HFE_IR_BLOCK=hfe_bank HFE_IR_BLOCK_POWER=$(IR_BANK_POWER) \
+             HFE_IR_BUMP_PITCH=$(TOP_BUMP_PITCH) HFE_IR_BLOCK=hfe_bank HFE_IR_BLOCK_POWER=$(IR_BANK_POWER) \
              HFE_IR_BLOCK_RESULT=$(IR_BUILD)/hfe_bank/result.txt
+IR_BUMP_REPORT := $(IR_BUILD)/hfe_top/bump_report.txt
 
-.PHONY: check-ir check-ir-bank check-ir-top check-ir-faults
+.PHONY: check-ir check-ir-bank check-ir-top check-ir-faults bump-report
 check-ir-bank:
 	$(call check_files,$(IR_BANK_DATABASE) $(IR_BANK_POWER))
 	rm -f $(IR_BUILD)/hfe_bank/result.txt
@@ -393,8 +395,10 @@ check-ir-bank:
 
 # The top reads the bank's result of the last check-ir-bank, which is
 # written whether the bank passed or not.
+IR_TOP_FILES := $(IR_TOP_DATABASE) $(IR_TOP_POWER) $(IR_BUMPS) $(IR_BUILD)/hfe_bank/result.txt
+
 check-ir-top:
-	$(call check_files,$(IR_TOP_DATABASE) $(IR_TOP_POWER) $(IR_BUMPS) $(IR_BUILD)/hfe_bank/result.txt)
+	$(call check_files,$(IR_TOP_FILES))
 	$(call ir_drop,hfe_top,$(IR_TOP_ENV),)
 
 check-ir:
@@ -403,12 +407,22 @@ check-ir:
 	done; \
 	test -z "$$failed" || { echo "FAIL  IR drop failed at$$failed"; exit 1; }
 
+# The report is written whenever its figures can all be computed, also where
+# a drop is above its limit, and the target then fails as check-ir does.
+bump-report:
+	@rm -f $(IR_BUMP_REPORT)
+	@$(MAKE) --no-print-directory -f $(HFE_ROOT)/mk/checks.mk check-ir; status=$$?; \
+	test -f $(IR_BUMP_REPORT) || { echo "FAIL  no bump report in $(IR_BUMP_REPORT)"; exit 1; }; \
+	cat $(IR_BUMP_REPORT); exit $$status
+
 # The bank with its power raised twentyfold, and the bank with one rail's M5
-# straps cut over its middle, must each fail.
+# straps cut over its middle, must each fail, and so must the top with one
+# bump of the array left out (cases named bump_*, run on the top).
 IR_FAULTS := $(notdir $(basename $(wildcard $(CHECKS_CASES)/ir_drop/*.tcl)))
 
 check-ir-faults:
 	$(call check_files,$(IR_BANK_DATABASE) $(IR_BANK_POWER))
+	$(if $(filter bump_%,$(IR_FAULTS)),$(call check_files,$(IR_TOP_FILES)))
 	@for fault in $(IR_FAULTS); do \
 	    $(MAKE) --no-print-directory -f $(HFE_ROOT)/mk/checks.mk check-ir-case IR_CASE=$$fault \
 	        > $(IR_BUILD)/$$fault.out 2>&1 && { echo "FAIL  ir_drop.tcl passed $$fault"; exit 1; }; \
@@ -420,7 +434,7 @@ check-ir-faults:
 
 .PHONY: check-ir-case
 check-ir-case:
-	$(call ir_drop,$(IR_CASE),$(IR_BANK_ENV),$(CHECKS_CASES)/ir_drop/$(IR_CASE).tcl)
+	$(call ir_drop,$(IR_CASE),$(if $(filter bump_%,$(IR_CASE)),$(IR_TOP_ENV),$(IR_BANK_ENV)),$(CHECKS_CASES)/ir_drop/$(IR_CASE).tcl)
 
 # ============================================================================
 # All checks

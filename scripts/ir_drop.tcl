@@ -13,6 +13,14 @@ proc fail {message} {
   puts "FAIL  $message"
 }
 
+# A figure of the bump report that cannot be computed fails the run and
+# leaves no report.
+set unreported 0
+proc unreported {message} {
+  incr ::unreported
+  fail $message
+}
+
 if {$::env(HFE_IR_CASE) ne ""} {
   source $::env(HFE_IR_CASE)
 }
@@ -152,18 +160,92 @@ proc on_strap {net_name layer_name x y} {
   return 0
 }
 
-set sources [dict create VDD {} VSS {}]
+set sources    [dict create VDD {} VSS {}]
+set bump_net   [dict create]
+set bump_m9    [dict create]
+set bump_m8    [dict create]
+set bump_feeds [dict create]
 if {[info exists ::env(HFE_IR_BUMPS)]} {
   set stream [open $::env(HFE_IR_BUMPS)]
   gets $stream header
+  set bump_rows {}
   while {[gets $stream line] >= 0} {
-    lassign [split $line ,] x y net strap_x strap_y
+    lappend bump_rows [split $line ,]
+  }
+  close $stream
+  if {[info procs hfe_fault_bumps] ne ""} {
+    set bump_rows [hfe_fault_bumps $bump_rows]
+  }
+  foreach row $bump_rows {
+    if {[llength $row] != 5 || ![string is double -strict [lindex $row 0]]} {
+      unreported "$::env(HFE_IR_BUMPS): unreadable row [join $row ,]"
+      continue
+    }
+    lassign $row x y net strap_x strap_y
     if {![on_strap $net M9 $strap_x $strap_y]} {
       fail "bump at ($x, $y) on $net: no $net strap on M9 at ($strap_x, $strap_y)"
     }
+    set bump [format "%.1f %.1f" $x $y]
+    if {[dict exists $bump_net $bump] && [dict get $bump_net $bump] ne $net} {
+      unreported "bump at ($x, $y) is listed on both VDD and VSS"
+    }
+    dict set bump_net $bump $net
+    dict set bump_m8 $bump $strap_y
+    dict lappend bump_m9 $bump $strap_x
+    dict lappend bump_feeds $bump [llength [dict get $sources $net]]
     dict lappend sources $net [list $strap_x $strap_y]
   }
-  close $stream
+}
+
+# ----------------------------------------------------------------------------
+# Bump array
+# ----------------------------------------------------------------------------
+# The array's origin is the die's lower-left corner. Every site of the pitch
+# inside the die carries a bump, and neighbouring bumps are on different
+# rails.
+set sites {}
+if {[info exists ::env(HFE_IR_BUMPS)]} {
+  set pitch [expr {double($::env(HFE_IR_BUMP_PITCH))}]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set origin_x [expr {[$die xMin] / double($dbu)}]
+  set origin_y [expr {[$die yMin] / double($dbu)}]
+  set columns 0
+  while {$origin_x + ($columns + 1) * $pitch < [$die xMax] / double($dbu)} {
+    incr columns
+  }
+  set rows 0
+  while {$origin_y + ($rows + 1) * $pitch < [$die yMax] / double($dbu)} {
+    incr rows
+  }
+  set even_rail ""
+  for {set column 1} {$column <= $columns} {incr column} {
+    for {set row 1} {$row <= $rows} {incr row} {
+      set x [expr {$origin_x + $column * $pitch}]
+      set y [expr {$origin_y + $row * $pitch}]
+      set bump [format "%.1f %.1f" $x $y]
+      lappend sites [list $column $row $bump]
+      if {![dict exists $bump_net $bump]} {
+        unreported [format "bump at (%.1f, %.1f) of the array feeds no strap in bumps.csv" $x $y]
+        continue
+      }
+      set net [dict get $bump_net $bump]
+      set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+      if {$even_rail eq ""} {
+        set even_rail [expr {($column + $row) % 2 == 0 ? $net : $other}]
+      }
+      set expected [expr {($column + $row) % 2 == 0 ? $even_rail : ($even_rail eq "VDD" ? "VSS" : "VDD")}]
+      if {$net ne $expected} {
+        unreported [format "bump at (%.1f, %.1f) is on %s, where the alternating array puts %s" $x $y $net $expected]
+      }
+    }
+  }
+  set on_array [lmap site $sites {lindex $site 2}]
+  dict for {bump net} $bump_net {
+    if {$bump ni $on_array} {
+      unreported "bumps.csv has a bump at ([join $bump {, }]) off the array"
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -172,7 +254,60 @@ if {[info exists ::env(HFE_IR_BUMPS)]} {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# Current of each feed point: the segments from the M9 nodes under the point
+# to the rest of the grid carry it. The segments' currents are magnitudes, and
+# every node of the grid lies below the supply, so each flows away from the
+# point.
+proc feed_currents {net em_file} {
+  set half [expr {$::env(HFE_IR_SOURCE_SIZE) / 2.0 + 1e-6}]
+  set points [dict get $::sources $net]
+  set currents [lrepeat [llength $points] 0.0]
+  set nodes [lrepeat [llength $points] 0]
+  set stream [open $em_file]
+  gets $stream header
+  if {![string match "Node0 Layer,*,Current" $header]} {
+    close $stream
+    unreported "$net: $em_file is not a current report"
+    return {}
+  }
+  while {[gets $stream line] >= 0} {
+    if {[string first M9 $line] < 0} {
+      continue
+    }
+    set fields [split $line ,]
+    set ends {}
+    foreach {layer x y} [lrange $fields 0 5] {
+      set found -1
+      if {$layer eq "M9"} {
+        set index 0
+        foreach point $points {
+          if {abs($x - [lindex $point 0]) <= $half && abs($y - [lindex $point 1]) <= $half} {
+            set found $index
+            lset nodes $index 1
+            break
+          }
+          incr index
+        }
+      }
+      lappend ends $found
+    }
+    lassign $ends first second
+    if {($first < 0) != ($second < 0)} {
+      set index [expr {max($first, $second)}]
+      lset currents $index [expr {[lindex $currents $index] + abs([lindex $fields 6])}]
+    }
+  }
+  close $stream
+  foreach point $points found $nodes {
+    if {!$found} {
+      unreported "$net: no M9 node of the grid under the feed point at ([join $point {, }])"
+    }
+  }
+  return $currents
+}
+
 set worst [dict create]
+set feed_current [dict create]
 foreach net {VDD VSS} {
   set arguments [list -net $net -voltage_file $work/$net.voltage.csv]
   if {[llength [dict get $sources $net]]} {
@@ -183,11 +318,14 @@ foreach net {VDD VSS} {
         [expr {$net eq "VDD" ? $supply : 0.0}]]
     }
     close $stream
-    lappend arguments -vsrc $source_file
+    lappend arguments -vsrc $source_file -enable_em -em_outfile $work/$net.current.csv
   }
   if {[catch {analyze_power_grid {*}$arguments} message]} {
     fail "$net: analyze_power_grid stopped: $message"
     continue
+  }
+  if {[llength [dict get $sources $net]]} {
+    dict set feed_current $net [feed_currents $net $work/$net.current.csv]
   }
 
   # Worst drop of each instance over its supply pins
@@ -244,10 +382,17 @@ if {[info exists ::env(HFE_IR_BLOCK_RESULT)]} {
 puts ""
 puts [format "%-4s %-22s %9s %8s %8s  %s" Rail Where "Drop mV" "Drop %" "Limit %" Instance]
 set result [open $work/result.txt w]
+set level_rows {}
 foreach net {VDD VSS} {
   if {![dict exists $worst $net] || [llength [dict get $worst $net]] == 0} {
-    fail "$net: no drop was computed"
+    unreported "$net: no drop was computed"
     continue
+  }
+  foreach entry [dict get $worst $net] {
+    if {[dict get $loads [lindex $entry 0]] ne $block_master} {
+      lappend level_rows [list $net $design {*}$entry]
+      break
+    }
   }
   lassign [lindex [dict get $worst $net] 0] name drop
   set share [expr {100.0 * $drop / $supply}]
@@ -266,10 +411,11 @@ foreach net {VDD VSS} {
     set share [expr {100.0 * $drop / $supply}]
     puts [format "%-4s %-22s %9.2f %8.3f %8s  %s" $net "$name pins" [expr {1000 * $drop}] $share - $name]
     if {![dict exists $block_drop $net]} {
-      fail "$net: no result of $block_master's own run to add at $name"
+      unreported "$net: no result of $block_master's own run to add at $name"
       continue
     }
     set total [expr {$drop + [dict get $block_drop $net]}]
+    lappend level_rows [list $net $name $name $total]
     set share [expr {100.0 * $total / $supply}]
     puts [format "%-4s %-22s %9.2f %8.3f %8.3f  %s" $net "$name and its own" [expr {1000 * $total}] \
       $share $::env(HFE_IR_TOTAL_PCT) $name]
@@ -280,6 +426,97 @@ foreach net {VDD VSS} {
   }
 }
 close $result
+
+# ----------------------------------------------------------------------------
+# Bump report
+# ----------------------------------------------------------------------------
+# Each bump with its rail, place, the straps it feeds and its current, the
+# rails' currents against the power drawn, and the worst drop of the top's
+# own instances and of each bank against the requirements' limit per rail.
+if {[info exists ::env(HFE_IR_BUMPS)]} {
+  set report_file $work/bump_report.txt
+  file delete $report_file
+  set total_power [expr {[dict get $parts cells] + [dict get $parts macros] + [dict get $parts blocks]}]
+  set drawn [expr {1000.0 * $total_power / $supply}]
+  set lines {}
+  lappend lines "Bump-to-grid report of $design"
+  lappend lines "Written by scripts/ir_drop.tcl from $::env(HFE_IR_DATABASE)"
+  lappend lines [format "Power %.2f mW, %g times the workload's, every %s at %g mW; supply %.3f V" \
+    [expr {1000 * $total_power}] $scale $::env(HFE_IR_MACRO) $macro_mw $supply]
+  lappend lines [format "Array of %g um from the die's corner at (%.1f, %.1f), %d columns by %d rows" \
+    $pitch $origin_x $origin_y $columns $rows]
+  lappend lines ""
+  lappend lines [format "%-7s %-4s %7s %7s  %-26s %9s %11s" Bump Rail "x um" "y um" "M9 straps fed, x um" \
+    "M8 y um" "Current mA"]
+  foreach net {VDD VSS} {
+    if {![dict exists $feed_current $net] || [llength [dict get $feed_current $net]] == 0} {
+      unreported "$net: no current of its feed points was computed"
+    }
+  }
+  set rail_sum [dict create VDD 0.0 VSS 0.0]
+  set rail_bumps [dict create VDD 0 VSS 0]
+  foreach site $sites {
+    lassign $site column row bump
+    if {![dict exists $bump_net $bump]} {
+      continue
+    }
+    set net [dict get $bump_net $bump]
+    if {![dict exists $feed_current $net] || [llength [dict get $feed_current $net]] == 0} {
+      continue
+    }
+    set current 0.0
+    foreach index [dict get $bump_feeds $bump] {
+      set current [expr {$current + 1000.0 * [lindex [dict get $feed_current $net] $index]}]
+    }
+    if {$current <= 0.0} {
+      unreported [format "bump at (%s) on %s carries no current" [join $bump {, }] $net]
+    }
+    dict set rail_sum $net [expr {[dict get $rail_sum $net] + $current}]
+    dict incr rail_bumps $net
+    lappend lines [format "%-7s %-4s %7.1f %7.1f  %-26s %9.3f %11.3f" "$column,$row" $net {*}$bump \
+      [join [lmap x [dict get $bump_m9 $bump] {format %.3f $x}] " "] [dict get $bump_m8 $bump] $current]
+  }
+
+  # The bumps of a rail carry what its instances draw.
+  lappend lines ""
+  lappend lines [format "%-4s %6s %12s %12s" Rail Bumps "Bumps mA" "Drawn mA"]
+  foreach net {VDD VSS} {
+    set sum [dict get $rail_sum $net]
+    lappend lines [format "%-4s %6d %12.3f %12.3f" $net [dict get $rail_bumps $net] $sum $drawn]
+    if {abs($sum - $drawn) > 0.01 * $drawn} {
+      unreported [format "%s: the bumps carry %.3f mA, the instances draw %.3f mA" $net $sum $drawn]
+    }
+  }
+
+  lappend lines ""
+  lappend lines [format "%-4s %-10s %9s %8s %8s  %-6s %s" Rail Where "Drop mV" "Drop %" "Limit %" Result Instance]
+  foreach net {VDD VSS} {
+    set count 0
+    foreach row $level_rows {
+      lassign $row rail where name drop
+      if {$rail ne $net} {
+        continue
+      }
+      incr count
+      set share [expr {100.0 * $drop / $supply}]
+      lappend lines [format "%-4s %-10s %9.2f %8.3f %8.3f  %-6s %s" $net $where [expr {1000 * $drop}] $share \
+        $::env(HFE_IR_TOTAL_PCT) [expr {$share > $::env(HFE_IR_TOTAL_PCT) ? "FAIL" : "pass"}] \
+        [expr {$where eq $name ? "at its pins, with $block_master's own worst" : $name}]]
+    }
+    if {$count == 0} {
+      unreported "$net: no drop for the bump report"
+    }
+  }
+
+  if {$unreported} {
+    puts "FAIL  no bump report, since the findings above leave figures out"
+  } else {
+    set stream [open $report_file w]
+    puts $stream [join $lines \n]
+    close $stream
+    puts "bump report: $report_file"
+  }
+}
 
 if {$failures} {
   puts "ir_drop: FAIL, $failures failures"
