@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 include mk/flow.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 .DEFAULT_GOAL := help
 
@@ -20,7 +21,8 @@ help:
 	@echo "make bank-place      bank through detailed placement"
 	@echo "make top-place       top through detailed placement"
 	@echo "make early           signoff --early at both levels"
-	@echo "make signoff         both levels to GDS, whole signoff runs and own checks"
+	@echo "make signoff         both levels to GDS, whole signoff runs, own checks and hand-off views"
+	@echo "make handoff         hand-off views of both levels from their final databases, in build/handoff"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -72,12 +74,13 @@ early-top: $(TOP_NETLIST)
 # Each level from its sources to GDS, its whole signoff run and the own
 # checks on its final database. The bank is built first, since the top reads
 # its views. The bank's sign-off and checks then run beside the top's build
-# and sign-off. A step that fails is reported and the later ones still run.
+# and sign-off, and the hand-off views are made once the top's final database
+# is built. A step that fails is reported and the later ones still run.
 
 .PHONY: signoff signoff-bank signoff-top checks-final-bank checks-final-top
 signoff:
 	scripts/ci_steps.sh "bank-final"; \
-	scripts/ci_steps.sh "signoff-bank checks-final-bank" "signoff-top checks-final-top"
+	scripts/ci_steps.sh "signoff-bank checks-final-bank" "signoff-top handoff checks-final-top"
 
 signoff-bank: bank-final
 	$(SIGNOFF) run signoff/hfe_bank.toml -j $(SIGNOFF_CORES) --record --out build/signoff/hfe_bank

@@ -123,9 +123,14 @@ bad inputs. The Murphi models
 `make signoff` takes both levels to GDS and runs their whole `signoff` and
 the own checks (`mk/checks.mk`: scan shift, four-state reset, memory BIST
 through the TAP, Vt share and utilization, insertion delay and skew, flat
-timing, IR at 1.25 times power) on the final databases. The bank is built
-first; its sign-off and checks then run beside the top's build and
-sign-off. Thread counts are make variables (`BANK_THREADS`,
+timing, IR at 1.25 times power with the bump-to-grid report) on the final
+databases. The bank is built first; its sign-off and checks then run beside
+the top's build and sign-off. Once the top's final database is built,
+`make handoff` (`mk/handoff.mk`) writes each level's hand-off views to
+`build/handoff`: GDS, netlist, netlist with physical cells, abstract,
+Liberty and SPEF at SS, TT and FF, and the modes' SDC, each listed with its
+stage and sha256 in `build/handoff/MANIFEST.txt`. It reads the final
+databases as they stand and never runs place and route. Thread counts are make variables (`BANK_THREADS`,
 `TOP_ROUTE_THREADS`, `TOP_DETAIL_ROUTE_THREADS`, `SIGNOFF_CORES`), and a
 run repeats exactly only at the same counts.
 
@@ -143,10 +148,10 @@ The Murphi models need the Debian package `rumur`.
 | `tb/` | top-level testbench and the macro simulation model |
 | `model/` | reference model, queueing model, Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `mk/` | synthesis settings and the own OpenROAD stages |
+| `flow/`, `mk/` | synthesis settings, the own OpenROAD stages and the hand-off views |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review |
-| `scripts/` | own checks (scan shift, four-state reset, memory BIST through the TAP, Vt share, clock tree, IR at 1.25 times), netlist, fan-out cone and congestion report tools |
+| `scripts/` | own checks (scan shift, four-state reset, memory BIST through the TAP, Vt share, clock tree, IR at 1.25 times with the bump report), netlist, fan-out cone and congestion report tools, hand-off manifest |
 | `runs/` | run table and records |
 
 ## Open items
