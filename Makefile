@@ -15,6 +15,7 @@ include mk/checks.mk
 help:
 	@echo "make ci              the CI test command (bench, bank flow, early checks, floorplan check)"
 	@echo "make bench           signoff lock, design and bench at both levels"
+	@echo "make bench-preset    test=wrap with C and the bank counters preset near their wraps"
 	@echo "make mutants         signoff mutants at the top level"
 	@echo "make model           Murphi models, reference and queueing models (not in CI)"
 	@echo "make bank-place      bank through detailed placement"
@@ -44,6 +45,33 @@ coverage-top:
 
 coverage-bank:
 	$(SIGNOFF) run signoff/hfe_bank.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_bank
+
+# ----------------------------------------------------------------------------
+# Counter presets
+# ----------------------------------------------------------------------------
+# test=wrap needs C near its 24-bit wrap and the bank statistics counters near
+# 2^30 and 2^32, which no port can load. hfe_preset_tb adds the amounts to
+# those registers inside the design. Signoff's bench may not reach inside the
+# design, so this run is built here, with cell models from the kit's Liberty.
+PRESET_BUILD := build/bench_preset
+PRESET_CELLS := $(PRESET_BUILD)/cells.v
+PRESET_FILES := $(PRESET_CELLS) tb/models/hfe_sram_fault_pkg.sv tb/models/fakeregfile_128x64.sv \
+                $(TOP_RTL) tb/hfe_tb_model_pkg.sv tb/hfe_tb.sv tb/hfe_preset_tb.sv
+
+.PHONY: bench-preset
+$(PRESET_CELLS): scripts/cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) $< --liberty $(HFE_TT_LIBS) --two-state --output $@
+
+bench-preset: $(PRESET_CELLS)
+	rm -rf $(PRESET_BUILD)/obj
+	verilator --binary --timing -j $(SIGNOFF_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-MULTIDRIVEN --top-module hfe_preset_tb -Itb -Irtl -Mdir $(PRESET_BUILD)/obj -o bench \
+	    $(PRESET_FILES) > $(PRESET_BUILD)/build.log 2>&1 || { tail -n 20 $(PRESET_BUILD)/build.log; exit 1; }
+	$(PRESET_BUILD)/obj/bench +test=wrap > $(PRESET_BUILD)/wrap.log 2>&1 || { tail -n 20 $(PRESET_BUILD)/wrap.log; exit 1; }
+	grep -E "CHECK FAIL|BENCH|bank [0-3]:" $(PRESET_BUILD)/wrap.log
+	! grep -qE "BENCH FAIL|%Error|Assertion failed" $(PRESET_BUILD)/wrap.log
+	grep -qx "BENCH PASS" $(PRESET_BUILD)/wrap.log
 
 # ----------------------------------------------------------------------------
 # Models
@@ -100,5 +128,5 @@ checks-final-top:
 # Simulation and the flow run side by side: signoff takes SIGNOFF_CORES and
 # OpenROAD HFE_THREADS.
 ci:
-	scripts/ci_steps.sh "bench-top bench-bank mutants coverage-top coverage-bank" \
+	scripts/ci_steps.sh "bench-top bench-bank bench-preset mutants coverage-top coverage-bank" \
 	    "bank-ci early-bank early-top check-floorplan-fault check-top-floorplan-fault check-vt-fault"

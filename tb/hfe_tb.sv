@@ -1497,12 +1497,24 @@ module hfe_tb;
     time_schedule.push_back(expect_lane(plan_of(beat_all(key), second, name), 0, count, -1));
   endtask
 
+  // hand the scheduled beats to the driver in time order
+  function automatic void push_schedule();
+    while (time_schedule.size() > 0) begin
+      int earliest;
+      earliest = 0;
+      foreach (time_schedule[index])
+        if (time_schedule[index].not_before < time_schedule[earliest].not_before)
+          earliest = index;
+      push(time_schedule[earliest]);
+      time_schedule.delete(earliest);
+    end
+  endfunction
+
   task automatic test_time();
     logic [63:0]   chosen [$];
     logic [63:0]   key_p;
     logic [63:0]   key_stall;
     int            stall_bank;
-    planned_beat_t ordered [$];
     cycle_limit = 90000;
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1550,18 +1562,7 @@ module hfe_tb;
     for (int index = 0; index < 8; index++)
       time_schedule.push_back(plan_of(beat_all(key_stall), 65528));
 
-    // hand the beats to the driver in time order
-    while (time_schedule.size() > 0) begin
-      int earliest;
-      earliest = 0;
-      foreach (time_schedule[index])
-        if (time_schedule[index].not_before < time_schedule[earliest].not_before)
-          earliest = index;
-      ordered.push_back(time_schedule[earliest]);
-      time_schedule.delete(earliest);
-    end
-    foreach (ordered[index])
-      push(ordered[index]);
+    push_schedule();
     wait_sent(80000);
     wait_idle();
     check_statistics();
@@ -1571,7 +1572,78 @@ module hfe_tb;
     wait_core_run();
     push(expect_lane(plan_of(beat_all(key_p), -1, "first access after a core reset"), 0, 1, 65535));
     wait_idle();
-    // The 24-bit wrap of C takes 16.7 million cycles and is not simulated.
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counters near their wraps, from presets
+  // --------------------------------------------------------------------------
+  // C and the bank statistics counters have no load path, so test=wrap asks
+  // the preset bench (hfe_preset_tb) to add amounts to them in the design and
+  // adds the same amounts to its own view. The signoff bench cannot reach
+  // inside the design and never runs this test.
+  longint preset_cycles   = 0;
+  longint preset_keys     = 0;
+  longint preset_admitted = 0;
+  int     preset_count    = 0;
+  int     preset_applied  = 0;
+
+  // C and every bank's KEYS and ADMITTED to the given values, while idle
+  task automatic preset_counters(input longint time_value, input longint keys_value,
+                                 input longint admitted_value);
+    @(negedge clk);
+    preset_cycles   = time_value - (core_time + 1);
+    preset_keys     = keys_value - model.keys[0];
+    preset_admitted = admitted_value - model.admitted[0];
+    for (int bank = 1; bank < 4; bank++)
+      check(model.keys[bank] == model.keys[0] && model.admitted[bank] == model.admitted[0],
+            "the bank counters differ before the preset");
+    for (int bank = 0; bank < 4; bank++) begin
+      model.keys[bank]     += preset_keys;
+      model.admitted[bank] += preset_admitted;
+    end
+    core_time += preset_cycles;
+    preset_count++;
+    cycles(1);
+    if (preset_applied != preset_count)
+      fail("no preset was applied: test=wrap runs only in the preset bench (hfe_preset_tb)");
+  endtask
+
+  task automatic test_wrap();
+    localparam longint WRAP = 64'd1 << 24;
+    logic [63:0] chosen [$];
+    cycle_limit = 80000;
+    power_on();
+    ready_percent = 100;
+
+    // epoch shift 16, so the 8-bit epoch wraps with C
+    reg_write(ADDR_EPOCH_SHIFT, 32'd16);
+    core_reset(4);
+    wait_core_run();
+    reg_expect(ADDR_ACTIVE_SHIFT, 32'd16, "ACTIVE_EPOCH_SHIFT after a core reset");
+
+    // C 32,800 cycles before its wrap, KEYS 10 before its wrap, ADMITTED 8 below 2^30
+    preset_counters(WRAP - 32800, (64'd1 << 32) - 10, (64'd1 << 30) - 8);
+
+    // twelve keys in every bank, eleven of them admitted
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [63:0] key;
+      key = key_apart_in_bank(chosen, bank);
+      for (int index = 0; index < 3; index++)
+        time_schedule.push_back(plan_of(beat_all(key), WRAP - 32700 + 60 * bank));
+    end
+
+    // ages and epochs across the wrap
+    time_pair(chosen, WRAP - 32758, WRAP + 32783, 65535, "gap of 65541 cycles over the wrap");
+    time_pair(chosen, WRAP - 20000, WRAP + 12767, 32767, "gap of 32767 cycles over the wrap");
+    time_pair(chosen, WRAP - 10, WRAP + 10, 20, "gap of 20 cycles over the wrap");
+    time_pair(chosen, WRAP - 1, WRAP, 1, "key in the cycle of the wrap");
+    time_burst(chosen, WRAP - 100, WRAP + 100, 21, "epoch 255 to 256 over the wrap");
+    push_schedule();
+    wait_sent(70000);
+    check_statistics();
+    for (int bank = 0; bank < 4; bank++)
+      $display("bank %0d: KEYS %08h, ADMITTED %08h after the wrap", bank, 32'(model.keys[bank]),
+               32'(model.admitted[bank]));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2378,7 +2450,7 @@ module hfe_tb;
     $display("test %s seed %0d", test_name, seed_value);
     case (test_name)
       "workload", "peak", "hazards", "time", "backpressure", "config", "resets", "power_on",
-      "mbist", "random": ;
+      "mbist", "random", "wrap": ;
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -2464,6 +2536,14 @@ module hfe_tb;
     #0.001;
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "wrap") begin
+      test_wrap();
       finish_run();
     end
   end
