@@ -191,9 +191,10 @@ specification's expiry flags, in-order ticks and reset rules.
        cycles old could read as live.
      - The specification now issues a tick whenever ``C`` reaches a multiple
        by counting, the wrap included, as the RTL already did.
-     - Not simulated (16.7 M cycles), listed as open. The tick is decoded from
-       the count before the increment, so the wrap gives it like any other
-       multiple.
+     - ``test=wrap``, with ``C`` loaded 32,800 cycles before the wrap by a
+       testbench deposit: a stamp written 10 cycles after the tick before the
+       wrap reads 0xFFFF 65,541 cycles later (5 without the tick at the wrap),
+       and gaps of 1, 20 and 32,767 cycles across the wrap read exact.
    * - R18
      - medium
      - ``res_ready`` high only at four results per lane, ignoring the write

@@ -774,10 +774,12 @@ time. Both pass. Their findings, each kept in this specification, are:
   output stage's room check must count the beat at the macro outputs.
 
 The message model carries one tick kind and no core reset, and the pipeline
-model holds one sketch row and no epoch shift. The wrap of ``C`` takes 16.7 M
-cycles and is not simulated. The tick order, forwarding and ``res_ready``
-findings are exercised by ``test=time``, ``test=backpressure``,
-``test=hazards`` and ``test=workload``.
+model holds one sketch row and no epoch shift. The tick order, forwarding and
+``res_ready`` findings are exercised by ``test=time``, ``test=backpressure``,
+``test=hazards`` and ``test=workload``. The tick at the wrap of ``C`` is
+exercised by ``test=wrap``, which starts 32,800 cycles before the wrap because
+the testbench loads ``C`` there by a deposit. No port can load ``C``, so this
+run is made outside the signoff bench.
 
 9. Test
 =======

@@ -391,3 +391,195 @@ The top was not placed or routed with this RTL, so the setup gain at the
 run, because this build has no bank Liberty. The gate-level runs were not
 made. The new rule and lane queue depth have not been through a design
 review.
+
+8. Survivors and counter wraps
+==============================
+
+8.1 Survivors
+-------------
+
+The mutants check at ``hfe_top`` drew the four survivors of section 3.3 again,
+under the numbers below. No run of the signoff bench can catch them. Two were
+proved equivalent with Yosys and SymbiYosys, one is caught by the preset run
+of section 8.2, which the check cannot count, and one rests on an argument.
+
+======================================================  ========================  ======================================
+Mutant                                                  Status                    Evidence
+======================================================  ========================  ======================================
+6, ``hfe_sram_128x64`` (``u_bank1.u_row0_sram``): BIST  survives, equivalent at   argument below, not proved
+read enable stuck at 1 in the macro input mux           the ports
+17, ``hfe_axil_slave``: ``top_index[2]`` stuck at 0 in  proved equivalent         Yosys, 285 of 285 ``$equiv`` cells
+``top_index <= 6'h0F``                                                            proven
+90, ``hfe_bank_regs`` (``u_bank3``): bit 30 of the      caught by ``test=wrap``   ``ADMITTED`` of bank 3 reads
+``ADMITTED`` adder stuck at 0                           in the preset run only    ``0000000a``, expected ``4000000a``
+91, ``hfe_reg_bridge``: ``issue`` inverted as the load  proved equivalent         SymbiYosys (``abc pdr``), property
+condition of ``access_local``                                                     proved in 14.1 s
+======================================================  ========================  ======================================
+
+Mutant 17 was proved on ``hfe_axil_slave`` alone, against a copy under
+``build/`` in which bit 2 of ``top_index`` is cleared in that compare. Both
+were read with ``read_slang`` and the clock gate cell as a black box, then
+``equiv_make``, ``equiv_simple -seq 4`` and ``equiv_status -assert`` proved
+every output and register of the slave equal. The slave has one instance, so
+the top is unchanged. The same script with bit 4 cleared in place of bit 2
+failed on ``target[1:0]``, so the proof does see the decode.
+
+.. code-block:: text
+
+   Found 285 $equiv cells in equiv:
+     Of those cells 285 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
+Mutant 91 was proved on the configuration path of ``hfe_top``: the reset
+generator, the divider, the clock mux with ``test_mode`` at either constant,
+the AXI4-Lite slave and two bridges, the RTL's and the mutated one, with the
+RTL's bridge answering the slave. Both resets, the BIST inputs, every
+AXI4-Lite input and all read data are free in every cycle, the registers
+start at zero, and an assertion compares every output of the two bridges in
+every step. ``abc pdr`` proved it in 14.1 s. With ``access_local`` held at 0
+in the second bridge in place of the mutant, the same proof failed at step 39
+on a read of a core register, so the harness reaches the path that the
+register selects. The reason is that ``request_local`` changes only when the
+slave executes a transfer, and the slave waits for the bridge's response
+between two transfers, so it holds from the issue until the response stage
+reads ``access_local``.
+
+Mutant 6 only adds macro reads while ``bist_select`` is high and the
+controller's read enable is low, which is the first March element (up, w0).
+The controller compares read data in the cycle after its own reads, and the
+first read of the next element replaces the macro output before that. The
+datapath is held through the run, and its registers that take read data
+load in every cycle. So after the run no register holds a value that the
+extra reads made. A proof would need the bank and its five macro models
+through a run of 768 cycles, and was not tried.
+
+8.2 Preset run
+--------------
+
+The cycle counter ``C`` wraps after 16.7 M cycles and ``ADMITTED`` reaches
+bit 30 after 2\ :sup:`30` admissions, and no port loads either. ``make
+bench-preset`` builds ``hfe_preset_tb``, which holds the top-level testbench
+and, when ``test=wrap`` asks, adds the requested amounts to
+``u_tick_generator.cycle_count`` and to every bank's ``u_regs.keys`` and
+``u_regs.admitted``. The deposit is made between two clock edges while the
+block is idle, right after a core reset, and the testbench adds the same
+amounts to its ``C`` and its model. Signoff's bench may not reach inside the
+design, and its mutants check runs a flattened netlist in which these
+registers have no names, so this run cannot be an extra bench of the signoff
+configuration. It is its own make target in CI, built with Verilator and with
+cell models written from the kit's Liberty by ``scripts/cell_models.py``.
+
+``test=wrap`` sets the epoch shift to 16, so that the epoch wraps with ``C``,
+and presets ``C`` to 2\ :sup:`24` - 32,800, ``KEYS`` to 2\ :sup:`32` - 10 and
+``ADMITTED`` to 2\ :sup:`30` - 8 in every bank. The cases are listed below,
+with ``W`` for 2\ :sup:`24`.
+
+==============================================  ============================  ======================
+Case                                            Accepted at                   Result
+==============================================  ============================  ======================
+stamp written after the tick before the wrap    W - 32,758, W + 32,783        age 0xFFFF
+gap of 32,767 cycles over the wrap              W - 20,000, W + 12,767        age 32,767
+gap of 20 cycles over the wrap                  W - 10, W + 10                age 20
+key in the cycle of the wrap                    W - 1, W                      age 1
+epoch 255 to 256                                ten beats at W - 100,         count 21
+                                                one at W + 100
+statistics, every bank                          three beats from W - 32,700   ``KEYS`` over 2\ :sup:`32`,
+                                                                              ``ADMITTED`` over 2\ :sup:`30`
+==============================================  ============================  ======================
+
+Every beat is also checked against the model, and the counters are read
+over AXI4-Lite at the end. The run takes 65,922 cycles:
+
+.. code-block:: text
+
+   bank 0: KEYS 00000036, ADMITTED 40000035 after the wrap
+   bank 1: KEYS 00000002, ADMITTED 40000003 after the wrap
+   bank 2: KEYS 00000012, ADMITTED 40000011 after the wrap
+   bank 3: KEYS 0000000a, ADMITTED 4000000a after the wrap
+   BENCH PASS
+
+8.3 Seen to fail
+----------------
+
+The preset run was built against three copies of the RTL under ``build/``,
+each with one fault. All three failed, and the RTL passed.
+
+=============================================  ==================================================
+Copy                                           First failure
+=============================================  ==================================================
+bit 30 of the ``ADMITTED`` adder stuck at 0,   register 4024 reads ``0000000a``, expected
+in ``u_bank3`` only (mutant 90)                ``4000000a``
+no tick of either kind when ``C`` wraps to 0   stamp written after the tick before the wrap:
+                                               expected age 65535, got age 5
+bit 23 of ``C`` never set                      key in the cycle of the wrap: expected count 3,
+                                               got count 1, and 11 more
+=============================================  ==================================================
+
+The second copy gives the case of the specification's model findings, a
+stamp read as live 65,541 cycles later.
+
+8.4 Results
+-----------
+
+The checks below ran with two cores (``SIGNOFF_CORES=2``). The top's mutants
+run before the change was made on the parent commit, and the bank's on a
+clean copy of it with one core. The signoff bench is unchanged apart from
+``test=time``, whose schedule is now handed over by a helper that
+``test=wrap`` shares, so the counts are the same.
+
+================================  ==============================  ==============================
+Check                             Before                          After
+================================  ==============================  ==============================
+mutants, ``hfe_top``, all         28 of 30 (1 proved equivalent)  28 of 30 (1 proved equivalent)
+mutants, ``hfe_top``, control     18 of 20 (0 proved equivalent)  18 of 20 (0 proved equivalent)
+mutants, ``hfe_bank``, all        27 of 30 (0 proved equivalent)  27 of 30 (0 proved equivalent)
+mutants, ``hfe_bank``, control    17 of 20 (0 proved equivalent)  17 of 20 (0 proved equivalent)
+bench, ``hfe_top``                not run                         14 of 14 items
+bench, ``hfe_bank``               not run                         14 of 14 items
+coverage, ``hfe_top``             not run                         lines 943 of 943, branches
+                                                                  422 of 422
+coverage, ``hfe_bank``            not run                         lines 327 of 327, branches
+                                                                  124 of 124
+``make bench-preset``             no such run                     pass, 98 s
+================================  ==============================  ==============================
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1016 s
+   all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   PASS  bench        14 of 14 items passed, 70 s
+   figures: bench_keys_per_cycle=3.565 bench_peak_keys_per_cycle=4 bench_conflict_free_latency_cycles=17
+
+The preset run adds 98 s to CI with two cores: 6 s for the cell models, about
+80 s for the Verilator build and 9 s for the 65,922 cycles of the run.
+
+The bank's own mutants check draws other mutants than the top's, and six of
+them survive in both runs. They were judged by reading the RTL and were
+neither proved nor tested further.
+
+====================================================  ==============================================
+Mutant (``hfe_bank`` draw)                            Reading
+====================================================  ==============================================
+4 and 19: clock inverted at the gate of queue entry   the register loads half a cycle early, which
+6, and of the threshold of feature 6                  only a read in the cycle of the load could show
+14: BIST write enable stuck at 1 (row 3)              adds writes of zeros to words that already
+                                                      hold zeros in the last March element
+90: ``count == 7'd127`` stuck at 0 in the logic of    the controller runs on after done until the
+``running``                                           run request falls, before any key arrives
+104: ``reg_rvalid`` stuck at 0                        the top leaves ``reg_rvalid`` open, so only a
+                                                      bench of the bank alone could see it
+105: functional read enable stuck at 1 (row 2)        adds reads whose data no key uses
+====================================================  ==============================================
+
+8.5 Not run or open
+-------------------
+
+Signoff's counts did not move: mutant 90 stays a survivor of every mutants
+check, because the preset run cannot be one of its benches, and mutant 6
+stays a survivor with no proof. The proofs of mutants 17 and 91 and the runs
+on the faulty copies were made once from scripts under ``build/`` and are
+not part of CI. The preset run is not simulated on netlists. ``FORWARDS`` and the top's counters were not
+preset, because the model counts forwards exactly only for spaced beats. The
+epoch expiry window at shift 16 (2\ :sup:`22` cycles) is not crossed at the
+wrap, which would take 8.4 M cycles.

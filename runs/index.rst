@@ -102,6 +102,7 @@ bank, queue gates 25 ps on  clock tree      -3.2      -3.2        +7.3       -- 
 bank, queue gates 25 ps on  global route    +1.4      0           +7.2       0         --      62.4% of core   bank_closure.rst
 bank, queue gates 25 ps on  detailed route  -1.7      -1.7        +2.8       --        0       62.4% of core   bank_closure.rst
 bank, queue gates 25 ps on  signoff         -1.5      --          +2.8       --        0       62.4% of core   bank_closure.rst
+survivors, wrap preset      RTL             --        --          --         --        --      --              bench.rst
 ==========================  ==============  ========  ==========  =========  ========  ======  ==============  ==============================
 
 The bank rows of placement before the last are for the depth-12 RTL with the

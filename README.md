@@ -111,7 +111,9 @@ estimates. Placed timing uses ideal clocks.
 
 This is what `.ci/run` calls. Two groups of steps run side by side. The first
 runs, at both levels, `signoff run --only lock,design,bench` and `--only
-coverage`, and `signoff run --only mutants` at the top. The second takes the
+coverage`, `signoff run --only mutants` at the top, and `make bench-preset`,
+which runs `test=wrap` with the cycle counter and the bank statistics counters
+loaded near their wraps by a testbench deposit. The second takes the
 bank through global placement with the flow's own checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected supply)
 and each check's planted fault, runs `signoff run --early` on the placed bank
@@ -157,10 +159,11 @@ The Murphi models need the Debian package `rumur`.
 - The top's own synthesis is 34,351 cells against the planned 33,000. The
   twelve-entry lane queues that `res_ready` from registers needs added 1,156
   flip-flops and 1,668 cells (runs/bench.rst section 7).
-- Four mutants survive (runs/bench.rst). One (`top_index[2]`) is equivalent,
-  and three cannot be seen at the ports: the BIST read enable, bit 30 of
-  `ADMITTED` (2^30 admissions), and the register bridge's `access_local`.
-- The 24-bit wrap of the cycle counter is not simulated (16.7 M cycles).
+- Four mutants survive signoff's mutants check at the top (runs/bench.rst
+  section 8). `top_index[2]` and the register bridge's `access_local` are
+  proved equivalent, bit 30 of `ADMITTED` is caught only by the preset run,
+  which the check does not count, and the BIST read enable is equivalent at
+  the ports by argument, without a proof.
 - The top's placed design has 191 slew misses on estimated parasitics, on nets
   that cross a bank and on scan-enable pins; they are left to the repair after
   global routing.
