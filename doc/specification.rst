@@ -651,20 +651,43 @@ pin and the top's path to each bank's clock pin at most 295 ps.
 At the top, the clock port stands on the north edge over the vertical channel
 and feeds one trunk buffer at the channel's north mouth, between the upper
 banks' clock pins (each at 69.55 um along its bank's pin edge, about 75 um
-either side of the channel). The trunk buffer drives the register tree's root,
-the upper banks' drivers and a spine of repeaters down the channel to its
-south mouth, between the lower banks' clock pins. The channel is a placement
-blockage, and the spine of about 206 um would exceed the 80 um reach of one
-repeater (``TOP_CTS_TRUNK_REACH``; unrepeated, a trunk net of 285 um read
-694 ps of slew on global routes), so the channel holds two row islands,
-spaced evenly between the bands, for the spine's repeaters alone. Each
-island is 10.6 x 6.5 um, with its own M5 and M6 straps under the M7 pair
-that crosses the channel. The spine's south end drives the lower banks'
-drivers. Every bank driver stands in its band just outside the bank's pin
-edge, beside the clock pin, and any other trunk load more than 80 um from a
-tap gets repeaters along the band. Delay buffers then bring the bank pins to
-the latest of them, and the register tree to the banks' registers: the bank's
-latest latency in its Liberty, less 20 ps.
+either side of the channel). The trunk buffer drives the upper banks'
+drivers, the divided clock's source, the roots of the northern register
+trees and a spine of repeaters down the channel to its south mouth, between
+the lower banks' clock pins. The channel is a placement blockage, and the
+spine of about 206 um would exceed the 80 um reach of one repeater
+(``TOP_CTS_TRUNK_REACH``; unrepeated, a trunk net of 285 um read 694 ps of
+slew on global routes), so the channel holds two row islands, spaced evenly
+between the bands, for the spine's repeaters alone. Each island is
+10.6 x 6.5 um, with its own M5 and M6 straps under the M7 pair that crosses
+the channel. The spine's south end drives the lower banks' drivers and the
+south band's register trees. Every bank driver stands in its band just
+outside the bank's pin edge, beside the clock pin.
+
+The top's registers are clocked by eight trees, one for each half of every
+band and strip. Each tree has a root buffer at the centre of its sinks, and
+the tree builder draws each tree below its root alone. A single tree over
+the ring put its branch points beside the banks and spread the registers
+over 190 to 666 ps. Each root is fed by a chain of its own from the trunk
+buffer or the spine's south end, with a repeater beside the tap and one at
+least every 80 um, along the band first and then down the strip. A strip's
+southern half is fed along the north band and down the strip, which is
+shorter than through the spine. Clock gates are copied so that each copy
+drives at most 20 registers within a half perimeter of 25 um
+(``TOP_CTS_GATE_GROUP``, ``TOP_CTS_GATE_SPAN``), and each copy drives its
+registers without a tree of its own. The divider register (the strongest
+scan flop), its inverter and the clock mux stand beside the trunk buffer,
+and the divided clock's registers have a root of their own, fed from the mux
+by a chain of repeaters.
+
+Delay buffers then balance the trees at the slow corner. The bank pins are
+brought to the latest of them. Inside each tree, the free registers are
+brought to the mean of the gated registers, each early gate copy and each
+early leaf buffer gets delay buffers of its own, and each root is then
+delayed to the banks' registers: the bank's latest latency in its Liberty,
+less 20 ps. Where a tree cannot come that early, the bank pins are delayed
+instead, up to 270 ps (``TOP_CTS_BANK_PIN_LIMIT``). The divided clock's
+registers follow the core registers.
 
 The bank's clock pin and the east column's orientation are kept. The clock
 pin stands at the middle of the bank's pin edge, so mirroring the east column

@@ -148,14 +148,41 @@ $mux_clock disconnect
 $divider_clock disconnect
 
 # The mux and the inverter behind the divider's QN drive the divided
-# clock's root, so they take the strongest sizes of their kinds.
+# clock's root, so they take the strongest sizes of their kinds. The
+# divider register takes the strongest scan flop, and its other loads go
+# behind a buffer of their own: with its feedback logic on the same net,
+# its QN took 173 ps at SS.
 $mux swapMaster [[ord::get_db] findMaster [hfe_setting CTS_MUX_CELL]]
-set divider_output_pin [[$divider_clock getInst] findITerm QN]
-foreach iterm [[$divider_output_pin getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+set divider_register [$divider_clock getInst]
+$divider_register swapMaster [[ord::get_db] findMaster [hfe_setting CTS_DIVIDER_CELL]]
+set divider_output_pin [$divider_register findITerm QN]
+set divider_inverters {}
+set net [$divider_output getNet]
+while {[[$net getFirstOutput] getInst] ne $divider_register} {
+  set inst [[$net getFirstOutput] getInst]
+  if {[string match INV* [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster [hfe_setting CTS_INVERTER_CELL]]
   }
+  lappend divider_inverters $inst
+  set net [[$inst findITerm A] getNet]
+}
+set divider_others {}
+foreach iterm [[$divider_output_pin getNet] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $divider_inverters} {
+    lappend divider_others $iterm
+  }
+}
+if {[llength $divider_others] > 0} {
+  lassign [$divider_register getLocation] x y
+  set state_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [hfe_setting CTS_DIVIDER_STATE_BUFFER]] clk_divider_state]
+  set state_net [odb::dbNet_create $block clk_divider_state_net]
+  [$state_buffer findITerm A] connect [$divider_output_pin getNet]
+  [$state_buffer findITerm Y] connect $state_net
+  foreach iterm $divider_others {
+    $iterm disconnect
+    $iterm connect $state_net
+  }
+  lappend divider_inverters $state_buffer
 }
 puts "HFE-CTS [dict size $bank_clocks] bank clock pins, [dict size $macro_clocks] macros and\
   [[$divider_clock getInst] getName] with [$mux getName] taken off the tree"
@@ -167,17 +194,16 @@ puts "HFE-CTS [dict size $bank_clocks] bank clock pins, [dict size $macro_clocks
 # tree builder hangs the gate high in the tree with a deep subtree of its
 # own, and the gate's enable, often straight from a port budget, loses
 # that depth. Each gate's registers are therefore cut into groups of at
-# most CTS_GATE_GROUP by halving the group along its longer side, and each
-# group gets a copy of the gate at its centre before the tree is built.
-# The builder then sees each copy as one sink beside the free registers,
-# with a subtree of one level at most.
+# most CTS_GATE_GROUP, spanning at most CTS_GATE_SPAN, by halving the group
+# along its longer side, and each group gets a copy of the gate at its
+# centre before the tree is built. The builder then sees each copy as one
+# sink beside the free registers, and the copy drives its registers
+# itself.
 set gate_master [[ord::get_db] findMaster [hfe_setting CTS_GATE_CELL]]
 set group_limit [hfe_setting CTS_GATE_GROUP]
+set group_span  [expr {round([hfe_setting CTS_GATE_SPAN] * $dbu)}]
 
-proc hfe_top_split_group {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
+proc hfe_top_split_group {loads limit span} {
   set xs {}
   set ys {}
   foreach load $loads {
@@ -187,6 +213,10 @@ proc hfe_top_split_group {loads limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $limit && $extent <= $span)} {
+    return [list $loads]
+  }
   set index [expr {([lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
   set keyed {}
   foreach load $loads {
@@ -196,7 +226,7 @@ proc hfe_top_split_group {loads limit} {
   set half [expr {[llength $keyed] / 2}]
   set first  [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 2}]
   set second [lmap item [lrange $keyed $half end] {lindex $item 2}]
-  return [concat [hfe_top_split_group $first $limit] [hfe_top_split_group $second $limit]]
+  return [concat [hfe_top_split_group $first $limit $span] [hfe_top_split_group $second $limit $span]]
 }
 
 set gates {}
@@ -205,7 +235,6 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set gate_feeds [dict create]
 set copies_made 0
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
   set output [[$gate findITerm GCLK] getNet]
@@ -221,7 +250,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $gate swapMaster $gate_master
   set name [string map {/ _ \\ {} [ _ ] _ . _} [$gate getName]]
   set copies {}
-  foreach group [hfe_top_split_group $loads $group_limit] {
+  foreach group [hfe_top_split_group $loads $group_limit $group_span] {
     set sum_x 0
     set sum_y 0
     foreach load $group {
@@ -254,19 +283,134 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $copy setPlacementStatus PLACED
     lappend copies $copy
   }
-  dict set gate_feeds $name [list {} $copies]
 }
 detailed_placement -max_displacement [hfe_setting MAX_DISPLACEMENT]
 puts "HFE-CTS [llength $gates] gates split into [expr {[llength $gates] + $copies_made}] gates and copies\
   of at most $group_limit registers"
 
 # ----------------------------------------------------------------------------
-# Register tree
+# Register tree by region
 # ----------------------------------------------------------------------------
+# One tree over the whole ring put its branch points beside the banks and
+# spread the registers over 190 to 666 ps. The ring is cut into eight
+# regions, each strip and band in halves, and each region's sinks get a
+# root buffer at their centre. The builder then draws a tree below each
+# root alone, and the roots are fed from the trunk further down.
+proc hfe_top_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set array_x1 {}
+dict for {bank iterm} $bank_clocks {
+  set box [$bank getBBox]
+  if {$array_x1 eq {}} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] array_x1 array_y1 array_x2 array_y2
+  }
+  set array_x1 [expr {min($array_x1, [$box xMin])}]
+  set array_y1 [expr {min($array_y1, [$box yMin])}]
+  set array_x2 [expr {max($array_x2, [$box xMax])}]
+  set array_y2 [expr {max($array_y2, [$box yMax])}]
+}
+set array_cx [expr {($array_x1 + $array_x2) / 2}]
+set array_cy [expr {($array_y1 + $array_y2) / 2}]
+
+# The trunk buffer stands at the vertical channel's north mouth, under the
+# clock port.
+set halo      [expr {round([hfe_setting MACRO_HALO] * $dbu)}]
+set port_box  [[lindex [[$block findBTerm [hfe_setting CTS_PORT]] getBPins] 0] getBBox]
+set trunk_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_y   [expr {$array_y2 + $halo}]
+
+# The divider register, its inverter and the clock mux are moved beside
+# the trunk buffer, so that the divided clock starts from the trunk's own
+# latency. Where the placer left them, 170 um down the north band, the
+# configuration registers came 110 ps after the core registers.
+set source_x [expr {$trunk_x - round(4.0 * $dbu)}]
+set source_y [expr {$trunk_y + round(6.0 * $dbu)}]
+foreach inst [concat [list [$divider_clock getInst] $mux] $divider_inverters] {
+  $inst setLocation $source_x $source_y
+  $inst setPlacementStatus PLACED
+}
+
+proc hfe_top_region {x y} {
+  if {$x < $::array_x1 || $x > $::array_x2} {
+    set side [expr {$x < $::array_x1 ? "west" : "east"}]
+    return ${side}_[expr {$y < $::array_cy ? "south" : "north"}]
+  }
+  set side [expr {$y < $::array_cy ? "south" : "north"}]
+  return ${side}_[expr {$x < $::array_cx ? "west" : "east"}]
+}
+
+set region_sinks [dict create]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [hfe_top_centre [$iterm getInst]] x y
+    dict lappend region_sinks [hfe_top_region $x $y] $iterm
+  }
+}
+set region_roots [dict create]
+dict for {region sinks} $region_sinks {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [hfe_top_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set root [hfe_top_clock_buffer [hfe_setting CTS_ROOT_BUFFER] clk_region_$region $port_net \
+    [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  dict set region_roots $region $root
+  puts "HFE-CTS region $region: [llength $sinks] sinks on [$root getName]"
+}
+# The divided clock's registers get a root of their own at their centre,
+# fed from the clock mux by repeaters like the region roots.
+set cfg_net NULL
+foreach iterm [$mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set cfg_net [$iterm getNet]
+  }
+}
+set cfg_sinks {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$cfg_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend cfg_sinks $iterm
+    lassign [hfe_top_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+}
+set cfg_root [hfe_top_clock_buffer [hfe_setting CTS_ROOT_BUFFER] clk_region_cfg $cfg_net \
+  [expr {$sum_x / [llength $cfg_sinks]}] [expr {$sum_y / [llength $cfg_sinks]}]]
+foreach iterm $cfg_sinks {
+  $iterm disconnect
+  $iterm connect [[$cfg_root findITerm Y] getNet]
+}
+puts "HFE-CTS [llength $cfg_sinks] sinks of the divided clock on [$cfg_root getName]"
+detailed_placement -max_displacement [hfe_setting MAX_DISPLACEMENT]
+
+# The gated nets are left out of the list, so that each gate copy drives
+# its 20 registers or fewer itself. A tree below each copy put two more
+# buffer levels (45 ps at SS) between the copy and its registers.
+set tree_nets {}
+dict for {region root} $region_roots {
+  lappend tree_nets [[[$root findITerm Y] getNet] getName]
+}
+lappend tree_nets [[[$cfg_root findITerm Y] getNet] getName]
+puts "HFE-CTS trees on [llength $tree_nets] nets"
+
 repair_clock_inverters
 set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
 
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -buf_list [hfe_setting CTS_BUFFERS] \
   -root_buf [hfe_setting CTS_ROOT_BUFFER] \
   -sink_clustering_enable \
@@ -369,43 +513,19 @@ dict for {macro iterms} $macro_clocks {
 # ----------------------------------------------------------------------------
 # The port stands on the north edge over the vertical channel. The trunk
 # buffer stands at the channel's north mouth, between the upper banks'
-# clock pins, and feeds the register tree's root, one driver for each bank
-# and the divider branch. A spine of repeaters runs down the channel
-# through its islands to the south mouth, between the lower banks' pins.
-set array_x1 {}
-dict for {bank iterm} $bank_clocks {
-  set box [$bank getBBox]
-  if {$array_x1 eq {}} {
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] array_x1 array_y1 array_x2 array_y2
-  }
-  set array_x1 [expr {min($array_x1, [$box xMin])}]
-  set array_y1 [expr {min($array_y1, [$box yMin])}]
-  set array_x2 [expr {max($array_x2, [$box xMax])}]
-  set array_y2 [expr {max($array_y2, [$box yMax])}]
-}
-set halo      [expr {round([hfe_setting MACRO_HALO] * $dbu)}]
-set port_box  [[lindex [[$block findBTerm [hfe_setting CTS_PORT]] getBPins] 0] getBBox]
-set trunk_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set trunk_y   [expr {$array_y2 + $halo}]
-set roots {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend roots $iterm
-  }
-}
+# clock pins, and feeds the northern region roots, one driver for each
+# upper bank and the divider branch. A spine of repeaters runs down the
+# channel through its islands to the south mouth, between the lower banks'
+# pins, and feeds the southern region roots and the lower banks.
 set trunk [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_trunk $port_net $trunk_x $trunk_y]
 set trunk_net [[$trunk findITerm Y] getNet]
-set core_root [hfe_top_clock_buffer [hfe_setting CTS_ROOT_BUFFER] clk_core_root $trunk_net $trunk_x $trunk_y]
-foreach iterm $roots {
-  $iterm disconnect
-  $iterm connect [[$core_root findITerm Y] getNet]
-}
 
 # Spine repeaters stand FIRM in the middle of each island, north to south.
 set trunk_master [[ord::get_db] findMaster [hfe_setting CTS_TRUNK_BUFFER]]
 set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
 set spine_tap    $trunk
 set spine_index  0
+set spine_chain  {}
 foreach island [lsort -real -decreasing -index 1 [hfe_top_island_boxes $block]] {
   lassign $island x1 y1 x2 y2
   set x1 [expr {round($x1 * $dbu)}]
@@ -427,10 +547,44 @@ foreach island [lsort -real -decreasing -index 1 [hfe_top_island_boxes $block]] 
   puts [format "HFE-CTS spine repeater %s at %.1f, %.1f um" [$repeater getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set spine_tap $repeater
+  lappend spine_chain $repeater
 }
 set south_y [expr {$array_y1 - $halo - [$trunk_master getHeight]}]
 set spine_end [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_spine_south \
   [[$spine_tap findITerm Y] getNet] $trunk_x $south_y]
+
+dict for {region root} $region_roots {
+  set feed [expr {[string match *south* $region] ? $spine_end : $trunk}]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect [[$feed findITerm Y] getNet]
+}
+
+# The builder's long-wire repair buffered the port net out to the region
+# roots, and the mux's output out to its root. Those buffers drive nothing
+# once the roots are fed by their chains, and are removed.
+proc hfe_top_remove_dangling {net keep} {
+  set dangling {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && $inst ni $keep} {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          error "HFE-CTS [$inst getName] is still on [$net getName] below the builder's buffers"
+        }
+        lappend dangling $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  foreach inst $dangling {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "HFE-CTS [llength $dangling] buffers of the builder left on [$net getName] removed"
+}
+hfe_top_remove_dangling $port_net [list $trunk]
 
 # Bank drivers stand in the bands just outside each bank's pin edge, beside
 # its clock pin.
@@ -464,21 +618,66 @@ set mux_buffer [hfe_top_clock_buffer [hfe_setting CTS_DELAY_BUFFER] clk_divider_
 $mux_clock connect [[$mux_buffer findITerm Y] getNet]
 
 # Trunk repeaters. Unrepeated, a trunk net of 285 um read 389 ps of slew
-# on placement estimates and 694 ps on global routes. The loads of the
-# trunk buffer and of the spine's south end are taken nearest first; each
-# joins the nearest tap (either of the two or a repeater) within
-# CTS_TRUNK_REACH, or gets repeaters of the trunk's master from the
-# nearest tap toward it, along x first and then y, one every
-# CTS_TRUNK_REACH at most, which later loads may use as taps in turn. The
-# taps stand in the bands, so the x runs stay in rows.
-proc hfe_top_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# on placement estimates and 694 ps on global routes. Each load of the
+# trunk buffer and of the spine's south end joins the nearer of the two
+# within CTS_TRUNK_STUB, or gets a chain of its own: a repeater of the
+# trunk's master beside the tap, then one every CTS_TRUNK_REACH at most
+# toward the load, along x first and then y. The taps stand in the bands,
+# so the x runs stay in rows. Chains that branched off other loads' chains
+# stacked up to six repeaters before a region root (100 ps more than its
+# own chain), and eight branches of up to 80 um on the trunk buffer's own
+# net took the bank pins from 250 to 330 ps. The bank drivers keep their
+# direct branch, since a repeater at the spine's end took the lower banks'
+# pins past 295 ps.
 set reach   [expr {round([hfe_setting CTS_TRUNK_REACH] * $dbu)}]
-set taps    [list [concat [list $trunk] [hfe_top_centre $trunk]] \
-                  [concat [list $spine_end] [hfe_top_centre $spine_end]]]
+set stub    [expr {round([hfe_setting CTS_TRUNK_STUB] * $dbu)}]
 set repeats 0
+
+# Repeaters from a tap to a load along the L path, x first; returns their
+# count
+proc hfe_top_chain {tap_inst iterm branch} {
+  lassign [hfe_top_centre $tap_inst] tap_x tap_y
+  lassign [hfe_top_centre [$iterm getInst]] x y
+  set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set steps [expr {($distance + $::reach - 1) / $::reach - 1}]
+  set first 1
+  if {$branch && $distance > $::stub} {
+    set first 0
+  }
+  for {set step_index $first} {$step_index <= $steps} {incr step_index} {
+    # A point step_index * distance / (steps + 1) along the L path
+    set along [expr {$distance * $step_index / ($steps + 1)}]
+    set run_x [expr {abs($x - $tap_x)}]
+    if {$along <= $run_x} {
+      set point_x [expr {$tap_x + ($x >= $tap_x ? $along : -$along)}]
+      set point_y $tap_y
+    } else {
+      set point_x $x
+      set point_y [expr {$tap_y + ($y >= $tap_y ? $along - $run_x : $run_x - $along)}]
+    }
+    set tap_inst [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_trunk_repeat[incr ::repeats] \
+      [[$tap_inst findITerm Y] getNet] $point_x $point_y]
+  }
+  if {[$iterm getNet] ne [[$tap_inst findITerm Y] getNet]} {
+    $iterm disconnect
+    $iterm connect [[$tap_inst findITerm Y] getNet]
+  }
+  return [expr {$steps + 1 - $first}]
+}
+# The spine's length counts toward its south end, and a chain never turns
+# across the bank array: a load in the north band is fed from the trunk
+# buffer, one in the south band from the spine's end, and one in a strip
+# from whichever is nearer along the wire. A strip's southern half fed
+# through the spine came 100 ps later than through the north band.
+set spine_length 0
+set previous [hfe_top_centre $trunk]
+foreach repeater [concat $spine_chain [list $spine_end]] {
+  set centre [hfe_top_centre $repeater]
+  incr spine_length [expr {abs([lindex $centre 0] - [lindex $previous 0]) + abs([lindex $centre 1] - [lindex $previous 1])}]
+  set previous $centre
+}
+set taps    [list [concat [list $trunk] [hfe_top_centre $trunk] 0 north] \
+                  [concat [list $spine_end] [hfe_top_centre $spine_end] $spine_length south]]
 set trunk_loads {}
 foreach tap_inst [list $trunk $spine_end] {
   lassign [hfe_top_centre $tap_inst] tap_cx tap_cy
@@ -492,38 +691,27 @@ foreach tap_inst [list $trunk $spine_end] {
 foreach load [lsort -integer -index 0 [lsort -index 1 $trunk_loads]] {
   lassign $load - name iterm x y
   set nearest {}
+  set in_strip [expr {$x < $array_x1 || $x > $array_x2}]
+  set side [expr {$y > $array_cy ? "north" : "south"}]
   foreach tap $taps {
-    lassign $tap tap_inst tap_x tap_y
+    lassign $tap tap_inst tap_x tap_y offset tap_side
+    if {!$in_strip && $tap_side ne $side} {
+      continue
+    }
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$nearest eq {} || $distance < [lindex $nearest 1]} {
-      set nearest [list $tap_inst $distance $tap_x $tap_y]
+    if {$nearest eq {} || $offset + $distance < [lindex $nearest 4]} {
+      set nearest [list $tap_inst $distance $tap_x $tap_y [expr {$offset + $distance}]]
     }
   }
-  lassign $nearest tap_inst distance tap_x tap_y
-  set steps [expr {($distance + $reach - 1) / $reach - 1}]
-  for {set step_index 1} {$step_index <= $steps} {incr step_index} {
-    # A point step_index * distance / (steps + 1) along the L path
-    set along [expr {$distance * $step_index / ($steps + 1)}]
-    set run_x [expr {abs($x - $tap_x)}]
-    if {$along <= $run_x} {
-      set point_x [expr {$tap_x + ($x >= $tap_x ? $along : -$along)}]
-      set point_y $tap_y
-    } else {
-      set point_x $x
-      set point_y [expr {$tap_y + ($y >= $tap_y ? $along - $run_x : $run_x - $along)}]
-    }
-    set repeater [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_trunk_repeat[incr repeats] \
-      [[$tap_inst findITerm Y] getNet] $point_x $point_y]
-    lappend taps [list $repeater $point_x $point_y]
-    set tap_inst $repeater
-  }
-  if {[$iterm getNet] ne [[$tap_inst findITerm Y] getNet]} {
-    $iterm disconnect
-    $iterm connect [[$tap_inst findITerm Y] getNet]
-  }
-  puts [format "HFE-CTS trunk load %s %.1f um from its tap, %d repeaters, fed by %s" \
-    $name [expr {double($distance) / $dbu}] $steps [$tap_inst getName]]
+  lassign $nearest tap_inst distance
+  set steps [hfe_top_chain $tap_inst $iterm [expr {[$iterm getInst] ni [dict values $bank_drivers]}]]
+  puts [format "HFE-CTS trunk load %s %.1f um from its tap, %d repeaters" $name [expr {double($distance) / $dbu}] $steps]
 }
+
+[$cfg_root findITerm A] disconnect
+hfe_top_remove_dangling $cfg_net {}
+set steps [hfe_top_chain $mux [$cfg_root findITerm A] 1]
+puts "HFE-CTS [$cfg_root getName] fed from [$mux getName] through $steps repeaters"
 puts "HFE-CTS $repeats trunk repeaters of at most [hfe_setting CTS_TRUNK_REACH] um"
 
 # ----------------------------------------------------------------------------
@@ -540,13 +728,18 @@ sta::worst_slack_cmd max
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-# Bank pins are brought to the latest of them. The register tree then
-# follows the banks' registers: the latest latency in the bank's Liberty,
-# less half the spread expected inside a bank. The divided clock's
+# Bank pins are brought to the latest of them. Inside each region tree, and
+# in the divided clock's tree, the free registers are delayed to the mean
+# of the registers behind the gate copies, and each early copy gets delay
+# buffers of its own. Every region root is then delayed to the banks'
+# registers: the latest latency in the bank's Liberty, less half the spread
+# expected inside a bank. Where a region cannot come that early, the bank
+# pins are delayed instead, up to CTS_BANK_PIN_LIMIT. The divided clock's
 # registers follow the core registers, and the mux's shift input follows
 # the divider's output, so that the configuration registers keep their
-# place in both modes. Each branch gets a chain of delay buffers, sized
-# from the nominal step, timed at the slow corner and corrected once.
+# place in both modes. Each delay is a chain of delay buffers, sized from
+# the nominal step, timed at the slow corner and corrected once, all
+# branches of a step together.
 set delay_master [hfe_setting CTS_DELAY_BUFFER]
 set step         [hfe_setting CTS_DELAY_STEP]
 set delays       0
@@ -601,6 +794,148 @@ proc hfe_top_remove_delay {buffer} {
   odb::dbNet_destroy $output
 }
 
+# Items are {front measure target}. Returns {count arrival} for each.
+# Chains are corrected up to three times, because each branch's buffers
+# also move the others' loads and slews.
+proc hfe_top_delay_branches {items} {
+  set limit  [hfe_setting CTS_MAX_DELAYS]
+  set chains {}
+  set befores [lmap item $items {uplevel #0 [lindex $item 1]}]
+  foreach item $items before $befores {
+    lassign $item front measure target
+    if {$before >= $target - $::step / 2.0} {
+      lappend chains {}
+    } else {
+      lappend chains [hfe_top_add_delays $front [expr {min($limit, max(1, round(($target - $before) / $::step)))}]]
+    }
+  }
+  if {[llength [concat {*}$chains]] == 0} {
+    return [lmap before $befores {list 0 $before}]
+  }
+  hfe_top_refresh
+
+  # A buffer's measured step is kept, so that a branch does not swing
+  # between one buffer too many and one too few.
+  set eaches [lmap item $items {expr {$::step}}]
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    set corrected {}
+    set measured {}
+    set afters [lmap item $items {uplevel #0 [lindex $item 1]}]
+    foreach item $items chain $chains before $befores each $eaches after $afters {
+      lassign $item front measure target
+      if {[llength $chain] > 0 && $after - $before > [llength $chain]} {
+        set each [expr {($after - $before) / [llength $chain]}]
+      }
+      lappend measured $each
+      set more [expr {round(($target - $after) / $each)}]
+      set more [expr {min($limit - [llength $chain], max($more, -[llength $chain]))}]
+      if {$more > 0} {
+        set front_inst [expr {[llength $chain] > 0 ? [lindex $chain end] : $front}]
+        lappend chain {*}[hfe_top_add_delays $front_inst $more]
+        set changed 1
+      }
+      for {} {$more < 0} {incr more} {
+        hfe_top_remove_delay [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+        set changed 1
+      }
+      lappend corrected $chain
+    }
+    set chains $corrected
+    set eaches $measured
+    if {!$changed} {
+      break
+    }
+    hfe_top_refresh
+  }
+
+  set results {}
+  foreach item $items chain $chains {
+    lassign $item front measure target
+    set after [uplevel #0 $measure]
+    if {abs($after - $target) > $::step} {
+      puts [format "HFE-CTS WARNING %d delay buffers leave the branch at %s %.1f ps from %.1f ps" \
+        [llength $chain] [$front getName] [expr {$after - $target}] $target]
+    }
+    lappend results [list [llength $chain] $after]
+  }
+  return $results
+}
+
+# Register clock pins below a net, through buffers, and through gates when
+# asked; macros and blocks aside
+proc hfe_top_tree_pins {net through_gates} {
+  set pins {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        if {$through_gates} {
+          set output [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {![[$inst getMaster] isBlock] && $master ni $::skip_masters} {
+        lappend pins $iterm
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $pins
+}
+
+# Gates below a net, through buffers alone
+proc hfe_top_tree_gates {net} {
+  set gates {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      }
+    }
+  }
+  return $gates
+}
+
+proc hfe_top_pins_mean {pins} {
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  return [hfe_top_mean_arrival $pins]
+}
+
+proc hfe_top_free_mean {net} {
+  return [hfe_top_pins_mean [hfe_top_tree_pins $net 0]]
+}
+
+proc hfe_top_tree_mean {net} {
+  return [hfe_top_pins_mean [hfe_top_tree_pins $net 1]]
+}
+
+proc hfe_top_copy_mean {copy} {
+  return [hfe_top_pins_mean [hfe_top_tree_pins [[$copy findITerm GCLK] getNet] 1]]
+}
+
 proc hfe_top_delay_branch {front measure target} {
   set before [uplevel #0 $measure]
   if {$before >= $target - $::step / 2.0} {
@@ -630,190 +965,192 @@ proc hfe_top_delay_branch {front measure target} {
   return [list [llength $chain] $after]
 }
 
+# Bank pins
 set latest 0.0
 dict for {bank iterm} $bank_clocks {
   set latest [expr {max($latest, [hfe_top_arrival $iterm])}]
 }
+set items {}
 dict for {bank iterm} $bank_clocks {
-  lassign [hfe_top_delay_branch [dict get $bank_drivers $bank] [list hfe_top_arrival $iterm] $latest] count arrival
-  puts [format "HFE-CTS %s clock pin %.1f ps behind %d delay buffers" [$bank getName] $arrival $count]
+  lappend items [list [dict get $bank_drivers $bank] [list hfe_top_arrival $iterm] $latest]
+}
+foreach bank [dict keys $bank_clocks] result [hfe_top_delay_branches $items] {
+  puts [format "HFE-CTS %s clock pin %.1f ps behind %d delay buffers" [$bank getName] [lindex $result 1] [lindex $result 0]]
 }
 
-# Registers behind each gate copy follow the free registers.
-# Clock pins of the registers behind gate copies, through the builder's
-# buffers below them
-proc hfe_top_gated_pins {copies} {
-  set pins {}
-  set nets [lmap copy $copies {[$copy findITerm GCLK] getNet}]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    if {[lindex $nets $index] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        lappend pins $iterm
-      }
-    }
-  }
-  return $pins
+# Trees: each region's root net, and the divided clock's root net
+set trees [dict create]
+dict for {region root} $region_roots {
+  dict set trees $region [[$root findITerm Y] getNet]
 }
+dict set trees [hfe_setting CTS_DIVIDED_CLOCK] [[$cfg_root findITerm Y] getNet]
 
-set gated {}
-set copy_clock [dict create]
-dict for {name feeds} $gate_feeds {
-  foreach copy [lindex $feeds 1] {
-    set pins [hfe_top_gated_pins [list $copy]]
-    if {[llength $pins] == 0} {
-      puts "HFE-CTS [$copy getName] drives no register and is left out of the balance"
-      continue
-    }
-    foreach iterm $pins {
-      dict set gated [[$iterm getInst] getName] 1
-    }
-    set clocks [lmap clock [get_property [sta::find_pin [hfe_top_pin_name [lindex $pins 0]]] clocks] {get_name $clock}]
-    dict set copy_clock $copy [lindex $clocks 0]
+# Free registers to the copies' mean
+set items {}
+set names {}
+dict for {tree net} $trees {
+  set gated {}
+  foreach gate [hfe_top_tree_gates $net] {
+    lappend gated {*}[hfe_top_tree_pins [[$gate findITerm GCLK] getNet] 1]
   }
-}
-# Mean rising arrival over a clock's free registers, at the slow corner
-proc hfe_top_free_mean {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [$pin instance]
-    if {[[$cell cell] name] in $::skip_masters || [dict exists $::gated [[sta::sta_to_db_inst $cell] getName]]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$total / max($count, 1)}]
-}
-
-proc hfe_top_free_means {} {
-  set means [dict create]
-  foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
-    dict set means $clock [hfe_top_free_mean $clock]
-  }
-  return $means
-}
-set free_means [hfe_top_free_means]
-
-proc hfe_top_copy_offset {copy} {
-  set free_mean [dict get $::free_means [dict get $::copy_clock $copy]]
-  return [expr {[hfe_top_mean_arrival [hfe_top_gated_pins [list $copy]]] - $free_mean}]
-}
-
-# A late group moves its root buffer one level up the builder's tree at a
-# time, at most three, never onto the mux output or the trunk. Copies are
-# not moved one by one, because up to 80 of them then landed on one leaf
-# net and their registers were clocked 400 ps late.
-for {set round 0} {$round < 3} {incr round} {
-  set moved 0
-  dict for {name feeds} $gate_feeds {
-    lassign $feeds driver copies
-    if {$driver eq {}} {
-      continue
-    }
-    set timed {}
-    foreach copy $copies {
-      if {[dict exists $::copy_clock $copy]} {
-        lappend timed $copy
-      }
-    }
-    set copies $timed
-    if {[llength $copies] == 0} {
-      continue
-    }
-    set offsets [lmap copy $copies {hfe_top_copy_offset $copy}]
-    if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] < $step} {
-      continue
-    }
-    set above [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
-      continue
-    }
-    set top_driver [[[[$above getInst] findITerm A] getNet] getFirstOutput]
-    if {$top_driver eq "NULL" || ![string match BUF* [[[$top_driver getInst] getMaster] getName]]
-        || [$above getInst] eq $core_root} {
-      continue
-    }
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect [[[$above getInst] findITerm A] getNet]
-    incr moved
-  }
-  if {$moved == 0} {
-    break
-  }
-  hfe_top_refresh
-  puts "HFE-CTS $moved late gate groups moved one level up"
-}
-
-# The registers behind the copies come later than the free registers, by
-# the copy's delay and the depth of the copies' own tree. The free
-# registers' tree, whose root net the builder names CLOCK_regs, is delayed
-# to the copies' mean first, and early copies are then delayed one by one.
-foreach clock [list clk [hfe_setting CTS_DIVIDED_CLOCK]] {
-  set regs_net [$block findNet ${clock}_regs]
-  if {$regs_net eq "NULL" || [$regs_net getFirstOutput] eq "NULL"} {
-    puts "HFE-CTS WARNING no register tree root ${clock}_regs"
+  set regs_net [$block findNet [$net getName]_regs]
+  if {[llength $gated] == 0 || $regs_net eq "NULL" || [$regs_net getFirstOutput] eq "NULL"} {
     continue
   }
-  set pins {}
-  dict for {copy copy_clock_name} $copy_clock {
-    if {$copy_clock_name eq $clock} {
-      lappend pins {*}[hfe_top_gated_pins [list $copy]]
-    }
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  set gated_mean [hfe_top_mean_arrival $pins]
-  lassign [hfe_top_delay_branch [[$regs_net getFirstOutput] getInst] [list hfe_top_free_mean $clock] $gated_mean] count free_mean
-  puts [format "HFE-CTS free registers on %s %.1f ps behind %d delay buffers, registers behind its copies %.1f ps" \
-    $clock $free_mean $count $gated_mean]
+  lappend items [list [[$regs_net getFirstOutput] getInst] [list hfe_top_free_mean $net] [hfe_top_mean_arrival $gated]]
+  lappend names $tree
 }
-set free_means [hfe_top_free_means]
+foreach tree $names item $items result [hfe_top_delay_branches $items] {
+  puts [format "HFE-CTS %s: free registers %.1f ps behind %d delay buffers, registers behind its copies %.1f ps" \
+    $tree [lindex $result 1] [lindex $result 0] [lindex $item 2]]
+}
 
 # Each copy then gets delay buffers of its own, because a group's mean hid
 # copies 260 ps apart. They are counted from the nominal step and
 # corrected once from the timed result.
+set copy_tree [dict create]
+dict for {tree net} $trees {
+  foreach gate [hfe_top_tree_gates $net] {
+    if {[llength [hfe_top_tree_pins [[$gate findITerm GCLK] getNet] 1]] > 0} {
+      dict set copy_tree $gate $net
+    } else {
+      puts "HFE-CTS [$gate getName] drives no register and is left out of the balance"
+    }
+  }
+}
 set added 0
 foreach pass {first correction} {
-  dict for {copy clock} $copy_clock {
-    set count [expr {max(0, round(-[hfe_top_copy_offset $copy] / $step))}]
+  set free_means [dict create]
+  dict for {tree net} $trees {
+    dict set free_means $net [hfe_top_free_mean $net]
+  }
+  dict for {copy net} $copy_tree {
+    set free_mean [dict get $free_means $net]
+    if {$free_mean == 0.0} {
+      continue
+    }
+    set count [expr {max(0, round(([hfe_top_copy_mean $copy] - $free_mean) / -$step))}]
     set count [expr {min($count, [hfe_setting CTS_MAX_DELAYS])}]
     incr added [llength [hfe_top_add_delays $copy $count]]
   }
   hfe_top_refresh
 }
+puts "HFE-CTS $added delay buffers ahead of gate copies"
 
-dict for {clock free_mean} $free_means {
+# Leaves to their tree's mean
+# Registers on one leaf buffer that come more than half a step before the
+# tree's mean get delay buffers in front of their leaf, counted from the
+# nominal step. A leaf that also drives buffers or gates is left alone.
+proc hfe_top_tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend nets $output
+      set cells 0
+      set registers 0
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_master [[$load getInst] getMaster]
+        if {[regexp {^(BUF|ICG)} [$load_master getName]]} {
+          incr cells
+        } elseif {![$load_master isBlock] && [$load_master getName] ni $::skip_masters} {
+          incr registers
+        }
+      }
+      if {$cells == 0 && $registers > 0} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+set added 0
+dict for {tree net} $trees {
+  set mean [hfe_top_tree_mean $net]
+  foreach leaf [hfe_top_tree_leaves $net] {
+    set output [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]
+    set pins [hfe_top_tree_pins [[$leaf findITerm $output] getNet] 0]
+    set count [expr {min([hfe_setting CTS_MAX_DELAYS], round(($mean - [hfe_top_mean_arrival $pins]) / $step))}]
+    if {$count > 0} {
+      incr added [llength [hfe_top_add_delays $leaf $count]]
+    }
+  }
+}
+hfe_top_refresh
+puts "HFE-CTS $added delay buffers ahead of early leaves"
+
+# Regions to the banks' registers
+set bank_latency [hfe_top_block_latency]
+proc hfe_top_bank_target {} {
+  return [expr {[hfe_top_mean_arrival [dict values $::bank_clocks]] + $::bank_latency - [hfe_setting CTS_BANK_OFFSET]}]
+}
+set target [hfe_top_bank_target]
+set latest_region 0.0
+dict for {region root} $region_roots {
+  set latest_region [expr {max($latest_region, [hfe_top_tree_mean [dict get $trees $region]])}]
+}
+if {$latest_region > $target + $step / 2.0} {
+  set latest_pin 0.0
+  dict for {bank iterm} $bank_clocks {
+    set latest_pin [expr {max($latest_pin, [hfe_top_arrival $iterm])}]
+  }
+  set pin_target [expr {min([hfe_setting CTS_BANK_PIN_LIMIT], $latest_pin + $latest_region - $target)}]
+  set items {}
+  dict for {bank iterm} $bank_clocks {
+    lappend items [list [dict get $bank_drivers $bank] [list hfe_top_arrival $iterm] $pin_target]
+  }
+  hfe_top_delay_branches $items
+  puts [format "HFE-CTS latest region %.1f ps after the banks' registers at %.1f ps: bank pins delayed toward %.1f ps" \
+    $latest_region $target $pin_target]
+  set target [hfe_top_bank_target]
+}
+set items {}
+dict for {region root} $region_roots {
+  lappend items [list $root [list hfe_top_tree_mean [dict get $trees $region]] $target]
+}
+foreach region [dict keys $region_roots] result [hfe_top_delay_branches $items] {
+  set arrivals [lsort -real [lmap pin [hfe_top_tree_pins [dict get $trees $region] 1] {hfe_top_arrival $pin}]]
+  set count [llength $arrivals]
+  puts [format "HFE-CTS region %-10s %.1f ps behind %d delay buffers, %.1f / %.1f / %.1f / %.1f ps (min, 5%%, 95%%, max) over %d registers (target %.1f ps)" \
+    $region [lindex $result 1] [lindex $result 0] [lindex $arrivals 0] [lindex $arrivals [expr {$count / 20}]] \
+    [lindex $arrivals [expr {$count * 19 / 20}]] [lindex $arrivals end] $count $target]
+}
+dict for {tree net} $trees {
+  set free_mean [hfe_top_free_mean $net]
   set offsets {}
-  dict for {copy copy_clock_name} $copy_clock {
-    if {$copy_clock_name eq $clock} {
-      lappend offsets [list [hfe_top_copy_offset $copy] [$copy getName]]
+  foreach gate [hfe_top_tree_gates $net] {
+    if {[dict exists $copy_tree $gate]} {
+      lappend offsets [list [expr {[hfe_top_copy_mean $gate] - $free_mean}] [$gate getName]]
     }
   }
   set offsets [lsort -real -index 0 $offsets]
-  puts [format "HFE-CTS free registers on %s %.1f ps, its %d gate copies %+.1f to %+.1f ps from them (latest %s)" \
-    $clock $free_mean [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets end 1]]
+  if {[llength $offsets] > 0} {
+    puts [format "HFE-CTS %s: free registers %.1f ps, %d copies %+.1f to %+.1f ps from them (latest %s)" \
+      $tree $free_mean [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets end 1]]
+  }
 }
-puts "HFE-CTS $added delay buffers ahead of gate copies"
-
-set bank_latency [hfe_top_block_latency]
-set target [expr {[hfe_top_mean_arrival [dict values $bank_clocks]] + $bank_latency - [hfe_setting CTS_BANK_OFFSET]}]
-lassign [hfe_top_delay_branch $core_root {hfe_top_register_mean clk} $target] count core_mean
-puts [format "HFE-CTS registers on clk %.1f ps behind %d delay buffers (target %.1f ps: bank pins plus %.1f less %s)" \
-  $core_mean $count $target $bank_latency [hfe_setting CTS_BANK_OFFSET]]
+set core_mean [hfe_top_register_mean clk]
+puts [format "HFE-CTS registers on clk %.1f ps (target %.1f ps: bank pins plus %.1f less %s)" \
+  $core_mean $target $bank_latency [hfe_setting CTS_BANK_OFFSET]]
 
 set divided_clock [hfe_setting CTS_DIVIDED_CLOCK]
 lassign [hfe_top_delay_branch $divider_buffer [list hfe_top_register_mean $divided_clock] $core_mean] count divided_mean

@@ -7,6 +7,9 @@
 # Registers under one copy of a clock gate, split by location before the
 # tree is built
 TOP_CTS_GATE_GROUP          = 20
+# Longest half perimeter of one copy's registers, in um; each copy drives
+# its registers without a tree of its own
+TOP_CTS_GATE_SPAN           = 25
 
 # Hold repair at the fast corner leaves alone every net on a path with
 # less setup slack at SS than this, and may add this share of the cells
@@ -22,3 +25,6 @@ TOP_DETAIL_ROUTE_END_ITER ?= 1
 # Longest reach of one trunk net, in um, between the trunk buffer, its
 # repeaters and the bank, divider and register tree drivers
 TOP_CTS_TRUNK_REACH ?= 80
+# Longest branch on a trunk tap's own net; a longer one starts with a
+# repeater beside the tap
+TOP_CTS_TRUNK_STUB ?= 10

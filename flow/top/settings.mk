@@ -61,7 +61,7 @@ TOP_SCAN_SECTORS     = 136
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-TOP_PLACE_DENSITY    = 0.60
+TOP_PLACE_DENSITY    = 0.45
 # Soft placement blockage over each band's first rows along the banks' pin
 # edges, where the banks' nets turn into the band
 TOP_BAND_ROUTING_STRIP = 4.0
@@ -97,10 +97,17 @@ TOP_CTS_DELAY_BUFFER   = BUFx4_ASAP7_75t_L
 TOP_CTS_GATE_CELL      = ICGx4_ASAP7_75t_L
 TOP_CTS_MUX_CELL       = AO22x2_ASAP7_75t_L
 TOP_CTS_INVERTER_CELL  = INVx4_ASAP7_75t_L
+TOP_CTS_DIVIDER_CELL   = SDFHx4_ASAP7_75t_L
+TOP_CTS_DIVIDER_STATE_BUFFER = BUFx2_ASAP7_75t_L
 TOP_CTS_DELAY_STEP     = 20
 TOP_CTS_MAX_DELAYS     = 16
 # Half the spread of a bank's own tree, taken off its latest latency
 TOP_CTS_BANK_OFFSET    = 20
+# Latest that a bank pin is delayed to when a region tree comes later than
+# the banks' registers. One delay buffer moves a bank pin by up to 40 ps,
+# and a target of 285 ps left one pin at 297.3 ps, over the specification's
+# 295 ps.
+TOP_CTS_BANK_PIN_LIMIT = 270
 TOP_BANK_MASTER        = hfe_bank
 TOP_BANK_CLOCK_PIN     = clk
 TOP_MACRO_CLOCK_PINS   = rclk wclk
