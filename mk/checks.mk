@@ -211,7 +211,7 @@ define clock_tree
 	mkdir -p $(CHECKS_BUILD)/clock_tree
 	cd $(CHECKS_BUILD)/clock_tree && HFE_THREADS=$(CHECKS_THREADS) HFE_CLOCK_MODE=$(1) HFE_CLOCK_MACROS=$(HFE_MACRO) $(3) \
 	    $(or $(4),$(OPENROAD)) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(HFE_ROOT)/scripts/clock_tree.tcl \
-	    > $(2) 2>&1; status=$$?; grep -E "^(clock_tree|clock port|Sinks|clk|  macros|cfg_clk|blocks|ok|FAIL)" $(2); exit $$status
+	    > $(2) 2>&1; status=$$?; grep -E "^(clock_tree|clock port|Sinks|clk|  sources|  macros|cfg_clk|blocks|ok|FAIL)" $(2); exit $$status
 endef
 
 # A routed database is timed on the flow's own extraction of it, and an

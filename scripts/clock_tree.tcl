@@ -112,7 +112,21 @@ foreach master $block_masters {
   }
 }
 
-set groups {core {} divided {} block {} macro {}}
+# A register whose output makes a generated clock (the divider) is that
+# clock's source. It is held to the core-clock insertion limit but left out
+# of the core-clock skew, since the divided clock's latency runs through it.
+set sources [dict create]
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      foreach pin [get_fanin -to $source -flat -startpoints_only -trace_arcs all] {
+        dict set sources [get_full_name $pin] 1
+      }
+    }
+  }
+}
+
+set groups {core {} source {} divided {} block {} macro {}}
 set figures [dict create]
 set unclocked {}
 dict for {name pin} $sinks {
@@ -123,6 +137,8 @@ dict for {name pin} $sinks {
     lappend unclocked $name
   } elseif {$master in $blocks} {
     dict lappend groups block [list $arrival $name]
+  } elseif {"clk" in $clocks && [dict exists $sources $name]} {
+    dict lappend groups source [list $arrival $name]
   } elseif {"clk" in $clocks} {
     dict lappend groups core [list $arrival $name]
     if {[dict exists $macro_pins $name]} {
@@ -146,7 +162,7 @@ foreach pin [get_pins -quiet -of_objects [get_nets -quiet clk] -filter "directio
   }
 }
 puts [format "%-9s %7s %9s %9s %9s  %s" Sinks Count "Min ps" "Max ps" "Skew ps" "Latest"]
-set names {core "clk" macro "  macros" divided "cfg_clk" block "blocks"}
+set names {core "clk" source "  sources" macro "  macros" divided "cfg_clk" block "blocks"}
 dict for {group items} $groups {
   if {[llength $items] == 0} {
     continue
@@ -166,8 +182,8 @@ if {![dict exists $figures core]} {
   fail "no sink of clk found"
 }
 
-foreach {key group label} {sink core "core-clock insertion" divided divided "insertion through the divider" block block "insertion to the block clock pins"} {
-  if {![dict exists $limits $key]} {
+foreach {key group label} {sink core "core-clock insertion" sink source "insertion to the divided clock's source" divided divided "insertion through the divider" block block "insertion to the block clock pins"} {
+  if {![dict exists $limits $key] || ($group eq "source" && [dict size $sources] == 0)} {
     continue
   }
   if {![dict exists $figures $group]} {
