@@ -593,8 +593,9 @@ South band        request copies and result capture of        none
 East strip        lane merge, reorder control, 4 reorder      ``m_axis_`` over the whole
                   macros along the east edge with pins        east edge
                   facing west, output stage
-Bank array        ``u_bank0`` (NW, R0), ``u_bank1`` (NE, R0), each bank's pins on its outer
-                  ``u_bank2`` (SW, MX), ``u_bank3`` (SE, MX)  edge, against its band
+Bank array        ``u_bank0`` (NW, R0), ``u_bank1``           each bank's pins on its outer
+                  (NE, R0), ``u_bank2`` (SW, MX),             edge, against its band
+                  ``u_bank3`` (SE, MX)
 ================  ==========================================  ==============================
 
 No top net is meant to cross a bank, and no bank pin is reached through a
@@ -676,9 +677,12 @@ shorter than through the spine. Clock gates are copied so that each copy
 drives at most 20 registers within a half perimeter of 25 um
 (``TOP_CTS_GATE_GROUP``, ``TOP_CTS_GATE_SPAN``), and each copy drives its
 registers without a tree of its own. The divider register (the strongest
-scan flop), its inverter and the clock mux stand beside the trunk buffer,
-and the divided clock's registers have a root of their own, fed from the mux
-by a chain of repeaters.
+scan flop, with its feedback logic behind a buffer of its own), its inverter
+and the clock mux stand beside the trunk buffer, and the divided clock's
+registers have a root of their own at their centre, fed from the mux by a
+chain of repeaters. With the divider where the placer left it, 170 um down
+the north band, the divided clock's registers came 80 ps after the core
+registers, against 40 ps beside the trunk.
 
 Delay buffers then balance the trees at the slow corner. The bank pins are
 brought to the latest of them. Inside each tree, the free registers are
@@ -686,7 +690,7 @@ brought to the mean of the gated registers, each early gate copy and each
 early leaf buffer gets delay buffers of its own, and each root is then
 delayed to the banks' registers: the bank's latest latency in its Liberty,
 less 20 ps. Where a tree cannot come that early, the bank pins are delayed
-instead, up to 270 ps (``TOP_CTS_BANK_PIN_LIMIT``). The divided clock's
+instead, up to 255 ps (``TOP_CTS_BANK_PIN_LIMIT``). The divided clock's
 registers follow the core registers.
 
 The bank's clock pin and the east column's orientation are kept. The clock
@@ -809,9 +813,11 @@ run is made outside the signoff bench.
 
 Full scan with clock gating. There are eight top chains (``scan_in[7:0]``,
 ``scan_out[7:0]``). Each bank has eight chains on its own scan ports, declared
-in its RTL, and top chain ``k`` runs through the top's segment ``k`` and then
-bank chain ``k`` of ``u_bank0`` to ``u_bank3``. No chain ends on a
-synchronizer's first stage.
+in its RTL. The top's flops are stitched in sectors around the ring, and the
+two top chains that pass a bank take its eight chains, four each: chains 0
+and 1 take ``u_bank0``'s, 2 and 3 ``u_bank1``'s, 4 and 5 ``u_bank3``'s and 6
+and 7 ``u_bank2``'s. Each bank chain joins where the ring comes nearest its
+scan pins. No chain ends on a synchronizer's first stage.
 
 The TAP (``tck``, ``tms``, ``tdi``, ``tdo``) is sampled on ``clk`` through
 two-stage synchronizers. TCK must stay at or below 1/16 of the core clock, with

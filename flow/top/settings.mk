@@ -105,9 +105,10 @@ TOP_CTS_MAX_DELAYS     = 16
 TOP_CTS_BANK_OFFSET    = 20
 # Latest that a bank pin is delayed to when a region tree comes later than
 # the banks' registers. One delay buffer moves a bank pin by up to 40 ps,
-# and a target of 285 ps left one pin at 297.3 ps, over the specification's
-# 295 ps.
-TOP_CTS_BANK_PIN_LIMIT = 270
+# and global routes read the pins 12 to 15 ps later than placement: a
+# target of 285 ps left the pins at 288.3 to 312.0 ps on global routes,
+# over the specification's 295 ps.
+TOP_CTS_BANK_PIN_LIMIT = 255
 TOP_BANK_MASTER        = hfe_bank
 TOP_BANK_CLOCK_PIN     = clk
 TOP_MACRO_CLOCK_PINS   = rclk wclk
