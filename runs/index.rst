@@ -94,6 +94,9 @@ top, ring 4 (captures)      DR iteration 0  --        --          --         -- 
 top, ring 5 (bank resets)   placement       -70.1     -15,047.5   +11.4      --        --      15.0% of rows   top_routing.rst
 top, ring 5, closed bank    clock tree      -242.1    -125,207.0  -61.6      --        --      --              top_routing.rst
 top, ring 5, closed bank    global route    -135.8    -61,132.7   --         0         --      22 slews        top_routing.rst
+top, ring 6 (density 0.45)  placement       -15.1     -34.6       --         --        --      --              top_routing.rst
+top, ring 6, region trees   clock tree      -39.8     -1,807.8    --         --        --      --              top_routing.rst
+top, ring 6, region trees   global route    -40.7     -2,151.9    -74.6      0         --      42 slews        top_routing.rst
 bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
 bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
 bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst

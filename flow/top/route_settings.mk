@@ -26,5 +26,6 @@ TOP_DETAIL_ROUTE_END_ITER ?= 1
 # repeaters and the bank, divider and register tree drivers
 TOP_CTS_TRUNK_REACH ?= 80
 # Longest branch on a trunk tap's own net; a longer one starts with a
-# repeater beside the tap
-TOP_CTS_TRUNK_STUB ?= 10
+# repeater beside the tap. The divider beside the trunk buffer lands about
+# 10 um from it.
+TOP_CTS_TRUNK_STUB ?= 20

@@ -10,8 +10,8 @@ clock, and all 24 SRAM macros have memory BIST behind a TAP.
 
 ![hfe_top placed](runs/hfe_top_placed.png)
 
-The placed top of the ring floorplan (ring 5, runs/top_routing.rst section
-15): the bank array with its channels and the two trunk islands, the west
+The placed top of the ring floorplan (ring 6, runs/top_routing.rst section
+16): the bank array with its channels and the two trunk islands, the west
 strip with the front end and the dispatcher, the north and south bands with
 each bank's request copies and captures beside its pins, and the east strip
 with the lane merge and the four reorder macros. The routed top of the first
@@ -25,20 +25,23 @@ records. CI runs signoff's coverage check (90% of lines and branches; 100%
 at both levels in the last CI run).
 
 The top now has a ring floorplan (specification, section 7.1; runs/
-top_routing.rst section 15): the bank array stays compact with 12 um
-channels, the upper banks face a north band and the lower banks (MX) a
-south band, and a west and an east strip join the bands; the die is
+top_routing.rst sections 15 and 16): the bank array stays compact with
+12 um channels, the upper banks face a north band and the lower banks (MX)
+a south band, and a west and an east strip join the bands; the die is
 405.000 x 270.000 um. The clock trunk runs down the vertical channel
-through two row islands. On the ring, the chains place at -63.8 to -70.1 ps
-of setup at SS and route globally with no overflow after 3 or 4 extra
-iterations (15 to 20% of the routing resources used), and the bank clock
-pins read 247 to 268 ps. The register tree that the stock builder draws over
-the whole ring is the open cause: its registers spread over 190 to 666 ps,
-and on global routes the worst path loses 151 ps to skew. The first detailed-route
-iteration on the ring left 23,329 violations against 36,985 on the first
-floorplan, 60% of them in the east strip, which is to be widened. The
-ring has not been routed to the end or through `signoff`; the figures below
-from the clean run are those of the first floorplan.
+through two row islands, and the top's registers are clocked by eight
+regional trees, one for each half of every band and strip, each fed by a
+repeater chain of its own (specification, section 7.2). On ring 6 (placement
+density 0.45, the regional trees) setup reads -15.1 ps at SS after
+placement, -39.8 ps after the clock stage and -40.7 ps on global routes
+(TNS -2.15 ns, no overflow after 4 extra iterations), against -70.2,
+-242.1 and -135.8 ps on ring 5; the registers lie at 506.6 to 550.5 ps
+(5% to 95%) on global routes. Open on ring 6: the bank clock pins read up
+to 312.0 ps on global routes (the clock stage now holds them to 255 ps),
+the merged bank reset reaches `u_bank2` across the array (-40.7 ps), the
+lane merge's gate enables (-33.3 ps), and hold at FF (-74.6 ps). The
+ring has not been routed to the end or through `signoff`; the figures
+below from the clean run are those of the first floorplan.
 
 Both levels are placed at the specification's clock. The bank is routed
 from the committed flow with its new power grid (M2 rails beside the M1
