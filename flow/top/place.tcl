@@ -78,36 +78,6 @@ hfe_top_seed_rows $block $control $control_x1 $control_x2 [expr {($control_y / $
 puts "HFE-SEED [llength $control] dispatcher control registers by the row channel's west mouth"
 lappend seeded {*}$control
 
-# Registers that drive inputs of several banks (the merged bank resets, the
-# register bridge's bus, the ticks) stand below them, from where each bank's
-# pins are reached along a strip and a band. Placed in the north band, the
-# merged reset reached u_bank2 across the array on M7, where no repeater can
-# stand (-40.7 ps on ring 6's global routes).
-set shared {}
-foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
-        || [regexp {^(clk|scan_|req_valid)} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set source [hfe_top_source_of [$iterm getNet]]
-    if {[lindex $source 0] ne "flop"} {
-      continue
-    }
-    set inst [lindex $source 1]
-    if {$inst in $seeded || $inst in $shared} {
-      continue
-    }
-    if {[llength [lsearch -all -inline -not -exact [hfe_top_banks_reached $inst] {}]] > 1} {
-      lappend shared $inst
-    }
-  }
-}
-set shared [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $shared]
-hfe_top_seed_rows $block $shared $control_x1 $control_x2 [expr {($control_y / $row_height - 1) * $row_height}] -1
-puts "HFE-SEED [llength $shared] registers that drive several banks below them"
-lappend seeded {*}$shared
-
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
