@@ -17,10 +17,11 @@ TOP_HOLD_SETUP_GUARD        = 30
 TOP_HOLD_MAX_BUFFER_PERCENT = 40
 
 # Detailed routing ends after this optimization iteration (0 is the
-# first); empty leaves the router's own limit. The first pass through
-# sign-off routes with two iterations, about 80 minutes each on 8
-# threads, and takes the violations that remain to sign-off as misses.
-TOP_DETAIL_ROUTE_END_ITER ?= 1
+# first); empty leaves the router's own limit. On the ring at a placement
+# density of 0.45 the route converges: 18,148 violations after the first
+# iteration (31 minutes on 8 threads), 3,116 after the second and 71 after
+# the fourth.
+TOP_DETAIL_ROUTE_END_ITER ?=
 
 # Longest reach of one trunk net, in um, between the trunk buffer, its
 # repeaters and the bank, divider and register tree drivers
