@@ -247,10 +247,10 @@ The measured figures are given below, all at SS.
 =========================  =============  ===========================  ===========  ====================================
 Sinks                      Limit (ps)     SS (ps)                      Floorplan    Run
 =========================  =============  ===========================  ===========  ====================================
-Bank clock pins            295            247.3 to 266.3               ring 5,      Top clock tree and routing 15.5
-                                                                       tree stage
-Top registers on ``clk``   595            198.1 to 647.7, mean 550.0   ring 5,      Top clock tree and routing 15.5
-                                                                       tree stage
+Bank clock pins            295            288.3 to 312.0               ring 6,      Top clock tree and routing 16.3,
+                                                                       routed       global routes
+Top registers on ``clk``   595            506.6 to 550.5 (5% to 95%),  ring 6,      Top clock tree and routing 16.3,
+                                          one at 646.7, mean 525.5     routed       global routes
 Bank registers and macros  300 from the   210.8 to 260.2               bank,        Bank setup and slew closure 4
                            bank's pin                                  extracted
 Top core-clock sinks       595            103.6 to 600.2               first,       make signoff from a clean checkout
@@ -264,16 +264,17 @@ Core-clock sinks, flat     595, skew 100  103.6 to 806.3, skew 702.7   first,   
 =========================  =============  ===========================  ===========  ====================================
 
 No recorded run gives the insertion at TT or FF. On the ring, a bank's
-registers stand at the sum of its clock pin and its own tree, about 458 to
-527 ps at SS, which adds figures of two runs and was not measured flat. The
-ring's figures rest on the tree stage's wire estimates.
+registers stand at the sum of its clock pin and its own tree, about 499 to
+572 ps at SS on ring 6, which adds figures of two runs and was not measured
+flat. The ring's figures rest on global-route parasitics. The top's
+registers are clocked by eight regional trees (block specification,
+section 7.2).
 
 For the chip's tree a copy is one sink at its ``clk`` pin. The port budgets
 of section 2.2 assume that the neighbours' registers are clocked at the mean
 arrival of the block's own registers, so the chip's tree must reach each
-copy's ``clk`` pin earlier than the neighbours' registers by that mean. On the
-ring's tree stage the mean is 550.0 ps at SS, and it will change when the
-register tree gets roots of its own (section 9).
+copy's ``clk`` pin earlier than the neighbours' registers by that mean. On
+ring 6's global routes the mean is 525.5 ps at SS.
 
 4.2 Divided clock and ``s_axil_aclken``
 ---------------------------------------
