@@ -97,6 +97,8 @@ top, ring 5, closed bank    global route    -135.8    -61,132.7   --         0  
 top, ring 6 (density 0.45)  placement       -15.1     -34.6       --         --        --      --              top_routing.rst
 top, ring 6, region trees   clock tree      -39.8     -1,807.8    --         --        --      --              top_routing.rst
 top, ring 6, region trees   global route    -40.7     -2,151.9    -74.6      0         --      42 slews        top_routing.rst
+top, ring 6, region trees   detailed route  --        --          --         --        2       7,158 s         top_routing.rst
+top, ring 6, sign-off part  final           -91.8     --          -131.6     --        --      TT +15.5        top_routing.rst
 bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
 bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
 bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst

@@ -19,7 +19,7 @@ floorplan is runs/hfe_top_routed.png.
 
 ## Status
 
-The design is not signed off. The figures below come from commit f3a51aa
+The design is not signed off. The figures below come from commit 7d493e0
 and the records that they name.
 
 - `hfe_bank` is routed to no router violation. Its whole `signoff` run
@@ -29,16 +29,18 @@ and the records that they name.
   regional register trees fed by repeater chains from the trunk
   (specification, section 7.2). Ring 6 places at -15.1 ps of setup at SS
   and routes globally with no overflow at -40.7 ps (TNS -2.15 ns), hold
-  -74.6 ps at FF (runs/top_routing.rst section 16). Its first
-  detailed-route iteration leaves 18,148 violations in 31 minutes. The
-  ring has had no whole `signoff` run; the last one, on the first
-  floorplan, ended SIGNOFF FAIL (runs/clean_build.rst section 5).
+  -74.6 ps at FF (runs/top_routing.rst section 16). Its detailed route
+  converges to 2 violations in 7,158 s on 8 threads, and sign-off's own
+  timing of that route reads setup -91.8 ps at SS (+15.5 ps at TT) and
+  hold -131.6 ps, before any hold repair after the clock stages. The ring
+  has had no whole `signoff` run; the last one, on the first floorplan,
+  ended SIGNOFF FAIL (runs/clean_build.rst section 5).
 - Open on the ring: the bank clock pins (up to 312.0 ps on ring 6's global
-  routes, the clock stage now holds them to 255 ps), the merged bank reset
-  and the register bus across the array (now seeded in the west strip),
-  the lane merge's gate enables (-33.3 ps), one register clocked at
-  646.7 ps, and detailed routing to no violation. `signoff/pending` holds
-  every miss of the last sign-off runs.
+  routes, the clock stage now holds them to 255 ps), the register bus and
+  the merged bank reset across the array (-91.8 ps at SS after routing),
+  hold after routing, the lane merge's gate enables, one register clocked
+  at 646.7 ps, and two router violations. `signoff/pending` holds every
+  miss of the last whole sign-off runs.
 
 ## Targets and measured results
 
