@@ -537,11 +537,22 @@ foreach island [lsort -real -decreasing -index 1 [hfe_top_island_boxes $block]] 
   set y [expr {$y1 + (($y2 - $y1) / 2 / $row_height) * $row_height}]
   set repeater [hfe_top_clock_buffer [hfe_setting CTS_TRUNK_BUFFER] clk_spine[incr spine_index] \
     [[$spine_tap findITerm Y] getNet] $x $y]
+  # The orientation comes from the island's row at that height. Turning an
+  # instance keeps its origin and moves its outline, so it is put back on
+  # the row afterwards: left turned about its origin, the MX repeaters sat
+  # one row low with their supply pins on the other rail's line, apart from
+  # the grid (sign-off's grid check on ring 6).
+  set placed_on_row 0
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
       $repeater setOrient [$row getOrient]
+      $repeater setLocation $x $y
+      set placed_on_row 1
     }
+  }
+  if {!$placed_on_row || [[$repeater getBBox] yMin] != $y} {
+    error "HFE-CTS spine repeater [$repeater getName] is not on an island row at [expr {double($y) / $dbu}] um"
   }
   $repeater setPlacementStatus FIRM
   puts [format "HFE-CTS spine repeater %s at %.1f, %.1f um" [$repeater getName] \

@@ -1,12 +1,11 @@
 # ============================================================================
 # global_route.tcl : hfe_top global routing, repair and antennas
 # ============================================================================
-# Tie cells, global routing, repair on the routes' parasitics and antennas.
-# Hold is repaired in the clock stages alone, since a session with both
-# corners mixes the divided clock's latencies. The repair's incremental
-# route may end with congestion (GRT-0116 stopped an earlier start, whose
-# trunk and placement differed): it is allowed here, and its congestion
-# report, if written, is left for the detailed route's cause.
+# Tie cells, global routing, repair on the routes' parasitics (setup, then
+# hold) and antennas. The repair's incremental route may end with congestion
+# (GRT-0116 stopped an earlier start, whose trunk and placement differed):
+# it is allowed here, and its congestion report, if written, is left for
+# the detailed route's cause.
 
 source $::env(HFE_ROOT)/flow/common/stages.tcl
 
@@ -101,6 +100,25 @@ estimate_parasitics -global_routing
 # full route of the top takes about two minutes.
 repair_design
 repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
+
+# Hold is repaired again on the routes' parasitics, scan inputs too. After
+# the clock stages alone, ring 6 read -32.1 ps at FF on placement estimates
+# and sign-off -116.8 ps at FF on its route, with misses at every corner
+# (the top's routing record, section 17): this stage's wire buffers sped
+# up the short paths into the divided clock's registers. Both corners are
+# loaded, so that no hold buffer costs setup at SS. The divided clock then
+# takes the slow latency up to its divider at FF too, about 40 ps: paths
+# into its registers are repaired by that much more than sign-off asks,
+# and paths out of them by that much less.
+hfe_release_ports scan_en
+puts [format "HFE-ROUTE before hold repair: hold WNS %.1f ps, %d endpoints" \
+  [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count min]]
+repair_timing -hold -hold_margin [hfe_setting ROUTE_HOLD_MARGIN] \
+  -max_buffer_percent [hfe_setting HOLD_MAX_BUFFER_PERCENT]
+puts [format "HFE-ROUTE after hold repair: hold WNS %.1f ps, %d endpoints, setup WNS %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count min] \
+  [expr {1e12 * [sta::worst_slack_cmd max]}]]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
 

@@ -30,3 +30,8 @@ TOP_CTS_TRUNK_REACH ?= 80
 # repeater beside the tap. The divider beside the trunk buffer lands about
 # 10 um from it.
 TOP_CTS_TRUNK_STUB ?= 20
+
+# Hold margin of the repair on the global routes' parasitics, at both
+# corners. The clock stages' repair on placement estimates read 85 ps
+# better than sign-off on ring 6's route at FF.
+TOP_ROUTE_HOLD_MARGIN ?= 15
