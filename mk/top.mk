@@ -156,7 +156,7 @@ top: top-place top-check-floorplan top-image
 # prefix. The bank's timing views come in beside the kit's at both corners.
 # When the bank's views or GDS change, the top is run again from its first
 # stage that reads them (the clock tree, or the stream).
-TOP_ROUTE_STAGES := cts global_route detail_route fill eco final
+TOP_ROUTE_STAGES := cts global_route route_hold detail_route fill eco final
 TOP_BANK_LIBS    := $(TOP_BANK_VIEWS)/hfe_bank_ss.lib $(TOP_BANK_VIEWS)/hfe_bank_ff.lib
 TOP_BANK_GDS     := $(HFE_BUILD)/hfe_bank/final.gds
 TOP_STAGE_COMMON := $(TOP_COMMON) $(HFE_ROOT)/flow/common/stages.tcl $(TOP_FLOW)/route_settings.mk
@@ -186,7 +186,7 @@ endef
 # The tree and setup repair run with both corners, hold repair with the
 # fast corner alone and the stage's figures with the slow corner alone,
 # because a divided clock mixes the corners' latencies in one session.
-$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb $(TOP_BANK_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb $(TOP_BANK_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/route_common.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts_tree,$(TOP_FLOW)/cts.tcl,HFE_FROM_STAGE=place)
 
 $(TOP_BUILD)/cts_hold_scan.odb: $(TOP_BUILD)/cts_tree.odb $(TOP_FLOW)/hold.tcl $(TOP_STAGE_COMMON)
@@ -198,11 +198,16 @@ $(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_hold_scan.odb $(TOP_FLOW)/hold.tcl $
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW)/cts_check.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts,$(TOP_FLOW)/cts_check.tcl,HFE_FROM_STAGE=cts_hold)
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/global_route.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_common.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,global_route,$(TOP_FLOW)/global_route.tcl,HFE_FROM_STAGE=cts)
 
-$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(HFE_ROOT)/flow/common/detail_route.tcl $(TOP_STAGE_COMMON)
-	$(call top_stage,detail_route,$(HFE_ROOT)/flow/common/detail_route.tcl,HFE_FROM_STAGE=global_route)
+# Hold at the fast corner alone on the global routes, between the core and
+# divided clocks too (flow/top/route_hold.tcl)
+$(TOP_BUILD)/route_hold.odb: $(TOP_BUILD)/global_route.odb $(TOP_FLOW)/route_hold.tcl $(TOP_FLOW)/route_common.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,route_hold,$(TOP_FLOW)/route_hold.tcl,HFE_FROM_STAGE=global_route)
+
+$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route_hold.odb $(HFE_ROOT)/flow/common/detail_route.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,detail_route,$(HFE_ROOT)/flow/common/detail_route.tcl,HFE_FROM_STAGE=route_hold)
 
 $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/fill.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,fill,$(HFE_ROOT)/flow/common/fill.tcl,HFE_FROM_STAGE=detail_route)

@@ -1200,24 +1200,8 @@ dict for {bank iterm} $bank_clocks {
 # setup slack is written out here, and the hold session leaves those nets
 # alone: guarding the endpoint's own net alone let hold buffers in further
 # up the path.
-set guard_file [file join $::env(HFE_STAGE_DIR) cts_setup_guard.txt]
-set paths_file [file join $::env(HFE_STAGE_DIR) reports cts_setup_guard_paths.txt]
-file mkdir [file dirname $paths_file]
-report_checks -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max [hfe_setting HOLD_SETUP_GUARD] -fields {net} -format full > $paths_file
-set handle [open $paths_file r]
-set guard_nets [dict create]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*[0-9]*\s*(\S+) \(net\)\s*$} $line -> net]} {
-    dict set guard_nets $net 1
-  }
-}
-close $handle
-set handle [open $guard_file w]
-foreach net [dict keys $guard_nets] {
-  puts $handle $net
-}
-close $handle
-puts "HFE-CTS [dict size $guard_nets] nets on paths with less than [hfe_setting HOLD_SETUP_GUARD] ps of setup slack at SS written to $guard_file"
+source $::env(HFE_ROOT)/flow/top/route_common.tcl
+hfe_top_write_setup_guard [file join $::env(HFE_STAGE_DIR) cts_setup_guard.txt] \
+  [file join $::env(HFE_STAGE_DIR) reports cts_setup_guard_paths.txt]
 
 hfe_save_stage cts_tree

@@ -1,0 +1,89 @@
+# ============================================================================
+# route_common.tcl : hfe_top procedures shared by the clock and routing stages
+# ============================================================================
+
+# Capacity adjustments over the channels between the banks: the gap between
+# the two rows over the array's width and the gap between the two columns
+# over its height, from the banks' placed outlines.
+proc hfe_top_channel_adjustments {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "hfe_bank"} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  if {[llength $banks] != 4} {
+    error "HFE-ROUTE [llength $banks] instances of hfe_bank found, 4 expected"
+  }
+  set xs {}
+  set ys {}
+  foreach box $banks {
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  if {[llength $xs] != 4 || [llength $ys] != 4} {
+    error "HFE-ROUTE the banks do not form a 2 x 2 array"
+  }
+  lassign $xs array_x0 column_gap_x0 column_gap_x1 array_x1
+  lassign $ys array_y0 row_gap_y0 row_gap_y1 array_y1
+  set channels [list \
+    [list $array_x0 $row_gap_y0 $array_x1 $row_gap_y1] \
+    [list $column_gap_x0 $array_y0 $column_gap_x1 $array_y1]]
+  foreach channel $channels {
+    set box {}
+    foreach value $channel {
+      lappend box [expr {double($value) / $dbu}]
+    }
+    foreach layer [hfe_setting CHANNEL_LAYERS] {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment [hfe_setting CHANNEL_ADJUSTMENT]
+    }
+    puts "HFE-ROUTE channel $box: [hfe_setting CHANNEL_LAYERS] at [hfe_setting CHANNEL_ADJUSTMENT]"
+  }
+}
+
+# The ceiling layer keeps no capacity, but the router still stacks a guide
+# on it over each north-edge port's M7 pin (22 nets), and detailed routing
+# stops on those (DRT-0155). Each sits in a gcell that its net also has on
+# M7, so it is taken out, after every global route that writes guides.
+proc hfe_top_remove_high_guides {} {
+  set block     [ord::get_db_block]
+  set top_level [[[[ord::get_db] getTech] findLayer [hfe_setting MAX_ROUTING_LAYER]] getRoutingLevel]
+  set removed   0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+        odb::dbGuide_destroy $guide
+        incr removed
+      }
+    }
+  }
+  puts "HFE-ROUTE $removed guides above [hfe_setting MAX_ROUTING_LAYER] removed"
+}
+
+# Writes the nets of every path with less setup slack at SS than the hold
+# stages' guard, one a line, for a later session that loads the fast corner
+# alone and leaves those nets to setup. The worst path of each endpoint is
+# read, with its nets.
+proc hfe_top_write_setup_guard {guard_file paths_file} {
+  file mkdir [file dirname $paths_file]
+  report_checks -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [hfe_setting HOLD_SETUP_GUARD] -fields {net} -format full > $paths_file
+  set handle [open $paths_file r]
+  set guard_nets [dict create]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*[0-9]*\s*(\S+) \(net\)\s*$} $line -> net]} {
+      dict set guard_nets $net 1
+    }
+  }
+  close $handle
+  set handle [open $guard_file w]
+  foreach net [dict keys $guard_nets] {
+    puts $handle $net
+  }
+  close $handle
+  puts "HFE-GUARD [dict size $guard_nets] nets on paths with less than [hfe_setting HOLD_SETUP_GUARD] ps of setup slack at SS written to $guard_file"
+}
