@@ -1,8 +1,10 @@
 # ============================================================================
 # global_route.tcl : hfe_top global routing, repair and antennas
 # ============================================================================
-# Tie cells, global routing, repair on the routes' parasitics (setup, then
-# hold) and antennas. The repair's incremental route may end with congestion
+# Tie cells, global routing, repair on the routes' parasitics and antennas.
+# Hold is repaired in the next stage (route_hold.tcl) at the fast corner
+# alone, since a session with both corners mixes the divided clock's
+# latencies. The repair's incremental route may end with congestion
 # (GRT-0116 stopped an earlier start, whose trunk and placement differed):
 # it is allowed here, and its congestion report, if written, is left for
 # the detailed route's cause.
@@ -63,29 +65,6 @@ estimate_parasitics -global_routing
 # full route of the top takes about two minutes.
 repair_design
 repair_timing -setup -setup_margin [hfe_setting SETUP_MARGIN] -repair_tns 100
-
-# Hold within each clock is repaired again on the routes' parasitics, scan
-# inputs too. After the clock stages alone, ring 6 read -32.1 ps at FF on
-# placement estimates and sign-off -116.8 ps at FF on its route, with
-# misses at every corner (the top's routing record, section 17): this
-# stage's wire buffers sped up short paths. Both corners are loaded here,
-# so that no hold buffer costs setup at SS. The divided clock then takes
-# the slow latency up to its divider at FF too, about 120 ps, so hold
-# between the core and divided clocks is left to the next stage, which
-# loads the fast corner alone.
-hfe_release_ports scan_en
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-puts [format "HFE-ROUTE before hold repair within each clock: hold WNS %.1f ps, %d endpoints" \
-  [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count min]]
-repair_timing -hold -hold_margin [hfe_setting ROUTE_HOLD_MARGIN] \
-  -max_buffer_percent [hfe_setting HOLD_MAX_BUFFER_PERCENT]
-puts [format "HFE-ROUTE after hold repair within each clock: hold WNS %.1f ps, %d endpoints, setup WNS %.1f ps" \
-  [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count min] \
-  [expr {1e12 * [sta::worst_slack_cmd max]}]]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
 

@@ -7,9 +7,14 @@
 # every path from the core clock into the divided clock's registers, and
 # that much less on the way back. This session loads the fast corner alone
 # and repairs every hold miss, those between the two clocks included, on
-# the global routes' parasitics. Nets on paths with less setup slack at SS
-# than the guard, written by the global-route stage, are left alone, since
-# this session cannot see SS.
+# placement estimates of the globally routed stage's netlist: on ring 6
+# they read the worst hold path (the divider's scan link) at -121.1 ps, and
+# sign-off's extraction of the detailed route at -116.8 ps, where the
+# global routes' estimate read -74.6 ps. Repair on the global routes'
+# parasitics re-routed the design after every buffer and had not ended
+# after 30 minutes. Nets on paths with less setup slack at SS than the
+# guard, written by the global-route stage, are left alone, since this
+# session cannot see SS. The design is routed globally again at the end.
 
 source $::env(HFE_ROOT)/flow/common/stages.tcl
 source $::env(HFE_ROOT)/flow/top/route_common.tcl
@@ -20,23 +25,17 @@ foreach lib $::env(HFE_FF_BLOCK_LIBS) {
 }
 read_db [hfe_stage_path $::env(HFE_FROM_STAGE)]
 hfe_set_rc
-
+# Clock wires as the tree was built, on the layer that routes them
+set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
 set_dont_use $::env(HFE_DONT_USE)
 set block [ord::get_db_block]
 set reports [file join $::env(HFE_STAGE_DIR) reports]
 file mkdir $reports
 
-# The router's incremental mode starts from the stage's saved guides, which
-# give the parasitics, and routes only what the repair changes.
-source $::env(HFE_ROOT)/flow/common/route_layers.tcl
-hfe_routing_layers
-hfe_top_channel_adjustments
-global_route -start_incremental
 set ::clock_tree_built 1
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 hfe_read_sdc $::env(HFE_SDC)
-estimate_parasitics -global_routing
-
+estimate_parasitics -placement
 hfe_release_ports scan_en
 puts [format "HFE-ROUTE-HOLD before repair at FF: hold WNS %.1f ps, TNS %.1f ps, %d endpoints" \
   [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
@@ -64,7 +63,8 @@ close $handle
 # register into u_axil_slave.address[1] stayed 47.8 ps short on ring 6's
 # global routes with its net guarded. Only scan inputs short of the wider
 # margin are split off; the buffer loads the guarded net as the pin did.
-set buffer_master [[ord::get_db] findMaster [hfe_setting ROUTE_HOLD_SCAN_BUFFER]]
+set buffer_cell [lindex [get_lib_cells */[hfe_setting ROUTE_HOLD_SCAN_BUFFER]] 0]
+set dbu [$block getDbUnitsPerMicron]
 set isolated 0
 foreach net $guarded {
   set db_net [sta::sta_to_db_net $net]
@@ -81,15 +81,11 @@ foreach net $guarded {
     if {![string is double -strict $slack] || $slack >= [hfe_setting ROUTE_HOLD_CROSSING_MARGIN]} {
       continue
     }
+    lassign [$inst getLocation] x y
     set name hold_scan_split[incr isolated]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set split  [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $db_net
-    $iterm disconnect
-    $iterm connect $split
-    [$buffer findITerm Y] connect $split
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
   }
 }
 puts "HFE-ROUTE-HOLD $isolated scan inputs on guarded nets split off behind [hfe_setting ROUTE_HOLD_SCAN_BUFFER]"
@@ -98,17 +94,15 @@ if {[llength $guarded] > 0} {
 }
 puts "HFE-ROUTE-HOLD [llength $guarded] nets on setup-critical paths left alone"
 
-repair_timing -hold -hold_margin [hfe_setting ROUTE_HOLD_MARGIN] \
+repair_timing -hold -hold_margin [hfe_setting HOLD_MARGIN] \
   -max_buffer_percent [hfe_setting HOLD_MAX_BUFFER_PERCENT]
 
-# Paths between the two clocks get a wider margin. On ring 6 the global
-# routes' estimate of the worst one (the divider's scan link into the
-# divided clock's registers) read its data 45 ps slower at FF than
-# sign-off's extraction of the detailed route, and its hold 39 ps better:
-# the extraction gave the data nets 0.58 to 0.88 of the estimated loads,
-# while the clock arrivals agreed within 12 ps (the top's routing record,
-# section 17). Every hold miss that sign-off found there at FF beyond
-# 30 ps ran from the core clock into the divided clock's registers.
+# Every path has the clock stages' margin on the same estimate. Paths
+# between the two clocks get a wider one: every hold miss that sign-off
+# found on ring 6's route at FF beyond 30 ps ran from the core clock into
+# the divided clock's registers, and those paths have hundreds of ps of
+# setup slack at SS (the top's routing record, section 17). With 15 ps on
+# every path, ring 6's global routes took 4,092 hold buffers.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks cfg_clk]
 puts [format "HFE-ROUTE-HOLD between the clocks: hold WNS %.1f ps, %d endpoints" \
@@ -136,15 +130,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file [file join $reports congestion_route_hold.rpt]
-hfe_top_remove_high_guides
-
-estimate_parasitics -global_routing
-puts [format "HFE-ROUTE-HOLD after repair at FF: hold WNS %.1f ps, TNS %.1f ps, %d endpoints" \
+puts [format "HFE-ROUTE-HOLD after repair at FF on placement estimates: hold WNS %.1f ps, TNS %.1f ps, %d endpoints" \
   [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
   [sta::endpoint_violation_count min]]
 report_checks -path_delay min -group_path_count 20 -format end > [file join $reports route_hold_min.txt]
 set_case_analysis 0 [get_ports scan_en]
+
+# Global routes again, for the detailed route's guides
+source $::env(HFE_ROOT)/flow/common/route_layers.tcl
+hfe_routing_layers
+hfe_top_channel_adjustments
+global_route -allow_congestion \
+  -congestion_report_file [file join $reports congestion_route_hold.rpt]
+hfe_top_remove_high_guides
 
 hfe_save_stage route_hold

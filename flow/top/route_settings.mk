@@ -31,15 +31,10 @@ TOP_CTS_TRUNK_REACH ?= 80
 # 10 um from it.
 TOP_CTS_TRUNK_STUB ?= 20
 
-# Hold margin of the repairs on the global routes' parasitics, within each
-# clock at both corners and then at the fast corner alone. The clock
-# stages' repair on placement estimates read 85 ps better than sign-off on
-# ring 6's route at FF.
-TOP_ROUTE_HOLD_MARGIN ?= 15
-# Hold margin between the core and divided clocks at the fast corner alone:
-# on ring 6 the global routes' estimate read the worst such path's hold
-# 39 ps better than sign-off's extraction of the detailed route.
-TOP_ROUTE_HOLD_CROSSING_MARGIN ?= 45
+# Hold margin between the core and divided clocks in the hold repair after
+# global routing, at the fast corner alone; other paths take the clock
+# stages' margin (settings.mk)
+TOP_ROUTE_HOLD_CROSSING_MARGIN ?= 20
 # Buffer that splits a scan input off a net that the fast-corner hold
 # repair must leave to setup
 TOP_ROUTE_HOLD_SCAN_BUFFER ?= BUFx2_ASAP7_75t_R
