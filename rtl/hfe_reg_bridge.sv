@@ -17,10 +17,10 @@ module hfe_reg_bridge (
   output logic [31:0]  response_rdata,
   output logic [5:0]   local_index,
   input  logic [31:0]  local_rdata,
-  output logic [3:0]   reg_valid,
-  output logic         reg_write,
-  output logic [7:0]   reg_addr,
-  output logic [31:0]  reg_wdata,
+  output logic [3:0]        reg_valid,
+  output logic [3:0]        reg_write,
+  output logic [3:0][7:0]   reg_addr,
+  output logic [3:0][31:0]  reg_wdata,
   input  logic [127:0] reg_rdata
 );
 
@@ -30,6 +30,7 @@ module hfe_reg_bridge (
   logic         access_local;
   logic         capture_clk;
   logic [127:0] captured_rdata;
+  logic         select_clk;
   logic [31:0]  selected_rdata;
 
   // issue
@@ -58,11 +59,22 @@ module hfe_reg_bridge (
   // access fields
   always_ff @(posedge clk) begin
     if (issue) begin
-      reg_write    <= request_write;
-      reg_addr     <= request_address;
-      reg_wdata    <= request_wdata;
       access_local <= request_local;
       local_index  <= request_address[5:0];
+    end
+  end
+
+  // Each bank has its own copy of the access fields, loaded only for an
+  // access to that bank, so that each copy can stand between the register
+  // port and its bank's pins: a lower bank's pins are about 500 um of wire
+  // from the port. A bank reads the fields only with its reg_valid.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_fields
+    always_ff @(posedge clk) begin
+      if (issue & !request_local & request_banks[b]) begin
+        reg_write[b] <= request_write;
+        reg_addr[b]  <= request_address;
+        reg_wdata[b] <= request_wdata;
+      end
     end
   end
 
@@ -70,7 +82,9 @@ module hfe_reg_bridge (
   // Every bank's answer is registered on its own, so that the wire from a
   // lower bank's pins gets a cycle to itself. A read goes to one bank, and
   // a bank drives reg_rdata to 0 for a write and in every other cycle, so
-  // an OR of the four is the answer.
+  // an OR of the four is the answer. The OR is registered a cycle after the
+  // capture, so that the wire from a lower bank's capture to the response
+  // registers is split in two as well.
   hfe_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (stage[2]),
@@ -82,8 +96,17 @@ module hfe_reg_bridge (
     captured_rdata <= reg_rdata;
   end
 
-  assign selected_rdata = captured_rdata[31:0] | captured_rdata[63:32]
-                        | captured_rdata[95:64] | captured_rdata[127:96];
+  hfe_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    selected_rdata <= captured_rdata[31:0] | captured_rdata[63:32]
+                    | captured_rdata[95:64] | captured_rdata[127:96];
+  end
 
   // transfer registers to cfg_clk
   always_ff @(posedge clk) begin
