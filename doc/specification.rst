@@ -553,14 +553,11 @@ interface specification. Registers that change results are written only while
 ``STATUS.idle`` reads 1 (nothing accepted and not yet returned).
 
 The bridge starts a bank access in the core cycle that ends at a rising
-``cfg_clk`` edge, and the bank answers two cycles later. Each bank has its own
-copy of the access fields (``reg_write``, ``reg_addr``, ``reg_wdata``), loaded
-only for an access to that bank, so that each copy can stand between the
-bridge and its bank's pins. Each bank's ``reg_rdata`` is registered in the top
-at that answer, near the bank's pins, because a lower bank's pins are about
-250 um from the bridge. A read goes to one bank and every other bank drives 0,
-so the four registers are joined by an OR, which is registered one cycle
-later. The response registers that ``cfg_clk`` samples load two cycles after
+``cfg_clk`` edge, and the bank answers two cycles later. Each bank's
+``reg_rdata`` is registered in the top at that answer, near the bank's pins,
+because a lower bank's pins are about 250 um from the bridge. A read goes to
+one bank and every other bank drives 0, so the four registers are joined by an
+OR, which is registered one cycle later. The response registers that ``cfg_clk`` samples load two cycles after
 the capture, in a core cycle that follows a ``cfg_clk`` edge (section 4.1), so
 a bank access takes one ``cfg_clk`` cycle longer than with the read data taken
 straight from the bank's pins.

@@ -17,10 +17,10 @@ module hfe_reg_bridge (
   output logic [31:0]  response_rdata,
   output logic [5:0]   local_index,
   input  logic [31:0]  local_rdata,
-  output logic [3:0]        reg_valid,
-  output logic [3:0]        reg_write,
-  output logic [3:0][7:0]   reg_addr,
-  output logic [3:0][31:0]  reg_wdata,
+  output logic [3:0]   reg_valid,
+  output logic         reg_write,
+  output logic [7:0]   reg_addr,
+  output logic [31:0]  reg_wdata,
   input  logic [127:0] reg_rdata
 );
 
@@ -59,22 +59,11 @@ module hfe_reg_bridge (
   // access fields
   always_ff @(posedge clk) begin
     if (issue) begin
+      reg_write    <= request_write;
+      reg_addr     <= request_address;
+      reg_wdata    <= request_wdata;
       access_local <= request_local;
       local_index  <= request_address[5:0];
-    end
-  end
-
-  // Each bank has its own copy of the access fields, loaded only for an
-  // access to that bank, so that each copy can stand between the register
-  // port and its bank's pins: a lower bank's pins are about 500 um of wire
-  // from the port. A bank reads the fields only with its reg_valid.
-  for (genvar b = 0; b < 4; b++) begin : g_bank_fields
-    always_ff @(posedge clk) begin
-      if (issue & !request_local & request_banks[b]) begin
-        reg_write[b] <= request_write;
-        reg_addr[b]  <= request_address;
-        reg_wdata[b] <= request_wdata;
-      end
     end
   end
 

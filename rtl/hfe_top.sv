@@ -126,11 +126,11 @@ module hfe_top (
   logic [31:0]  response_rdata;
   logic [5:0]   local_index;
   logic [31:0]  local_rdata;
-  logic [3:0]        reg_valid;
-  logic [3:0]        reg_write;
-  logic [3:0][7:0]   reg_addr;
-  logic [3:0][31:0]  reg_wdata;
-  logic [127:0]      reg_rdata;
+  logic [3:0]   reg_valid;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [127:0] reg_rdata;
 
   hfe_axil_slave u_axil_slave (
     .clk             (clk),
@@ -369,9 +369,9 @@ module hfe_top (
     .res_lane    (res_lane[1:0]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[0]),
-    .reg_write   (reg_write[0]),
-    .reg_addr    (reg_addr[0]),
-    .reg_wdata   (reg_wdata[0]),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[31:0]),
     .bist_run    (bank_bist_run[0]),
@@ -400,9 +400,9 @@ module hfe_top (
     .res_lane    (res_lane[3:2]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[1]),
-    .reg_write   (reg_write[1]),
-    .reg_addr    (reg_addr[1]),
-    .reg_wdata   (reg_wdata[1]),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[63:32]),
     .bist_run    (bank_bist_run[1]),
@@ -431,9 +431,9 @@ module hfe_top (
     .res_lane    (res_lane[5:4]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[2]),
-    .reg_write   (reg_write[2]),
-    .reg_addr    (reg_addr[2]),
-    .reg_wdata   (reg_wdata[2]),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[95:64]),
     .bist_run    (bank_bist_run[2]),
@@ -462,9 +462,9 @@ module hfe_top (
     .res_lane    (res_lane[7:6]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[3]),
-    .reg_write   (reg_write[3]),
-    .reg_addr    (reg_addr[3]),
-    .reg_wdata   (reg_wdata[3]),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[127:96]),
     .bist_run    (bank_bist_run[3]),
