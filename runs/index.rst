@@ -99,6 +99,13 @@ top, ring 6, region trees   clock tree      -39.8     -1,807.8    --         -- 
 top, ring 6, region trees   global route    -40.7     -2,151.9    -74.6      0         --      42 slews        top_routing.rst
 top, ring 6, region trees   detailed route  --        --          --         --        2       7,158 s         top_routing.rst
 top, ring 6, sign-off part  final           -91.8     --          -131.6     --        --      TT +15.5        top_routing.rst
+top, ring 8 (route_hold)    clock tree      -40.2     -2,643.3    --         --        --      --              top_routing.rst
+top, ring 8 (route_hold)    global route    -43.0     -2,457.3    -28.0      0         --      36 slews        top_routing.rst
+top, ring 8 (route_hold)    detailed route  --        --          --         --        2       5,936 s, 12 th  top_routing.rst
+top, ring 8, sign-off part  final           -77.6     -5,575      -23.0      --        --      LVS, grid pass  top_routing.rst
+top, ring 9, bridge copies  placement       -137.3    -55,255.8   --         --        --      --              top_routing.rst
+top, ring 9, bridge copies  clock tree      -87.3     -26,140.0   --         --        --      --              top_routing.rst
+top, ring 9, bridge copies  global route    -108.4    -39,008.3   --         0         --      set aside       top_routing.rst
 bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
 bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
 bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst

@@ -8,39 +8,44 @@ counts them in four hardened count-min sketch banks (`hfe_bank`, instances
 count and age per key in beat order. Configuration uses AXI4-Lite on a divided
 clock, and all 24 SRAM macros have memory BIST behind a TAP.
 
-![hfe_top placed](runs/hfe_top_placed.png)
+![hfe_top routed](runs/hfe_top_ring8_routed.png)
 
-The placed top of the ring floorplan (ring 6, runs/top_routing.rst section
-16): the bank array with its channels and the two trunk islands, the west
+The routed top of the ring floorplan (ring 8, runs/top_routing.rst section
+17): the bank array with its channels and the two trunk islands, the west
 strip with the front end and the dispatcher, the north and south bands with
 each bank's request copies and captures beside its pins, and the east strip
-with the lane merge and the four reorder macros. The routed top of the first
-floorplan is runs/hfe_top_routed.png.
+with the lane merge and the four reorder macros. The placed top is
+runs/hfe_top_placed.png; the routed top of the first floorplan is
+runs/hfe_top_routed.png.
 
 ## Status
 
-The design is not signed off. The figures below come from commit 7d493e0
-and the records that they name.
+The design is not signed off. The figures below come from commit ce5c1b0
+(ring 8, the register bridge before commit a3bdabf) and the records that
+they name.
 
 - `hfe_bank` is routed to no router violation. Its whole `signoff` run
   misses only setup at SS, by 1.5 ps on one endpoint (`u_queue/count[3]`),
   and its own checks pass (runs/bank_closure.rst).
 - `hfe_top` has the ring floorplan (specification, section 7.1) and eight
   regional register trees fed by repeater chains from the trunk
-  (specification, section 7.2). Ring 6 places at -15.1 ps of setup at SS
-  and routes globally with no overflow at -40.7 ps (TNS -2.15 ns), hold
-  -74.6 ps at FF (runs/top_routing.rst section 16). Its detailed route
-  converges to 2 violations in 7,158 s on 8 threads, and sign-off's own
-  timing of that route reads setup -91.8 ps at SS (+15.5 ps at TT) and
-  hold -131.6 ps, before any hold repair after the clock stages. The ring
-  has had no whole `signoff` run; the last one, on the first floorplan,
-  ended SIGNOFF FAIL (runs/clean_build.rst section 5).
-- Open on the ring: the bank clock pins (up to 312.0 ps on ring 6's global
-  routes, the clock stage now holds them to 255 ps), the register bus and
-  the merged bank reset across the array (-91.8 ps at SS after routing),
-  hold after routing, the lane merge's gate enables, one register clocked
-  at 646.7 ps, and two router violations. `signoff/pending` holds every
-  miss of the last whole sign-off runs.
+  (specification, section 7.2). Ring 8 (ring 6's placement, then the
+  clock stages, global route, the new hold stage at FF alone and a
+  detailed route to 2 violations in 5,936 s on 12 threads) reads in
+  sign-off's partial run: setup -77.6 ps at SS (+24.3 ps at TT), hold
+  -23.0 ps at FF and -47.4 ps in shift, 71 slew misses, port skew 51.5 ps
+  at SS; grid, LVS (traced, no short), power and IR (1.79% on VDD, 1.64%
+  on VSS, against 1.8%) pass
+  (runs/top_routing.rst section 17.5). The ring has had no whole
+  `signoff` run; the last one, on the first floorplan, ended SIGNOFF FAIL
+  (runs/clean_build.rst section 5).
+- Open on the ring: the register bridge's write fields into `u_bank3`
+  (-77.6 ps), the lane merge's captures into the reorder macros, hold left
+  after routing (an ECO stage at FF alone), the AXI4-Lite inputs (setup in
+  function against hold in shift), the core reset's fan-out into the east
+  strip, two M7 spacing violations over `u_bank2`, and DRC, which has not
+  been run on the ring. `signoff/pending` holds every miss of the last
+  sign-off runs.
 
 ## Targets and measured results
 
@@ -57,9 +62,10 @@ and the records that they name.
 | `hfe_bank` clock tree, global route | per the specification | 197 to 281 ps, 84 ps skew, WNS +1.4 ps at global route, no overflow | `make bank-final` stages on 6 threads, runs/bank_closure.rst |
 | `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,939 s, 6 threads); setup -1.7 ps at SS, hold +2.8 ps at FF, no slew miss | `make bank-final` on 6 threads, runs/bank_closure.rst |
 | `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
-| `hfe_top` clock tree (ring) | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | ring 6 on global routes: bank pins 288.3 to 312.0 ps, registers 506.6 to 550.5 ps (5% to 95%), one at 646.7 ps, divided clock 570.3 ps mean; setup -39.8 ps at SS after the clock stage | runs/top_routing.rst section 16.3 (first floorplan, clean run: bank pins 306.1 to 320.8 ps, runs/clean_build.rst section 5.3) |
+| `hfe_top` clock tree (ring) | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | ring 8 final database (flow's extraction, SS): core-clock sinks 416.4 to 549.8 ps, bank pins 233.0 to 276.3 ps, through the divider 547.9 ps; the project's clock-tree check passes at the top (flat skew not run) | `make check-clock-top CHECK_TOP_CLOCK_STAGE=final`, runs/top_routing.rst section 17.5 (first floorplan, clean run: bank pins 306.1 to 320.8 ps, runs/clean_build.rst section 5.3) |
 | `hfe_top` placed setup WNS at SS (ring) | no worse than -45 ps | -15.1 ps (ring 6, density 0.45, 4 threads); -70.1 ps at density 0.60 (ring 5) | `make top-place`, runs/top_routing.rst sections 15.5 and 16.3 |
-| `hfe_top` global route (ring) | no overflow | 0 after 4 extra iterations, 15.1% of the routing resources; setup -40.7 ps at SS (TNS -2.15 ns), hold -74.6 ps at FF alone, 42 slew misses | ring 6 on 6 threads, runs/top_routing.rst section 16.3 (ring 5: -135.8 ps, section 15.5; first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
+| `hfe_top` global route (ring) | no overflow | 0, 15.1% of the routing resources; setup -43.0 ps at SS (TNS -2.46 ns), 36 slew misses; hold at FF alone -73.3 ps before and -28.0 ps after the hold stage | ring 8 on 6 threads, runs/top_routing.rst section 17.4 (ring 6: -40.7 ps, section 16.3; first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
+| `hfe_top` detailed route and sign-off's partial run (ring) | no violation; setup and hold met | 2 router violations (M7 spacing over `u_bank2`), 5,936 s on 12 threads; setup -77.6 ps at SS, hold -23.0 ps at FF (function) and -47.4 ps (shift), 71 slew misses, port skew 51.5 ps; grid, LVS, power and IR (1.79% VDD, 1.64% VSS) pass | ring 8, `signoff run --only routing,antenna,grid,slack,clocks,electrical,power,ir,lvs`, runs/top_routing.rst section 17.5 |
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -1.5 ps at SS on 1 endpoint, and the two slew rows of `signoff/pending` with nothing under them (removed since); no slew miss; IR, DRC, LVS, routing, gatesim pass; power 48.62 mW | `signoff run signoff/hfe_bank.toml -j 4 --record` on the final database of `make bank-final`, runs/bank_closure.rst |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
@@ -127,5 +133,5 @@ The Murphi models need the Debian package `rumur`.
 ## Open items
 
 The open items are the rows of `signoff/pending`, the next steps at the end
-of runs/top_routing.rst section 16, and the survivors of runs/bench.rst
+of runs/top_routing.rst section 17, and the survivors of runs/bench.rst
 section 8. Earlier status and open items are in runs/history.rst.
