@@ -189,10 +189,10 @@ endef
 $(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb $(TOP_BANK_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/route_common.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts_tree,$(TOP_FLOW)/cts.tcl,HFE_FROM_STAGE=place)
 
-$(TOP_BUILD)/cts_hold_scan.odb: $(TOP_BUILD)/cts_tree.odb $(TOP_FLOW)/hold.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/cts_hold_scan.odb: $(TOP_BUILD)/cts_tree.odb $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/route_common.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts_hold_scan,$(TOP_FLOW)/hold.tcl,HFE_FROM_STAGE=cts_tree HFE_HOLD_PASS=scan HFE_HOLD_STAGE=cts_hold_scan)
 
-$(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_hold_scan.odb $(TOP_FLOW)/hold.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_hold_scan.odb $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/route_common.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts_hold,$(TOP_FLOW)/hold.tcl,HFE_FROM_STAGE=cts_hold_scan HFE_HOLD_PASS=data HFE_HOLD_STAGE=cts_hold)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW)/cts_check.tcl $(TOP_STAGE_COMMON)

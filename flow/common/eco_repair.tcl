@@ -72,10 +72,7 @@ hfe_read_spef $::env(HFE_SPEF)
 # Repair
 # ----------------------------------------------------------------------------
 # Cells are noted first, so that only new and resized cells move.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [hfe_note_masters]
 
 global_route -start_incremental
 repair_design
@@ -84,19 +81,7 @@ hfe_release_ports scan_en
 repair_timing -hold  -hold_margin  [hfe_setting HOLD_MARGIN]
 set_case_analysis 0 [get_ports scan_en]
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+hfe_place_changed $masters
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -35,6 +35,36 @@ proc hfe_load_corners {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Legalizing what a repair changed
+# ----------------------------------------------------------------------------
+# Each cell's master is noted before a repair. Detailed placement then runs
+# with every cell locked whose master did not change, so that only new and
+# resized cells move and the others keep their routes.
+proc hfe_note_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc hfe_place_changed {masters args} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, which every corner reads.

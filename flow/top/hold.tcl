@@ -7,20 +7,8 @@ source $::env(HFE_ROOT)/flow/common/stages.tcl
 # ----------------------------------------------------------------------------
 # Fast corner alone
 # ----------------------------------------------------------------------------
-# With the slow corner loaded beside it, the divided clock takes the slow
-# latency up to its divider here too, and hold repair chases misses that
-# sign-off, timing one corner at a time, does not see.
-hfe_read_libs ff
-foreach lib $::env(HFE_FF_BLOCK_LIBS) {
-  read_liberty $lib
-}
-read_db [hfe_stage_path $::env(HFE_FROM_STAGE)]
-hfe_set_rc
-
-# Clock wires as the tree was built, on the layer that routes them
-set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
-
-set_dont_use $::env(HFE_DONT_USE)
+source $::env(HFE_ROOT)/flow/top/route_common.tcl
+hfe_top_load_fast $::env(HFE_FROM_STAGE)
 
 # The SDC's port budgets count from the register clock pin nearest the
 # registers' mean arrival, chosen when the SDC is read, so the parasitics are
@@ -43,15 +31,7 @@ puts [format "HFE-HOLD before repair: hold WNS %.1f ps, %d endpoints" \
 
 # Nets on paths that the tree stage found short of setup at SS are left
 # alone (cts_setup_guard.txt), since this session cannot see SS.
-set guarded {}
-set handle [open [file join $::env(HFE_STAGE_DIR) cts_setup_guard.txt] r]
-foreach name [split [string trim [read $handle]] \n] {
-  set net [get_nets -quiet $name]
-  if {$net ne ""} {
-    lappend guarded $net
-  }
-}
-close $handle
+set guarded [hfe_top_read_setup_guard [file join $::env(HFE_STAGE_DIR) cts_setup_guard.txt]]
 if {[llength $guarded] > 0} {
   set_dont_touch $guarded
 }

@@ -87,3 +87,33 @@ proc hfe_top_write_setup_guard {guard_file paths_file} {
   close $handle
   puts "HFE-GUARD [dict size $guard_nets] nets on paths with less than [hfe_setting HOLD_SETUP_GUARD] ps of setup slack at SS written to $guard_file"
 }
+
+# Loads a stage at the fast corner alone, with the bank's fast view. With
+# the slow corner loaded beside it, the divided clock takes the slow
+# latency up to its divider here too, and hold repair chases misses that
+# sign-off, timing one corner at a time, does not see.
+proc hfe_top_load_fast {stage} {
+  hfe_read_libs ff
+  foreach lib $::env(HFE_FF_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+  read_db [hfe_stage_path $stage]
+  hfe_set_rc
+  # Clock wires as the tree was built, on the layer that routes them
+  set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
+  set_dont_use $::env(HFE_DONT_USE)
+}
+
+# The timing nets named in a setup guard file that exist in the design
+proc hfe_top_read_setup_guard {guard_file} {
+  set guarded {}
+  set handle [open $guard_file r]
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      lappend guarded $net
+    }
+  }
+  close $handle
+  return $guarded
+}

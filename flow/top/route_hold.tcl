@@ -19,15 +19,7 @@
 source $::env(HFE_ROOT)/flow/common/stages.tcl
 source $::env(HFE_ROOT)/flow/top/route_common.tcl
 
-hfe_read_libs ff
-foreach lib $::env(HFE_FF_BLOCK_LIBS) {
-  read_liberty $lib
-}
-read_db [hfe_stage_path $::env(HFE_FROM_STAGE)]
-hfe_set_rc
-# Clock wires as the tree was built, on the layer that routes them
-set_wire_rc -clock -layer [hfe_setting CTS_WIRE_LAYER]
-set_dont_use $::env(HFE_DONT_USE)
+hfe_top_load_fast $::env(HFE_FROM_STAGE)
 set block [ord::get_db_block]
 set reports [file join $::env(HFE_STAGE_DIR) reports]
 file mkdir $reports
@@ -43,20 +35,9 @@ puts [format "HFE-ROUTE-HOLD before repair at FF: hold WNS %.1f ps, TNS %.1f ps,
 
 # Cells are noted first, so that only the new cells move when they are
 # legalized and the routes of the others stay valid.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [hfe_note_masters]
 
-set guarded {}
-set handle [open [file join $::env(HFE_STAGE_DIR) route_setup_guard.txt] r]
-foreach name [split [string trim [read $handle]] \n] {
-  set net [get_nets -quiet $name]
-  if {$net ne ""} {
-    lappend guarded $net
-  }
-}
-close $handle
+set guarded [hfe_top_read_setup_guard [file join $::env(HFE_STAGE_DIR) route_setup_guard.txt]]
 
 # A scan input on a guarded net gets a buffer of its own, whose output net
 # the repair may then delay: the scan link from the divided clock's enable
@@ -115,19 +96,7 @@ if {[llength $guarded] > 0} {
   unset_dont_touch $guarded
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement [hfe_setting MAX_DISPLACEMENT]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+hfe_place_changed $masters -max_displacement [hfe_setting MAX_DISPLACEMENT]
 check_placement -verbose
 global_connect
 puts [format "HFE-ROUTE-HOLD after repair at FF on placement estimates: hold WNS %.1f ps, TNS %.1f ps, %d endpoints" \
