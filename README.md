@@ -21,8 +21,8 @@ runs/hfe_top_routed.png.
 ## Status
 
 The design is not signed off. The figures below come from commit ce5c1b0
-(ring 8, the register bridge before commit a3bdabf) and the records that
-they name.
+(ring 8, whose netlist predates the register bridge's registered OR of
+commits a3bdabf and 159e65e) and the records that they name.
 
 - `hfe_bank` is routed to no router violation. Its whole `signoff` run
   misses only setup at SS, by 1.5 ps on one endpoint (`u_queue/count[3]`),
@@ -34,9 +34,10 @@ they name.
   detailed route to 2 violations in 5,936 s on 12 threads) reads in
   sign-off's partial run: setup -77.6 ps at SS (+24.3 ps at TT), hold
   -23.0 ps at FF and -47.4 ps in shift, 71 slew misses, port skew 51.5 ps
-  at SS; grid, LVS (traced, no short), power and IR (1.79% on VDD, 1.64%
-  on VSS, against 1.8%) pass
-  (runs/top_routing.rst section 17.5). The ring has had no whole
+  at SS, the router's 2 M7 spacing violations and no short; grid, LVS
+  (traced, no short), power and IR (1.79% on VDD, 1.64% on VSS, against
+  1.8%) pass (runs/top_routing.rst section 17.5, excerpt in
+  runs/ring8_signoff_partial.txt). The ring has had no whole
   `signoff` run; the last one, on the first floorplan, ended SIGNOFF FAIL
   (runs/clean_build.rst section 5).
 - Open on the ring: the register bridge's write fields into `u_bank3`
