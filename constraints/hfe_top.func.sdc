@@ -140,3 +140,42 @@ set_false_path -hold -from [get_ports tms]
 # and hold is not defined.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports tdi]
 set_false_path -hold -from [get_ports tdi]
+
+# ----------------------------------------------------------------------------
+# Register port fields
+# ----------------------------------------------------------------------------
+# The banks load the request registers' write flag, address and data into
+# their access registers at every edge and act on them only in the cycle
+# after their reg_valid. The fields change only at the cfg_clk edge that
+# toggles a request, and reg_valid rises at the earliest one core edge later,
+# as it is registered from the toggle in hfe_reg_bridge; the banks' access
+# registers therefore load fields launched at least two core edges before.
+# The assertion on previous_fields in hfe_top checks in every bench run that
+# the fields did not change at the edge that set reg_valid. Hold stays at
+# the edge of launch.
+set request_field_cells [get_cells {u_axil_slave.request_write* u_axil_slave.request_address* u_axil_slave.request_wdata*}]
+set bank_field_pins [get_pins {u_bank*/reg_write u_bank*/reg_addr[*] u_bank*/reg_wdata[*]}]
+if {[llength $request_field_cells] != 41 || [llength $bank_field_pins] != 164} {
+  error "hfe_top.func.sdc: expected 41 request field registers and 164 bank field pins, found [llength $request_field_cells] and [llength $bank_field_pins]"
+}
+set_multicycle_path 2 -setup -end -from $request_field_cells -through $bank_field_pins
+set_multicycle_path 1 -hold -end -from $request_field_cells -through $bank_field_pins
+
+# ----------------------------------------------------------------------------
+# Epoch shift
+# ----------------------------------------------------------------------------
+# active_epoch_shift loads only while core_hold is high, and each bank's
+# flush follows core_hold one core edge later through the registered rst_n
+# and bist_run of hfe_reset_gen. A bank's row hash loads the epoch at every
+# edge and uses it only outside a flush, so it loads a value launched two
+# edges before at the least. The assertion on previous_epoch_shift in hfe_top
+# checks in every bench run that the value did not change at the edge before
+# the end of any cycle in which a bank is out of flush. Hold stays at the edge
+# of launch.
+set epoch_shift_cells [get_cells u_tick_generator.active_epoch_shift*]
+set bank_epoch_pins [get_pins u_bank*/epoch_shift[*]]
+if {[llength $epoch_shift_cells] != 5 || [llength $bank_epoch_pins] != 20} {
+  error "hfe_top.func.sdc: expected 5 epoch shift registers and 20 bank epoch pins, found [llength $epoch_shift_cells] and [llength $bank_epoch_pins]"
+}
+set_multicycle_path 2 -setup -end -from $epoch_shift_cells -through $bank_epoch_pins
+set_multicycle_path 1 -hold -end -from $epoch_shift_cells -through $bank_epoch_pins

@@ -235,7 +235,12 @@ The result word of a key is ``{age[15:0], count[7:0], row[39:0]}``.
 
 The active epoch shift is loaded from ``EPOCH_SHIFT`` when a core reset or a
 BIST run ends. While the configuration domain is itself in reset at that
-moment, the default of 7 is loaded.
+moment, the default of 7 is loaded. It changes only while the core is held,
+and the banks leave their flush one core edge after the core is released, so
+the constraints give the paths from the active epoch shift to the banks'
+``epoch_shift`` pins two core cycles; an assertion in the top checks that the
+value never changes at the edge before a cycle in which a bank is out of
+flush.
 
 3. Architecture
 ===============
@@ -553,7 +558,15 @@ interface specification. Registers that change results are written only while
 ``STATUS.idle`` reads 1 (nothing accepted and not yet returned).
 
 The bridge starts a bank access in the core cycle that ends at a rising
-``cfg_clk`` edge, and the bank answers two cycles later. Each bank's
+``cfg_clk`` edge, and the bank answers two cycles later. The access's write
+flag, address and data reach the banks' ``reg_write``, ``reg_addr`` and
+``reg_wdata`` straight from the slave's request registers, which load them at
+the ``cfg_clk`` edge that starts the request and hold them until its
+response. ``reg_valid`` is registered from the request in the bridge, so a
+bank's access registers load the fields at least two core edges after they
+change, and the constraints give these paths two core cycles: the wire from
+the slave to a lower bank's pins is about 700 um. An assertion in the top
+checks that the fields never change at the edge that sets ``reg_valid``. Each bank's
 ``reg_rdata`` is registered in the top at that answer, near the bank's pins,
 because a lower bank's pins are about 250 um from the bridge. A read goes to
 one bank and every other bank drives 0, so the four registers are joined by an

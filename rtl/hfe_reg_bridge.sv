@@ -8,19 +8,14 @@ module hfe_reg_bridge (
   input  logic         scan_en,
   input  logic         cfg_phase,
   input  logic         request_toggle,
-  input  logic         request_write,
   input  logic         request_local,
   input  logic [3:0]   request_banks,
   input  logic [7:0]   request_address,
-  input  logic [31:0]  request_wdata,
   output logic         response_toggle,
   output logic [31:0]  response_rdata,
   output logic [5:0]   local_index,
   input  logic [31:0]  local_rdata,
   output logic [3:0]   reg_valid,
-  output logic         reg_write,
-  output logic [7:0]   reg_addr,
-  output logic [31:0]  reg_wdata,
   input  logic [127:0] reg_rdata
 );
 
@@ -57,11 +52,14 @@ module hfe_reg_bridge (
   end
 
   // access fields
+  // The banks take the write flag, address and data straight from the
+  // request registers, which hold them from the cfg_clk edge that toggles the
+  // request until the response: the wire to a lower bank's pins is about
+  // 700 um long, and a bank reads them two edges after they change at the
+  // earliest, in the cycle after its reg_valid (constraints: multicycle
+  // path of two core cycles, checked by the assertion in hfe_top).
   always_ff @(posedge clk) begin
     if (issue) begin
-      reg_write    <= request_write;
-      reg_addr     <= request_address;
-      reg_wdata    <= request_wdata;
       access_local <= request_local;
       local_index  <= request_address[5:0];
     end

@@ -127,9 +127,6 @@ module hfe_top (
   logic [5:0]   local_index;
   logic [31:0]  local_rdata;
   logic [3:0]   reg_valid;
-  logic         reg_write;
-  logic [7:0]   reg_addr;
-  logic [31:0]  reg_wdata;
   logic [127:0] reg_rdata;
 
   hfe_axil_slave u_axil_slave (
@@ -192,21 +189,35 @@ module hfe_top (
     .scan_en               (scan_en),
     .cfg_phase             (cfg_phase),
     .request_toggle        (request_toggle),
-    .request_write         (request_write),
     .request_local         (request_local),
     .request_banks         (request_banks),
     .request_address       (request_address),
-    .request_wdata         (request_wdata),
     .response_toggle       (response_toggle),
     .response_rdata        (response_rdata),
     .local_index           (local_index),
     .local_rdata           (local_rdata),
     .reg_valid             (reg_valid),
-    .reg_write             (reg_write),
-    .reg_addr              (reg_addr),
-    .reg_wdata             (reg_wdata),
     .reg_rdata             (reg_rdata)
   );
+
+  // register port fields
+  // The banks load request_write, request_address and request_wdata into
+  // their access registers in every cycle and act on them in the cycle after
+  // reg_valid. The constraints give the paths from the request registers to
+  // the banks' pins two core cycles, which holds when the fields did not
+  // change at the edge that set reg_valid: the bank's access registers then
+  // load a value that was launched two edges before. These flops load only
+  // the assertion and are removed in synthesis.
+  logic        field_checking = 1'b0;
+  logic [40:0] previous_fields;
+
+  always_ff @(posedge clk) begin
+    if (!register_port_reset_n)
+      field_checking <= 1'b1;
+    previous_fields <= {request_write, request_address, request_wdata};
+    if (field_checking && register_port_reset_n && (reg_valid != 4'b0000))
+      assert ({request_write, request_address, request_wdata} == previous_fields);
+  end
 
   // ==========================================================================
   // Input, cross builder and hash
@@ -245,6 +256,26 @@ module hfe_top (
     .stamp_tick           (stamp_tick),
     .active_epoch_shift   (active_epoch_shift)
   );
+
+  // epoch shift to the banks
+  // active_epoch_shift loads only while core_hold is high, and a bank's flush
+  // (its registered rst_n and bist_run) follows core_hold one edge later. A
+  // bank's row hash loads the epoch at every edge and uses it only outside a
+  // flush, so it loads a value launched two edges before at the least. The
+  // constraints give the paths to the banks' epoch_shift pins two core
+  // cycles; the assertion checks that the value did not change at the edge
+  // before the end of any cycle in which a bank is out of flush. These flops
+  // load only the assertion and are removed in synthesis.
+  logic       epoch_checking = 1'b0;
+  logic [4:0] previous_epoch_shift;
+
+  always_ff @(posedge clk) begin
+    if (core_hold)
+      epoch_checking <= 1'b1;
+    previous_epoch_shift <= active_epoch_shift;
+    if (epoch_checking && ((bank_rst_n & ~bank_bist_run) != 4'b0000))
+      assert (active_epoch_shift == previous_epoch_shift);
+  end
 
   hfe_input_slice u_input_slice (
     .clk           (clk),
@@ -369,9 +400,9 @@ module hfe_top (
     .res_lane    (res_lane[1:0]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[0]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
+    .reg_write   (request_write),
+    .reg_addr    (request_address),
+    .reg_wdata   (request_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[31:0]),
     .bist_run    (bank_bist_run[0]),
@@ -400,9 +431,9 @@ module hfe_top (
     .res_lane    (res_lane[3:2]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[1]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
+    .reg_write   (request_write),
+    .reg_addr    (request_address),
+    .reg_wdata   (request_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[63:32]),
     .bist_run    (bank_bist_run[1]),
@@ -431,9 +462,9 @@ module hfe_top (
     .res_lane    (res_lane[5:4]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[2]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
+    .reg_write   (request_write),
+    .reg_addr    (request_address),
+    .reg_wdata   (request_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[95:64]),
     .bist_run    (bank_bist_run[2]),
@@ -462,9 +493,9 @@ module hfe_top (
     .res_lane    (res_lane[7:6]),
     .res_ready   (res_ready),
     .reg_valid   (reg_valid[3]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
+    .reg_write   (request_write),
+    .reg_addr    (request_address),
+    .reg_wdata   (request_wdata),
     .reg_rvalid  (),
     .reg_rdata   (reg_rdata[127:96]),
     .bist_run    (bank_bist_run[3]),

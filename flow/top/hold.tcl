@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -placement
+hfe_top_shift_port_holds
 
 # ----------------------------------------------------------------------------
 # Hold repair

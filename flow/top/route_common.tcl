@@ -117,3 +117,18 @@ proc hfe_top_read_setup_guard {guard_file} {
   close $handle
   return $guarded
 }
+
+# Shift mode times the hold of every input port from the registers' mean
+# clock arrival with no delay outside, the asynchronous inputs too, whose
+# hold the functional SDC leaves undefined: on ring 8's route rst_n,
+# cfg_rst_n, tck, tms and tdi missed hold into their synchronizers' first
+# stages in shift by 23 to 51 ps, since the hold sessions, which read the
+# functional SDC, never saw them. They get the shift mode's requirement here.
+proc hfe_top_shift_port_holds {} {
+  set ports [get_ports {rst_n cfg_rst_n tck tms tdi}]
+  foreach port $ports {
+    unset_path_exceptions -hold -from $port
+  }
+  set_input_delay -min 0 {*}[at_mean_arrival clk] $ports
+  puts "HFE-HOLD shift-mode hold from [llength $ports] asynchronous inputs"
+}

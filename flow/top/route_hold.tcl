@@ -28,6 +28,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 hfe_read_sdc $::env(HFE_SDC)
 estimate_parasitics -placement
+hfe_top_shift_port_holds
 hfe_release_ports scan_en
 puts [format "HFE-ROUTE-HOLD before repair at FF: hold WNS %.1f ps, TNS %.1f ps, %d endpoints" \
   [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
