@@ -841,8 +841,9 @@ TCK.
 
 One March C- controller in each bank and one at the top test all 24 macros in
 parallel. A run holds the core domain as a core reset does. A core reset aborts
-a run, and the status then reads not done. The controllers' done and fail bits
-are registered once in the top's sequencer before the end of a run is decided,
-since the lower banks' bits cross the upper banks where the top has no rows for
-buffers: a run ends one core cycle after the last controller reports done, and
-the registered copies are cleared while no run is going.
+a run, and the status then reads not done. Each bank's done and fail bits are
+registered as they leave its pins, in its band, and once more in the top's
+sequencer before the end of a run is decided, since a lower bank's bits travel
+around the array to the sequencer: a run ends two core cycles after the last
+bank controller reports done (one after the top's controller), and the
+sequencer's copies are cleared while no run is going.

@@ -663,12 +663,26 @@ module hfe_top (
     .bist_start   (bist_start)
   );
 
+  // bank BIST results near the banks
+  // Each bank's done and fail bits are registered as they leave its pins,
+  // among the capture registers in its band, and the sequencer registers
+  // them once more. A lower bank's bits reach the sequencer around the
+  // array, and on ring 10's placement that wire missed setup at SS by
+  // 158 ps in one cycle. Done and fail keep moving together, one cycle later.
+  logic [3:0]  bank_bist_done_near;
+  logic [19:0] bank_bist_fail_near;
+
+  always_ff @(posedge clk) begin
+    bank_bist_done_near <= bank_bist_done;
+    bank_bist_fail_near <= bank_bist_fail;
+  end
+
   hfe_bist_sequencer u_bist_sequencer (
     .clk          (clk),
     .test_reset_n (test_reset_n),
     .start        (bist_start),
-    .bank_done    (bank_bist_done),
-    .bank_fail    (bank_bist_fail),
+    .bank_done    (bank_bist_done_near),
+    .bank_fail    (bank_bist_fail_near),
     .top_done     (mbist_done),
     .top_fail     (mbist_fail),
     .running      (bist_running),
