@@ -169,7 +169,7 @@ $(BANK_BUILD)/fill.spef: $(BANK_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.
 $(BANK_BUILD)/eco_changes.txt: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_SPEF=$(BANK_BUILD)/fill.spef HFE_ECO_CHANGES=$@)
 
-$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/fill.odb $(BANK_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/eco_apply.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(BANK_STAGE_COMMON)
 	$(call bank_openroad,eco,$(HFE_ROOT)/flow/common/eco.tcl,$(BANK_STAGE_ENV) HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(BANK_BUILD)/eco_changes.txt)
 
 # ECO round on the filled route's extraction that routes only the nets it

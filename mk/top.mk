@@ -215,10 +215,23 @@ $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/detail_route.odb $(HFE_ROOT)/flow/common/fil
 $(TOP_BUILD)/fill.spef: $(TOP_BUILD)/fill.odb $(HFE_ROOT)/flow/common/extract.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,extract,$(HFE_ROOT)/flow/common/extract.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$@)
 
-$(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(HFE_ROOT)/flow/common/eco_repair.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_FLOW)/eco.sdc $(TOP_STAGE_COMMON)
-	$(call top_stage,eco_repair,$(HFE_ROOT)/flow/common/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_ECO_CHANGES=$@ HFE_SDC=$(TOP_FLOW)/eco.sdc)
+# The ECO repairs the filled route's extraction in sessions of one corner
+# each: setup at SS, then hold at FF in the functional mode and in scan
+# shift, each on top of the one before, and the last session's changes are
+# applied to the routed database (flow/top/eco_repair.tcl, flow/common/eco.tcl).
+TOP_ECO_COMMON := $(TOP_FLOW)/eco_repair.tcl $(TOP_FLOW)/route_common.tcl $(HFE_ROOT)/flow/common/eco_apply.tcl \
+                  $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/eco_setup_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(TOP_ECO_COMMON)
+	$(call top_stage,eco_setup,$(TOP_FLOW)/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_ECO_PASS=setup HFE_ECO_CHANGES=$@ HFE_ECO_GUARD=$(TOP_BUILD)/eco_setup_guard.txt)
+
+$(TOP_BUILD)/eco_hold_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(TOP_BUILD)/eco_setup_changes.txt $(TOP_ECO_COMMON)
+	$(call top_stage,eco_hold,$(TOP_FLOW)/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_ECO_PASS=hold HFE_ECO_PREVIOUS_CHANGES=$(TOP_BUILD)/eco_setup_changes.txt HFE_ECO_CHANGES=$@ HFE_ECO_GUARD=$(TOP_BUILD)/eco_setup_guard.txt)
+
+$(TOP_BUILD)/eco_changes.txt: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.spef $(TOP_BUILD)/eco_hold_changes.txt $(HFE_ROOT)/constraints/hfe_top.shift.sdc $(TOP_ECO_COMMON)
+	$(call top_stage,eco_shift,$(TOP_FLOW)/eco_repair.tcl,HFE_FROM_STAGE=fill HFE_SPEF=$(TOP_BUILD)/fill.spef HFE_SDC=$(HFE_ROOT)/constraints/hfe_top.shift.sdc HFE_ECO_PASS=shift HFE_ECO_PREVIOUS_CHANGES=$(TOP_BUILD)/eco_hold_changes.txt HFE_ECO_CHANGES=$@ HFE_ECO_GUARD=$(TOP_BUILD)/eco_setup_guard.txt)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_ROOT)/flow/common/eco.tcl $(HFE_ROOT)/flow/common/eco_apply.tcl $(HFE_ROOT)/flow/common/route_layers.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(TOP_BUILD)/eco_changes.txt)
 
 # TOP_FINAL_FROM = fill writes the final database from the filled route

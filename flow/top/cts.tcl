@@ -1159,6 +1159,140 @@ dict for {tree net} $trees {
       $tree $free_mean [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets end 1]]
   }
 }
+# Port registers to their mean
+# Sign-off holds every register on a port path within 5% of the period of
+# those registers' mean clock arrival (44.4 ps), at every corner. On ring 8's
+# route the stream input's registers in the west strip came 51.5 ps before
+# that mean at SS, the only corner that missed. A leaf whose port registers
+# come more than CTS_PORT_WINDOW before the port registers' mean gets delay
+# buffers in front, counted from the nominal step, as long as its latest
+# port register stays that far short of the mean on the other side.
+proc hfe_top_is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master getName] ni $::skip_masters
+                && ![string match ICG* [$master getName]] && [$master findMTerm CLK] ne "NULL"}]
+}
+
+# Registers reached from an input port, or reaching an output port, through
+# logic alone: the netlist is walked forward from each input and backward
+# from each output, and a register ends the walk.
+proc hfe_top_port_register_pins {} {
+  set block [ord::get_db_block]
+  # The clock, and the mode ports, which the functional mode holds
+  set skipped {clk}
+  foreach port [hfe_setting CTS_CONSTANT_PORTS] {
+    lappend skipped $port
+  }
+  set registers [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $skipped || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  for {set index 0} {$index < [llength $forward]} {incr index} {
+    set net [lindex $forward $index]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[hfe_top_is_register $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          dict set registers [$inst getName] $inst
+        }
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
+                && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  for {set index 0} {$index < [llength $backward]} {incr index} {
+    set net [lindex $backward $index]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[hfe_top_is_register $inst]} {
+        dict set registers [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
+                && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"
+              && [[$input getNet] getSigType] ni {POWER GROUND}} {
+            lappend backward [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set pins [dict create]
+  dict for {name inst} $registers {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne "NULL"} {
+      dict set pins [hfe_top_pin_name $iterm] $iterm
+    }
+  }
+  return $pins
+}
+
+set port_pins  [hfe_top_port_register_pins]
+foreach iterm [hfe_top_tree_pins [dict get $trees [hfe_setting CTS_DIVIDED_CLOCK]] 1] {
+  dict unset port_pins [hfe_top_pin_name $iterm]
+}
+set port_mean  [hfe_top_mean_arrival [dict values $port_pins]]
+set window     [hfe_setting CTS_PORT_WINDOW]
+set added 0
+set leaves_delayed 0
+dict for {tree net} $trees {
+  if {$tree eq [hfe_setting CTS_DIVIDED_CLOCK]} {
+    continue
+  }
+  foreach leaf [hfe_top_tree_leaves $net] {
+    set output [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]
+    set arrivals {}
+    foreach iterm [[[$leaf findITerm $output] getNet] getITerms] {
+      if {[dict exists $port_pins [hfe_top_pin_name $iterm]]} {
+        lappend arrivals [hfe_top_arrival $iterm]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set need  [expr {int(ceil(($port_mean - $window - $earliest) / $step))}]
+    set room  [expr {int(floor(($port_mean + $window - $latest) / $step))}]
+    set count [expr {min($need, $room, [hfe_setting CTS_MAX_DELAYS])}]
+    if {$count > 0} {
+      incr added [llength [hfe_top_add_delays $leaf $count]]
+      incr leaves_delayed
+    }
+  }
+}
+hfe_top_refresh
+set port_arrivals [lmap iterm [dict values $port_pins] {hfe_top_arrival $iterm}]
+set port_mean_after [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts [format "HFE-CTS %d port registers, mean %.1f ps: %d delay buffers ahead of %d leaves; now %.1f to %.1f ps around a mean of %.1f ps" \
+  [dict size $port_pins] $port_mean $added $leaves_delayed [tcl::mathfunc::min {*}$port_arrivals] \
+  [tcl::mathfunc::max {*}$port_arrivals] $port_mean_after]
+
 set core_mean [hfe_top_register_mean clk]
 puts [format "HFE-CTS registers on clk %.1f ps (target %.1f ps: bank pins plus %.1f less %s)" \
   $core_mean $target $bank_latency [hfe_setting CTS_BANK_OFFSET]]

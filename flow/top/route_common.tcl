@@ -67,10 +67,12 @@ proc hfe_top_remove_high_guides {} {
 # Writes the nets of every path with less setup slack at SS than the hold
 # stages' guard, one a line, for a later session that loads the fast corner
 # alone and leaves those nets to setup. The worst path of each endpoint is
-# read, with its nets.
-proc hfe_top_write_setup_guard {guard_file paths_file} {
+# read, with its nets. A session that loads the slow corner alone passes an
+# empty corner.
+proc hfe_top_write_setup_guard {guard_file paths_file {corner ss}} {
   file mkdir [file dirname $paths_file]
-  report_checks -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  report_checks -path_delay max {*}$corner_option -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max [hfe_setting HOLD_SETUP_GUARD] -fields {net} -format full > $paths_file
   set handle [open $paths_file r]
   set guard_nets [dict create]

@@ -16,12 +16,32 @@ TOP_CTS_GATE_SPAN           = 25
 TOP_HOLD_SETUP_GUARD        = 30
 TOP_HOLD_MAX_BUFFER_PERCENT = 40
 
+# Signal wire values for nets that the ECO's repair changes, in kohm and
+# fF per um, as the bank's (mk/flow.mk): the kit's own read about 0.57 of
+# the extracted resistance
+TOP_ECO_SIGNAL_RES ?= 0.0567
+TOP_ECO_SIGNAL_CAP ?= 0.173
+# Setup repair moves in the ECO's slow-corner session: on ring 8's
+# extraction 200 moves on the worst path, with slew repair before them,
+# took setup from -77.6 to -64.1 ps and the missing endpoints from 495 to
+# 265 in 36 s
+TOP_ECO_SETUP_ITERATIONS ?= 200
+
 # Detailed routing ends after this optimization iteration (0 is the
 # first); empty leaves the router's own limit. On the ring at a placement
 # density of 0.45 the route converges: 18,148 violations after the first
 # iteration (31 minutes on 8 threads), 3,116 after the second and 71 after
 # the fourth.
 TOP_DETAIL_ROUTE_END_ITER ?=
+
+# A leaf whose registers on port paths come more than this before those
+# registers' mean clock arrival at SS gets delay buffers (sign-off allows
+# 44.4 ps at every corner). On ring 10's tree the estimate put the earliest
+# port register 22.8 ps before the mean, where sign-off read ring 8's
+# routed tree 51.5 ps before it.
+TOP_CTS_PORT_WINDOW ?= 10
+# Ports that the functional mode holds constant, left out of the port paths
+TOP_CTS_CONSTANT_PORTS ?= scan_en test_mode
 
 # Longest reach of one trunk net, in um, between the trunk buffer, its
 # repeaters and the bank, divider and register tree drivers

@@ -70,6 +70,9 @@ TOP_BAND_ROUTING_STRIP = 4.0
 # its request copies (its request pins span 84 um of its pin edge)
 TOP_DISPATCH_SEED_WIDTH = 14.0
 TOP_REQUEST_SEED_WIDTH  = 84.0
+# The lane merge's captures of the west column's banks stand this far east
+# of their banks' own captures, in um
+TOP_FAR_CAPTURE_SHIFT = 100.0
 # Longest wire between repeaters; shorter than about 150 adds delay
 TOP_MAX_WIRE         = 150
 # Legalization search, in um across and up

@@ -343,9 +343,17 @@ proc hfe_top_seed_request_copies {block strip_um} {
   set strip [hfe_top_dbu $strip_um]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set seeded {}
+  set array_x1 {}
+  set array_x2 {}
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set box [[$block findInst $name] getBBox]
+    set array_x1 [expr {$array_x1 eq {} ? [$box xMin] : min($array_x1, [$box xMin])}]
+    set array_x2 [expr {$array_x2 eq {} ? [$box xMax] : max($array_x2, [$box xMax])}]
+  }
   foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
     set bank [$block findInst $name]
     set box  [$bank getBBox]
+    set far  [expr {[$box xMax] < ($array_x1 + $array_x2) / 2}]
     set copies {}
     foreach iterm [$bank getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
@@ -412,15 +420,36 @@ proc hfe_top_seed_request_copies {block strip_um} {
       }
     }
     set cells {}
+    set merge_cells {}
     foreach capture [lsort -integer -index 0 $captures] {
-      if {[lindex $capture 1] ni $cells} {
-        lappend cells [lindex $capture 1]
+      set inst [lindex $capture 1]
+      if {$inst in $cells || $inst in $merge_cells} {
+        continue
+      }
+      if {$far && [string match u_lane_merge.* [$inst getName]]} {
+        lappend merge_cells $inst
+      } else {
+        lappend cells $inst
       }
     }
     set x1 [expr {[$box xMin] + [hfe_top_dbu $::env(TOP_REQUEST_SEED_WIDTH)]}]
     hfe_top_seed_rows $block $cells $x1 [expr {[$box xMax] + $halo}] $y $step
     puts "HFE-SEED $name: [llength $cells] capture registers in its band"
     lappend seeded {*}$cells
+
+    # The lane merge's captures of a bank in the west column feed lane
+    # entries and reorder macros in the east strip, across the array's
+    # width: on ring 8's route those paths missed setup at SS by up to
+    # 48.8 ps, while the wire from the bank's pins into the captures had
+    # about 300 ps to spare at placement. They stand FAR_CAPTURE_SHIFT
+    # east of the bank's own captures, two rows further out in the band.
+    if {[llength $merge_cells] > 0} {
+      set shift [hfe_top_dbu $::env(TOP_FAR_CAPTURE_SHIFT)]
+      hfe_top_seed_rows $block $merge_cells [expr {$x1 + $shift}] [expr {[$box xMax] + $halo + $shift}] \
+        [expr {$y + 2 * $step * $row_height}] $step
+      puts "HFE-SEED $name: [llength $merge_cells] lane merge captures [expr {$::env(TOP_FAR_CAPTURE_SHIFT)}] um east of its pins"
+      lappend seeded {*}$merge_cells
+    }
   }
   return $seeded
 }
