@@ -78,6 +78,32 @@ hfe_top_seed_rows $block $control $control_x1 $control_x2 [expr {($control_y / $
 puts "HFE-SEED [llength $control] dispatcher control registers by the row channel's west mouth"
 lappend seeded {*}$control
 
+# The statistics unit registers each event before counting it. Placed by
+# their loads, the event registers stood by the counters: on ring 12's
+# placement the output stall, which comes from the m_axis_tready pin with
+# 445 ps of its budget spent outside, missed setup there by 223 ps. Each
+# event register stands at the edge of the port that drives its source, a
+# few um inside the core, and the counters take it a cycle later.
+set core [$block getCoreArea]
+set inset [hfe_top_dbu $::env(TOP_EVENT_SEED_INSET)]
+foreach {event port} {output_event m_axis_tready sent_event m_axis_tready accepted_event s_axis_tvalid} {
+  set inst [$block findInst u_statistics.$event\$_SDFF_PN0_]
+  if {$inst eq "NULL"} {
+    error "HFE-SEED no register u_statistics.$event"
+  }
+  set pin_box [[$block findBTerm $port] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set y [expr {($pin_y / $row_height) * $row_height}]
+  if {[$pin_box xMin] > ([$core xMin] + [$core xMax]) / 2} {
+    set x [expr {[$core xMax] - $inset - [[$inst getMaster] getWidth]}]
+  } else {
+    set x [expr {[$core xMin] + $inset}]
+  }
+  hfe_top_seed_rows $block [list $inst] $x [expr {$x + [[$inst getMaster] getWidth] + 1}] $y 1
+  lappend seeded $inst
+  puts "HFE-SEED u_statistics.$event by $port"
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

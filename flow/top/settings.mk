@@ -73,6 +73,9 @@ TOP_REQUEST_SEED_WIDTH  = 84.0
 # The lane merge's captures of the west column's banks stand this far east
 # of their banks' own captures, in um
 TOP_FAR_CAPTURE_SHIFT = 100.0
+# The statistics' event registers stand this far inside the core from the
+# edge of the port that drives their source, in um
+TOP_EVENT_SEED_INSET  = 8.0
 # Longest wire between repeaters; shorter than about 150 adds delay
 TOP_MAX_WIRE         = 150
 # Legalization search, in um across and up
