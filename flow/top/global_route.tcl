@@ -39,6 +39,7 @@ hfe_routing_layers
 # Capacity adjustments over the channels between the banks
 source $::env(HFE_ROOT)/flow/top/route_common.tcl
 hfe_top_channel_adjustments
+hfe_top_strap_gap_obstructions
 
 pin_access
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose

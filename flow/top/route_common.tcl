@@ -134,3 +134,48 @@ proc hfe_top_shift_port_holds {} {
   set_input_delay -min 0 {*}[at_mean_arrival clk] $ports
   puts "HFE-HOLD shift-mode hold from [llength $ports] asynchronous inputs"
 }
+
+# The top's M7 straps stop at each bank's edge, and the bank's own M7 pairs
+# stand elsewhere over it. On ring 6's and ring 8's routes a signal net ran
+# on M7 over u_bank2 in the gap that a strap leaves, and the router ended
+# with an M7 spacing violation against the strap's end at each of the bank's
+# edges, the only two it left, over some 60 iterations of about a minute.
+# Each such gap gets an M7 routing obstruction over the bank, the strap's
+# width and the layer's spacing on each side.
+proc hfe_top_strap_gap_obstructions {} {
+  set block   [ord::get_db_block]
+  set tech    [[ord::get_db] getTech]
+  set layer   [$tech findLayer M7]
+  set spacing [$layer getSpacing]
+  set reach   [$block getDbUnitsPerMicron]
+  set made    0
+  foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock] || ![string match u_bank* [$bank getName]]} {
+      continue
+    }
+    set box [$bank getBBox]
+    set gaps [dict create]
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire getDX] > [$wire getDY]} {
+            continue
+          }
+          if {[$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax]} {
+            continue
+          }
+          if {abs([$wire yMax] - [$box yMin]) <= $reach || abs([$wire yMin] - [$box yMax]) <= $reach} {
+            dict set gaps [list [$wire xMin] [$wire xMax]] 1
+          }
+        }
+      }
+    }
+    foreach gap [dict keys $gaps] {
+      lassign $gap x1 x2
+      odb::dbObstruction_create $block $layer [expr {$x1 - $spacing}] [expr {[$box yMin] - $reach}] \
+        [expr {$x2 + $spacing}] [expr {[$box yMax] + $reach}]
+      incr made
+    }
+  }
+  puts "HFE-ROUTE $made M7 obstructions over the banks in the gaps of the top's straps"
+}
