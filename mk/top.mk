@@ -235,11 +235,13 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/eco_changes.txt $(HFE_R
 	$(call top_stage,eco,$(HFE_ROOT)/flow/common/eco.tcl,HFE_FROM_STAGE=fill HFE_ECO_CHANGES=$(TOP_BUILD)/eco_changes.txt)
 
 # TOP_FINAL_FROM = fill writes the final database from the filled route
-# without the ECO stage, for a first sign-off run of a new route. It is the
-# default while the detailed route ends after a set iteration
-# (TOP_DETAIL_ROUTE_END_ITER): the ECO stage's own detailed route has no
-# such end and would rework every violation left in the route. With
-# TOP_FINAL_FROM = eco the ECO stage comes in.
+# without the ECO stage. On ring 8 the ECO's sessions took hold at FF from
+# -38.3 to +2.3 ps on the extraction in minutes, but applying them (730
+# cells) re-routed the whole die: its detailed route ran 4,805 s on 6
+# threads (first iteration 34 minutes, 6,375 violations; second, 400) and
+# stopped on a pin without access point (DRT-1231). Hold is therefore
+# closed before routing (route_hold.tcl). With TOP_FINAL_FROM = eco the ECO
+# stage comes in.
 TOP_FINAL_FROM ?= fill
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(HFE_ROOT)/flow/common/final.tcl $(TOP_STAGE_COMMON)

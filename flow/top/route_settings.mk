@@ -21,6 +21,9 @@ TOP_HOLD_MAX_BUFFER_PERCENT = 40
 # the extracted resistance
 TOP_ECO_SIGNAL_RES ?= 0.0567
 TOP_ECO_SIGNAL_CAP ?= 0.173
+# The ECO stage (eco_setup, eco_hold, eco_shift, eco) is not in the final
+# database's path (TOP_FINAL_FROM in mk/top.mk): on ring 8 its route ran
+# 4,805 s on 6 threads and stopped on a pin without access point (DRT-1231).
 # Setup repair moves in the ECO's slow-corner session: on ring 8's
 # extraction 200 moves on the worst path, with slew repair before them,
 # took setup from -77.6 to -64.1 ps and the missing endpoints from 495 to
@@ -53,8 +56,10 @@ TOP_CTS_TRUNK_STUB ?= 20
 
 # Hold margin between the core and divided clocks in the hold repair after
 # global routing, at the fast corner alone; other paths take the clock
-# stages' margin (settings.mk)
-TOP_ROUTE_HOLD_CROSSING_MARGIN ?= 20
+# stages' margin (settings.mk). With 20 ps on ring 8's placement estimates,
+# sign-off read the AXI4-Lite input registers into the file's write data
+# (core clock into divided clock) at -23.0 ps at FF on the extraction.
+TOP_ROUTE_HOLD_CROSSING_MARGIN ?= 50
 # Buffer that splits a scan input off a net that the fast-corner hold
 # repair must leave to setup
 TOP_ROUTE_HOLD_SCAN_BUFFER ?= BUFx2_ASAP7_75t_R
