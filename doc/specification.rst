@@ -552,8 +552,11 @@ hfe_top      4        reorder buffer, one per lane
 
 The AXI4-Lite slave and the top register file run on ``cfg_clk``. Bank
 registers live in the banks on ``clk`` and are reached over the ``reg_`` port,
-driven from a bridge in the top. Statistics counters run on ``clk`` where the
-events are. The register map and the rules for concurrent accesses are in the
+driven from a bridge in the top. Statistics counters run on ``clk``. Each
+event is registered at the edge of the port that drives its source and once
+more beside the counters, so a count follows its event by two cycles, and
+``STATUS.idle`` also waits for the beats accepted in the last two cycles. The
+register map and the rules for concurrent accesses are in the
 interface specification. Registers that change results are written only while
 ``STATUS.idle`` reads 1 (nothing accepted and not yet returned).
 

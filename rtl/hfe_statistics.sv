@@ -24,21 +24,38 @@ module hfe_statistics (
   logic        sent_event;
   logic        dispatch_event;
   logic        output_event;
+  logic        accepted_travel;
+  logic        sent_travel;
+  logic        dispatch_travel;
+  logic        output_travel;
 
   // event flags
   // Events are registered first, so that the late stream handshakes do not
-  // reach the carry chains of the counters.
+  // reach the carry chains of the counters, and once more before the
+  // counters: the first flags stand at the edge of the port that drives
+  // their source, up to the die's width from the counters, and on ring 13's
+  // placement the output stall's flag missed setup by 230.9 ps into the
+  // counter's carry chain. Every count therefore lags its event by two
+  // cycles.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      accepted_event <= 1'b0;
-      sent_event     <= 1'b0;
-      dispatch_event <= 1'b0;
-      output_event   <= 1'b0;
+      accepted_event  <= 1'b0;
+      sent_event      <= 1'b0;
+      dispatch_event  <= 1'b0;
+      output_event    <= 1'b0;
+      accepted_travel <= 1'b0;
+      sent_travel     <= 1'b0;
+      dispatch_travel <= 1'b0;
+      output_travel   <= 1'b0;
     end else begin
-      accepted_event <= beat_accepted;
-      sent_event     <= beat_sent;
-      dispatch_event <= dispatch_stall;
-      output_event   <= output_stall;
+      accepted_event  <= beat_accepted;
+      sent_event      <= beat_sent;
+      dispatch_event  <= dispatch_stall;
+      output_event    <= output_stall;
+      accepted_travel <= accepted_event;
+      sent_travel     <= sent_event;
+      dispatch_travel <= dispatch_event;
+      output_travel   <= output_event;
     end
   end
 
@@ -53,23 +70,23 @@ module hfe_statistics (
       output_stalls   <= '0;
       beats_in_block  <= '0;
     end else begin
-      if (accepted_event)
+      if (accepted_travel)
         beats_in <= beats_in + 32'd1;
-      if (sent_event)
+      if (sent_travel)
         beats_out <= beats_out + 32'd1;
-      if (dispatch_event)
+      if (dispatch_travel)
         dispatch_stalls <= dispatch_stalls + 32'd1;
-      if (output_event)
+      if (output_travel)
         output_stalls <= output_stalls + 32'd1;
-      if (accepted_event & !sent_event)
+      if (accepted_travel & !sent_travel)
         beats_in_block <= beats_in_block + 8'd1;
-      else if (sent_event & !accepted_event)
+      else if (sent_travel & !accepted_travel)
         beats_in_block <= beats_in_block - 8'd1;
     end
   end
 
-  // A beat accepted in the last cycle is not yet in the count.
-  assign idle = (beats_in_block == 8'd0) & !accepted_event;
+  // A beat accepted in the last two cycles is not yet in the count.
+  assign idle = (beats_in_block == 8'd0) & !accepted_event & !accepted_travel;
 
   // register read, word index of the top map
   always_comb begin
