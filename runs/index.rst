@@ -106,6 +106,18 @@ top, ring 8, sign-off part  final           -77.6     -5,575      -23.0      -- 
 top, ring 9, bridge copies  placement       -137.3    -55,255.8   --         --        --      --              top_routing.rst
 top, ring 9, bridge copies  clock tree      -87.3     -26,140.0   --         --        --      --              top_routing.rst
 top, ring 9, bridge copies  global route    -108.4    -39,008.3   --         0         --      set aside       top_routing.rst
+top, ring 10, multicycle    placement       -158.1    -14,111.9   +11.6      --        --      34,806 cells    top_routing.rst
+top, ring 10, multicycle    clock tree      -142.1    -77,832.8   -54.4      --        --      set aside       top_routing.rst
+top, ring 8, ECO trial      ECO route       --        --          --         --        --      4,805 s, failed top_routing.rst
+top, ring 8                 drc             --        --          --         --        2       222 windows     top_routing.rst
+top, ring 12, seeds         placement       -223.0    -3,039.2    +11.6      --        --      34,783 cells    top_routing.rst
+top, ring 12, seeds         clock tree      -132.2    -25,830.5   -39.5      --        --      --              top_routing.rst
+top, ring 12, seeds         global route    -135.1    -1,446.7    -38.9      0         --      58 slews        top_routing.rst
+top, ring 12, seeds         detailed route  -104.1    --          -42.6      --        0       4,783 s, 12 th  top_routing.rst
+top, ring 13, flag seeds    placement       -230.9    -3,902.7    +11.6      --        --      stopped         top_routing.rst
+top, ring 14, stat stage    placement       -96.3     -820.1      +11.6      --        --      --              top_routing.rst
+top, ring 14, stat stage    clock tree      -72.9     -2,087.5    -38.5      --        --      --              top_routing.rst
+top, ring 14, stat stage    global route    -53.0     -4,047.6    --         0         --      172 slews       top_routing.rst
 bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
 bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
 bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst

@@ -20,33 +20,40 @@ runs/hfe_top_routed.png.
 
 ## Status
 
-The design is not signed off. The figures below come from commit ce5c1b0
-(ring 8, whose netlist predates the register bridge's registered OR of
-commits a3bdabf and 159e65e) and the records that they name.
+The design is not signed off. The sign-off figures below come from ring 8's
+route (commit c294c4c) and the records that they name; the changes since
+(commits 274a533 to ee889f1 and later) were judged on rings 10, 12 and 14
+at placement, clock tree and global route, and on ring 12's detailed route
+with the project's own timing session (runs/top_routing.rst section 18).
 
 - `hfe_bank` is routed to no router violation. Its whole `signoff` run
   misses only setup at SS, by 1.5 ps on one endpoint (`u_queue/count[3]`),
   and its own checks pass (runs/bank_closure.rst).
 - `hfe_top` has the ring floorplan (specification, section 7.1) and eight
   regional register trees fed by repeater chains from the trunk
-  (specification, section 7.2). Ring 8 (ring 6's placement, then the
-  clock stages, global route, the new hold stage at FF alone and a
-  detailed route to 2 violations in 5,936 s on 12 threads) reads in
-  sign-off's partial run: setup -77.6 ps at SS (+24.3 ps at TT), hold
-  -23.0 ps at FF and -47.4 ps in shift, 71 slew misses, port skew 51.5 ps
-  at SS, the router's 2 M7 spacing violations and no short; grid, LVS
-  (traced, no short), power and IR (1.79% on VDD, 1.64% on VSS, against
-  1.8%) pass (runs/top_routing.rst section 17.5, excerpt in
-  runs/ring8_signoff_partial.txt). The ring has had no whole
+  (specification, section 7.2). Ring 8 reads in sign-off's partial run:
+  setup -77.6 ps at SS, hold -23.0 ps at FF and -47.4 ps in shift, 71 slew
+  misses, port skew 51.5 ps at SS, the router's 2 M7 spacing violations
+  and no short; grid, LVS (traced, no short), power and IR (1.79% on VDD,
+  1.64% on VSS, against 1.8%) pass (runs/top_routing.rst section 17.5);
+  DRC on 222 of 1,107 windows misses one rule, M7.S.1, with 2 markers by
+  a north-edge pin (section 18.4).
+- Since then: the register port and the epoch shift reach the banks over
+  two-cycle paths with an assertion each, the banks' BIST results and the
+  statistics' events take a register stage, the clock stage balances the
+  port registers, the hold stages take the shift mode's hold on the
+  asynchronous inputs, and the global route keeps signals out of the M7
+  strap gaps over the banks. Ring 12's detailed route ended at 0
+  violations in 11 iterations (4,783 s on 12 threads); its extraction reads
+  setup -104.1 ps at SS on 150 endpoints (the core reset into the east
+  strip) and hold -42.6 ps at FF (section 18.4). The ring has had no whole
   `signoff` run; the last one, on the first floorplan, ended SIGNOFF FAIL
   (runs/clean_build.rst section 5).
-- Open on the ring: the register bridge's write fields into `u_bank3`
-  (-77.6 ps), the lane merge's captures into the reorder macros, hold left
-  after routing (an ECO stage at FF alone), the AXI4-Lite inputs (setup in
-  function against hold in shift), the core reset's fan-out into the east
-  strip, two M7 spacing violations over `u_bank2`, and DRC, which has not
-  been run on the ring. `signoff/pending` holds every miss of the last
-  sign-off runs.
+- Open: the core reset's and the banks' merged reset copies' fan-out
+  across the die, the dispatcher's tag return, hold at FF after the route,
+  the AXI4-Lite inputs (setup in function against hold in shift), the M7
+  pin spacing, and the whole sign-off. `signoff/pending` holds every miss
+  of the last sign-off runs.
 
 ## Targets and measured results
 
@@ -64,9 +71,10 @@ commits a3bdabf and 159e65e) and the records that they name.
 | `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,939 s, 6 threads); setup -1.7 ps at SS, hold +2.8 ps at FF, no slew miss | `make bank-final` on 6 threads, runs/bank_closure.rst |
 | `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
 | `hfe_top` clock tree (ring) | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | ring 8 final database (flow's extraction, SS): core-clock sinks 416.4 to 549.8 ps, bank pins 233.0 to 276.3 ps, through the divider 547.9 ps; the project's clock-tree check passes at the top (flat skew not run) | `make check-clock-top CHECK_TOP_CLOCK_STAGE=final`, runs/top_routing.rst section 17.5 (first floorplan, clean run: bank pins 306.1 to 320.8 ps, runs/clean_build.rst section 5.3) |
-| `hfe_top` placed setup WNS at SS (ring) | no worse than -45 ps | -15.1 ps (ring 6, density 0.45, 4 threads); -70.1 ps at density 0.60 (ring 5) | `make top-place`, runs/top_routing.rst sections 15.5 and 16.3 |
-| `hfe_top` global route (ring) | no overflow | 0, 15.1% of the routing resources; setup -43.0 ps at SS (TNS -2.46 ns), 36 slew misses; hold at FF alone -73.3 ps before and -28.0 ps after the hold stage | ring 8 on 6 threads, runs/top_routing.rst section 17.4 (ring 6: -40.7 ps, section 16.3; first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
-| `hfe_top` detailed route and sign-off's partial run (ring) | no violation; setup and hold met | 2 router violations (M7 spacing over `u_bank2`), 5,936 s on 12 threads; setup -77.6 ps at SS, hold -23.0 ps at FF (function) and -47.4 ps (shift), 71 slew misses, port skew 51.5 ps; grid, LVS, power and IR (1.79% VDD, 1.64% VSS) pass | ring 8, `signoff run --only routing,antenna,grid,slack,clocks,electrical,power,ir,lvs`, runs/top_routing.rst section 17.5 |
+| `hfe_top` placed setup WNS at SS (ring) | no worse than -45 ps | -96.3 ps, TNS -0.82 ns on 20 endpoints (ring 14, the reorder's head into the dispatcher's tag count); -15.1 ps (ring 6, an older netlist, density 0.45, 4 threads) | `make top-place`, runs/top_routing.rst sections 18.4 and 16.3 |
+| `hfe_top` global route (ring) | no overflow | ring 14: 0, 15.3% of the routing resources; setup -53.0 ps at SS (TNS -4.05 ns; the reorder's head into the dispatcher's tag count), 172 slew misses. Ring 12: 0, 15.1%; setup -135.1 ps at SS (TNS -1.45 ns; a merged bank BIST-run register into `u_bank3`), 58 slew misses; hold at FF alone -38.9 ps after the hold stage (guarded AXI4-Lite inputs). Ring 8: 0; -43.0 ps (TNS -2.46 ns), 36 slew misses, hold -28.0 ps | rings 14, 12 and 8 on 6 threads, runs/top_routing.rst sections 18.4 and 17.4 (ring 6: -40.7 ps, section 16.3; first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
+| `hfe_top` detailed route (ring 12) | no violation | 0 router violations after 11 iterations, 4,783 s on 12 threads; flow's extraction: setup -104.1 ps at SS on 150 endpoints, hold -42.6 ps at FF (project's own timing session, not sign-off) | ring 12, runs/top_routing.rst section 18.4 |
+| `hfe_top` detailed route and sign-off's partial run (ring 8) | no violation; setup and hold met | 2 router violations (M7 spacing over `u_bank2`), 5,936 s on 12 threads; setup -77.6 ps at SS, hold -23.0 ps at FF (function) and -47.4 ps (shift), 71 slew misses, port skew 51.5 ps; grid, LVS, power and IR (1.79% VDD, 1.64% VSS) pass | ring 8, `signoff run --only routing,antenna,grid,slack,clocks,electrical,power,ir,lvs`, runs/top_routing.rst section 17.5 |
 | `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -1.5 ps at SS on 1 endpoint, and the two slew rows of `signoff/pending` with nothing under them (removed since); no slew miss; IR, DRC, LVS, routing, gatesim pass; power 48.62 mW | `signoff run signoff/hfe_bank.toml -j 4 --record` on the final database of `make bank-final`, runs/bank_closure.rst |
 | `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
 | `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
@@ -134,5 +142,5 @@ The Murphi models need the Debian package `rumur`.
 ## Open items
 
 The open items are the rows of `signoff/pending`, the next steps at the end
-of runs/top_routing.rst section 17, and the survivors of runs/bench.rst
+of runs/top_routing.rst section 18, and the survivors of runs/bench.rst
 section 8. Earlier status and open items are in runs/history.rst.
