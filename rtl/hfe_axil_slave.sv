@@ -8,6 +8,7 @@ module hfe_axil_slave (
   input  logic        scan_en,
   input  logic        cfg_clk,
   input  logic        cfg_reset_n,
+  input  logic        cfg_domain_reset,
   input  logic [15:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -86,6 +87,9 @@ module hfe_axil_slave (
   logic [7:0]  bank_index;
   logic [3:0]  banks;
   logic        bank_mapped;
+  logic        write_response_valid;
+  logic        read_response_valid;
+  logic        response_enable;
 
   // ==========================================================================
   // Input capture on the core clock
@@ -166,16 +170,16 @@ module hfe_axil_slave (
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
-      state          <= IDLE;
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
-      have_address   <= 1'b0;
-      have_data      <= 1'b0;
-      is_write       <= 1'b0;
-      request_toggle <= 1'b0;
+      state                <= IDLE;
+      s_axil_awready       <= 1'b0;
+      s_axil_wready        <= 1'b0;
+      s_axil_arready       <= 1'b0;
+      write_response_valid <= 1'b0;
+      read_response_valid  <= 1'b0;
+      have_address         <= 1'b0;
+      have_data            <= 1'b0;
+      is_write             <= 1'b0;
+      request_toggle       <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -211,8 +215,8 @@ module hfe_axil_slave (
             request_toggle <= !request_toggle;
             state          <= BRIDGE_WAIT;
           end else begin
-            s_axil_bvalid <= 1'b1;
-            state         <= WRITE_RESPONSE;
+            write_response_valid <= 1'b1;
+            state                <= WRITE_RESPONSE;
           end
         end
 
@@ -228,34 +232,34 @@ module hfe_axil_slave (
             request_toggle <= !request_toggle;
             state          <= BRIDGE_WAIT;
           end else begin
-            s_axil_rvalid <= 1'b1;
-            state         <= READ_RESPONSE;
+            read_response_valid  <= 1'b1;
+            state                <= READ_RESPONSE;
           end
         end
 
         BRIDGE_WAIT: begin
           if (response_toggle == request_toggle) begin
             if (is_write) begin
-              s_axil_bvalid <= 1'b1;
-              state         <= WRITE_RESPONSE;
+              write_response_valid <= 1'b1;
+              state                <= WRITE_RESPONSE;
             end else begin
-              s_axil_rvalid <= 1'b1;
-              state         <= READ_RESPONSE;
+              read_response_valid  <= 1'b1;
+              state                <= READ_RESPONSE;
             end
           end
         end
 
         WRITE_RESPONSE: begin
           if (in_bready) begin
-            s_axil_bvalid <= 1'b0;
-            state         <= IDLE;
+            write_response_valid <= 1'b0;
+            state                <= IDLE;
           end
         end
 
         READ_RESPONSE: begin
           if (in_rready) begin
-            s_axil_rvalid <= 1'b0;
-            state         <= IDLE;
+            read_response_valid  <= 1'b0;
+            state                <= IDLE;
           end
         end
 
@@ -263,6 +267,20 @@ module hfe_axil_slave (
       endcase
     end
   end
+
+  // ==========================================================================
+  // Response valids
+  // ==========================================================================
+
+  // While both resets are asserted the divider is held and cfg_clk has no
+  // edge to clear a pending response. A core-clock copy of the configuration
+  // domain's reset holds both valids low instead, as AXI requires in reset.
+  always_ff @(posedge clk) begin
+    response_enable <= !cfg_domain_reset;
+  end
+
+  assign s_axil_bvalid = write_response_valid & response_enable;
+  assign s_axil_rvalid = read_response_valid & response_enable;
 
   // ==========================================================================
   // Captured fields and responses

@@ -130,40 +130,41 @@ module hfe_top (
   logic [127:0] reg_rdata;
 
   hfe_axil_slave u_axil_slave (
-    .clk             (clk),
-    .cfg_phase       (cfg_phase),
-    .scan_en         (scan_en),
-    .cfg_clk         (cfg_clk),
-    .cfg_reset_n     (cfg_reset_n),
-    .s_axil_awaddr   (s_axil_awaddr),
-    .s_axil_awvalid  (s_axil_awvalid),
-    .s_axil_awready  (s_axil_awready),
-    .s_axil_wdata    (s_axil_wdata),
-    .s_axil_wstrb    (s_axil_wstrb),
-    .s_axil_wvalid   (s_axil_wvalid),
-    .s_axil_wready   (s_axil_wready),
-    .s_axil_bresp    (s_axil_bresp),
-    .s_axil_bvalid   (s_axil_bvalid),
-    .s_axil_bready   (s_axil_bready),
-    .s_axil_araddr   (s_axil_araddr),
-    .s_axil_arvalid  (s_axil_arvalid),
-    .s_axil_arready  (s_axil_arready),
-    .s_axil_rdata    (s_axil_rdata),
-    .s_axil_rresp    (s_axil_rresp),
-    .s_axil_rvalid   (s_axil_rvalid),
-    .s_axil_rready   (s_axil_rready),
-    .file_write      (file_write),
-    .file_index      (file_index),
-    .file_wdata      (file_wdata),
-    .file_rdata      (file_rdata),
-    .request_toggle  (request_toggle),
-    .request_write   (request_write),
-    .request_local   (request_local),
-    .request_banks   (request_banks),
-    .request_address (request_address),
-    .request_wdata   (request_wdata),
-    .response_toggle (response_toggle),
-    .response_rdata  (response_rdata)
+    .clk              (clk),
+    .cfg_phase        (cfg_phase),
+    .scan_en          (scan_en),
+    .cfg_clk          (cfg_clk),
+    .cfg_reset_n      (cfg_reset_n),
+    .cfg_domain_reset (cfg_domain_reset),
+    .s_axil_awaddr    (s_axil_awaddr),
+    .s_axil_awvalid   (s_axil_awvalid),
+    .s_axil_awready   (s_axil_awready),
+    .s_axil_wdata     (s_axil_wdata),
+    .s_axil_wstrb     (s_axil_wstrb),
+    .s_axil_wvalid    (s_axil_wvalid),
+    .s_axil_wready    (s_axil_wready),
+    .s_axil_bresp     (s_axil_bresp),
+    .s_axil_bvalid    (s_axil_bvalid),
+    .s_axil_bready    (s_axil_bready),
+    .s_axil_araddr    (s_axil_araddr),
+    .s_axil_arvalid   (s_axil_arvalid),
+    .s_axil_arready   (s_axil_arready),
+    .s_axil_rdata     (s_axil_rdata),
+    .s_axil_rresp     (s_axil_rresp),
+    .s_axil_rvalid    (s_axil_rvalid),
+    .s_axil_rready    (s_axil_rready),
+    .file_write       (file_write),
+    .file_index       (file_index),
+    .file_wdata       (file_wdata),
+    .file_rdata       (file_rdata),
+    .request_toggle   (request_toggle),
+    .request_write    (request_write),
+    .request_local    (request_local),
+    .request_banks    (request_banks),
+    .request_address  (request_address),
+    .request_wdata    (request_wdata),
+    .response_toggle  (response_toggle),
+    .response_rdata   (response_rdata)
   );
 
   hfe_register_file u_register_file (
@@ -199,6 +200,25 @@ module hfe_top (
     .reg_valid             (reg_valid),
     .reg_rdata             (reg_rdata)
   );
+
+  // AXI4-Lite outputs
+  // The constraints give the paths from cfg_clk to these ports two core
+  // cycles, because the master samples them only at an edge that ends a
+  // cycle with s_axil_aclken high. That holds when they never change at the
+  // edge that starts such a cycle. These flops load only the assertion and
+  // are removed in synthesis.
+  logic        response_checking = 1'b0;
+  logic [40:0] previous_responses;
+
+  always_ff @(posedge clk) begin
+    if (!register_port_reset_n)
+      response_checking <= 1'b1;
+    previous_responses <= {s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid,
+                           s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid};
+    if (response_checking && s_axil_aclken)
+      assert ({s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid,
+               s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid} == previous_responses);
+  end
 
   // register port fields
   // The banks load request_write, request_address and request_wdata into

@@ -2052,11 +2052,84 @@ module hfe_tb;
     wait_idle();
   endtask
 
+  // both resets for 20 cycles while a response waits on a low ready; cfg_rst_n follows rst_n
+  // by config_delay cycles
+  task automatic reset_with_response_waiting(input bit do_write, input int config_delay);
+    axil_request_t request;
+    logic [15:0]   address;
+    string         valid_name;
+    bit            waiting;
+    int            waited;
+    int            checked;
+    int            high;
+    address          = do_write ? ADDR_LANE_SALT : ADDR_ID;
+    valid_name       = do_write ? "s_axil_bvalid" : "s_axil_rvalid";
+    request          = axil_request(AXIL_RAW, address, 32'(random64()), 1'b0);
+    request.do_write = do_write;
+    request.do_read  = !do_write;
+    request.hold     = 4'd15;
+    checked          = 0;
+    high             = 0;
+    wait_idle();
+
+    fork
+      axil_post(request);
+      begin
+        // response seen by the master at a transfer edge, request transfers done
+        waited  = 0;
+        waiting = 1'b0;
+        while (!waiting && waited < 100) begin
+          @(negedge clk);
+          waited++;
+          waiting = smp_aclken && (do_write ? axil_write_waiting && smp_bvalid
+                                            : axil_read_waiting && smp_rvalid);
+        end
+        check(waiting, $sformatf("%s did not rise for the access to %h", valid_name, address));
+
+        // resets from cycle 0, response valid checked from 7 cycles after cfg_rst_n falls
+        rst_n = 1'b0;
+        if (config_delay == 0)
+          cfg_rst_n = 1'b0;
+        for (int low = 1; low <= 20; low++) begin
+          @(negedge clk);
+          if (low == config_delay)
+            cfg_rst_n = 1'b0;
+          if (waiting && low - 1 >= config_delay + 7) begin
+            checked++;
+            if (do_write ? smp_bvalid : smp_rvalid)
+              high++;
+          end
+        end
+        rst_n     = 1'b1;
+        cfg_rst_n = 1'b1;
+      end
+    join
+
+    $display("rst_n low 20 cycles, cfg_rst_n low %0d, %s waiting: %0d cycles checked, %0d high",
+             20 - config_delay, valid_name, checked, high);
+    check(high == 0, $sformatf("%s high in %0d of %0d cycles of a reset of both domains",
+                               valid_name, high, checked));
+
+    // access dropped by the reset, block back from power-on
+    wait_core_run();
+    cycles(12);
+    reg_check(ADDR_ID);
+    reg_check(ADDR_LANE_SALT);
+    push(plan_of(beat_all(random64())));
+    wait_idle();
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     cycle_limit = 80000;
     power_on(4);
     ready_percent = 100;
+
+    // response valids low in a reset of both domains, pins together and 2 cycles apart
+    reset_with_response_waiting(1'b1, 0);
+    reset_with_response_waiting(1'b0, 0);
+    reset_with_response_waiting(1'b1, 2);
+    reset_with_response_waiting(1'b0, 2);
 
     // non-default configuration, kept by a core reset
     configure_random(1'b1);
