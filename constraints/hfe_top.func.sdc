@@ -48,17 +48,19 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register file macro has a typical view only.
+# The register file macro has a typical view only, so its arcs and checks
+# carry 10% each way in place of the 5% of characterized cells.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core_outside   [at_mean_arrival clk]
-set config_outside [at_mean_arrival cfg_clk]
+set core_outside [at_mean_arrival clk]
 
 # stream input, west edge
 set stream_in_inputs  [get_ports {s_axis_tdata[*] s_axis_tvalid}]
@@ -76,7 +78,13 @@ set_input_delay  {*}$core_outside -min 0   $stream_out_inputs
 set_output_delay {*}$core_outside -max 445 $stream_out_outputs
 set_output_delay {*}$core_outside -min 0   $stream_out_outputs
 
-# AXI4-Lite data, on the configuration clock
+# AXI4-Lite, from the master on the core clock
+# The master transfers only at the clk edges that end a cycle with
+# s_axil_aclken high, which are the rising cfg_clk edges. The slave registers
+# the inputs at the next clk edge, so they have one core period. Its outputs
+# leave cfg_clk registers and are sampled at the second clk edge after their
+# launch, so they have two. An assertion in the top checks that they never
+# change at the edge before a sampling edge.
 set axil_inputs [get_ports {
   s_axil_awaddr[*] s_axil_awvalid
   s_axil_wdata[*]  s_axil_wstrb[*] s_axil_wvalid
@@ -91,12 +99,13 @@ set axil_outputs [get_ports {
   s_axil_arready
   s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid
 }]
-set_input_delay  {*}$config_outside -max 710 $axil_inputs
-set_input_delay  {*}$config_outside -min 0   $axil_inputs
-set_output_delay {*}$config_outside -max 710 $axil_outputs
-set_output_delay {*}$config_outside -min 0   $axil_outputs
+set_input_delay  {*}$core_outside -max 710 $axil_inputs
+set_input_delay  {*}$core_outside -min 0   $axil_inputs
+set_output_delay {*}$core_outside -max 710 $axil_outputs
+set_output_delay {*}$core_outside -min 0   $axil_outputs
+set_multicycle_path 2 -setup -end -from [get_clocks cfg_clk] -to $axil_outputs
+set_multicycle_path 1 -hold  -end -from [get_clocks cfg_clk] -to $axil_outputs
 
-# AXI4-Lite clock enable, on the core clock
 set_output_delay {*}$core_outside -max 710 [get_ports s_axil_aclken]
 set_output_delay {*}$core_outside -min 0   [get_ports s_axil_aclken]
 

@@ -33,9 +33,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register file macro has a typical view only.
+# The register file macro has a typical view only, so its arcs and checks
+# carry 10% each way in place of the 5% of characterized cells.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------------
 # Port budgets
