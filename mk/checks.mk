@@ -250,14 +250,15 @@ check-clock-flat:
 	    HFE_CLOCK_SDC=$(HFE_ROOT)/constraints/hfe_top.func.sdc \
 	    HFE_CLOCK_SPEFS=". $(CHECK_TOP_SPEF) $(foreach bank,0 1 2 3,u_bank$(bank) $(CHECK_BANK_SPEF))",$(STA))
 
-# A limit tightened below the measured figure, and a flop taken off the
-# tree, must each fail.
+# An insertion or skew limit tightened below the measured figure, and a
+# flop taken off the tree, must each fail.
 check-clock-faults:
 	$(call check_database,$(CHECK_BANK_CLOCK_DATABASE))
 	@mkdir -p $(CHECKS_BUILD)/clock_tree
-	@for fault in tight_limit $(notdir $(basename $(wildcard $(CHECKS_CASES)/clock_tree/*.tcl))); do \
+	@for fault in tight_limit tight_skew $(notdir $(basename $(wildcard $(CHECKS_CASES)/clock_tree/*.tcl))); do \
 	    case $$fault in \
 	        tight_limit) setting="HFE_CLOCK_CASE= HFE_CLOCK_LIMITS='sink 50'";; \
+	        tight_skew) setting="HFE_CLOCK_CASE= HFE_CLOCK_LIMITS='skew 10'";; \
 	        *) setting="HFE_CLOCK_CASE=$(CHECKS_CASES)/clock_tree/$$fault.tcl";; \
 	    esac; \
 	    log=$(CHECKS_BUILD)/clock_tree/$$fault.log; \

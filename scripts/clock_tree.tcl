@@ -15,10 +15,12 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # The specification's budgets in ps: core-clock sinks, sinks behind the
 # divider, block clock pins and core-clock skew. A bank's own tree is held
-# from its clock pin, and the top's to each bank's pin.
+# from its clock pin, and the top's to each bank's pin. The top's own
+# core-clock sinks keep the skew limit alone, and the flat case over every
+# sink of both levels.
 set limits [dict get {
   bank {sink 300}
-  top  {sink 595 divided 714 block 295}
+  top  {sink 595 divided 714 block 295 skew 100}
   flat {sink 595 divided 714 skew 100}
 } $mode]
 if {[info exists ::env(HFE_CLOCK_LIMITS)]} {
