@@ -163,7 +163,9 @@ Ports                                                 Direction  Clock         O
 ``s_axis_tready``                                     out        ``clk``       400
 ``m_axis_tready``                                     in         ``clk``       445
 ``m_axis_tdata``, ``m_axis_tvalid``                   out        ``clk``       445
-``s_axil_*`` data and handshakes                      in, out    ``cfg_clk``   710
+``s_axil_*`` data and handshakes                      in         ``clk``       710, one core period
+``s_axil_*`` data and handshakes                      out        ``clk``       710, two core periods from
+                                                                               ``cfg_clk``
 ``s_axil_aclken``                                     out        ``clk``       710
 ``test_mode``, ``scan_en``, ``scan_in``               in         ``clk``       444.45
 ``tdo``, ``scan_out``                                 out        ``clk``       444.45
@@ -289,10 +291,13 @@ leaves the divider running, and ``s_axil_aclken`` resumes in its old phase.
 Only both resets together (power-on) hold the divider and set the phase
 anew.
 
-The AXI4-Lite data ports are timed against the divided clock's own
-registers, whose mean arrival differs from that of the core clock's
-registers. The recorded figures are given below. None was recorded on the
-ring.
+The AXI4-Lite data ports are timed against the core clock's mean arrival,
+as ``s_axil_aclken`` is, since the master runs on ``clk``. The slave registers
+its inputs on ``clk`` at the edge after the master's, so they have one core
+period. Its outputs leave ``cfg_clk`` registers, whose mean arrival lies after
+that of the core clock's registers, and the master samples them two core
+cycles after their launch. The recorded means are given below. None was
+recorded on the ring.
 
 ================================  ==================  ===========  ====================================
 Figure                            SS (ps)             Floorplan    Run
@@ -314,15 +319,23 @@ Both resets are asynchronous and active low at the pins, and each is
 synchronized on ``clk`` inside the block, so the chip can drive them from any
 source. ``clk`` must run while either reset is low. The minimum low times are
 the block specification's (section 4.3) and are listed below with the time
-to ready.
+to stop and the time to ready.
 
-====================  =================  ================================================
-Reset                 Minimum low time   After the release
-====================  =================  ================================================
-``rst_n`` alone       4 core cycles      ``s_axis_tready`` rises within 6 core cycles
-``cfg_rst_n`` alone   4 core cycles      ``s_axil_aclken`` resumes within 10 core cycles
-both (power-on)       4 core cycles      both of the above
-====================  =================  ================================================
+====================  ================  =================================  ==============================
+Reset                 Minimum low time  After the pin falls                After the release
+====================  ================  =================================  ==============================
+``rst_n`` alone       4 core cycles     ``s_axis_tready`` and              ``s_axis_tready`` rises within
+                                        ``m_axis_tvalid`` low from 4 core  6 core cycles
+                                        cycles, and a beat accepted
+                                        before then is dropped with the
+                                        flush
+``cfg_rst_n`` alone   4 core cycles     ``s_axil_aclken`` low from 4 core  ``s_axil_aclken`` resumes
+                                        cycles, ``s_axil_bvalid`` and      within 10 core cycles
+                                        ``s_axil_rvalid`` from 7, while
+                                        the configuration domain is in
+                                        reset
+both (power-on)       4 core cycles     both of the above                  both of the above
+====================  ================  =================================  ==============================
 
 At power-on both resets are asserted together with ``clk`` running. This holds
 the divider at 0 and returns the TAP to Test-Logic-Reset. They are then
@@ -330,7 +343,8 @@ released together, or ``cfg_rst_n`` first by up to three core cycles. These are
 the orders in which the four-state reset simulation of the final netlist
 released them from an unknown state, with every control output known by the
 third cycle after the release (make signoff from a clean checkout, section
-5.6, first floorplan). Other orders at power-on have not been simulated.
+5.6, first floorplan). ``rst_n`` may also be released first. The four-state
+simulation covers only the orders above.
 
 ``rst_n`` alone flushes the data path, leaves every sketch empty and keeps the
 configuration. ``cfg_rst_n`` alone returns the registers to their defaults and
@@ -345,16 +359,20 @@ access in flight when ``rst_n`` is asserted completes.
 The slave runs on ``cfg_clk``, and the chip's master runs on ``clk``. The
 master transfers only at the ``clk`` edges that follow a cycle with
 ``s_axil_aclken`` high, which are the rising edges of ``cfg_clk``. It changes
-its outputs only after such an edge and samples the slave's outputs only at
-one (interface specification, section 4.1). Its paths to and from the slave
-therefore have two core cycles (1,777.8 ps), of which 710 ps each way lie
-outside the block. ``s_axil_aclken`` itself is timed on ``clk`` with 710 ps
-outside, which the master has for taking it into its enables.
+its outputs only after such an edge and samples the slave's outputs only at one
+(interface specification, section 4.1). Each transfer therefore spans two core
+cycles (1,777.8 ps). The slave registers its inputs one core cycle after the
+master's edge and its outputs are sampled two core cycles after their launch,
+and 710 ps each way lie outside the block (section 2.2). ``s_axil_aclken``
+itself is timed on ``clk`` with 710 ps outside, which the master has for taking
+it into its enables.
 
 The slave takes one transaction at a time, and ``s_axil_wstrb`` must be all
 ones. The register map and the outcome of concurrent accesses are in the
 interface specification, sections 4 and 6. Registers that change results are
-written only while ``STATUS.idle`` reads 1.
+written while ``STATUS.idle`` reads 1 where the first key to see the new value
+must be known. A write at another time is allowed, with the outcome given in
+the interface specification, section 6.
 
 7. Power
 ========

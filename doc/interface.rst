@@ -129,11 +129,13 @@ transaction at a time. A write needs both address and data, which may come in
 either order or together. Responses are ``OKAY`` (0) for a mapped address and
 ``SLVERR`` (2) for an unmapped one, whose read data is 0. Writes to read-only
 registers and the bits of a register above its width are ignored. ``s_axil_wstrb``
-must be all ones; other strobes give ``SLVERR`` and write nothing.
+must be all ones; other strobes give ``SLVERR`` and write nothing. An address that
+is not a multiple of 4 is unmapped.
 
-When a read and a write are both waiting, the write is taken first. While the
-configuration domain is in reset, ``s_axil_aclken`` is low and no transfer
-happens.
+When a read and a write are both waiting, the write is taken first. A write is
+waiting once its address or its data is valid, and a read then waits until that
+write's response. While the configuration domain is in reset, ``s_axil_aclken``
+is low and no transfer happens.
 
 4.2 Register map
 ----------------
@@ -167,9 +169,10 @@ Offset     Register                Access  Reset        Fields
 ``LANE_CTRL[l]`` resets to ``first = l``, ``second = 0``, ``pair = 0`` and
 ``feature = l``. ``STATUS.idle`` is 1 when no accepted beat is anywhere in the
 block. ``STATUS.core_ready`` is 1 when the core domain is out of reset and no
-BIST run is active. An ``EPOCH_SHIFT`` write below 7 stores 7 and one above 16
-stores 16. The four statistics counters are 32 bits, wrap, and are cleared by a
-core reset or a BIST run.
+BIST run is active. Bits 31:5 of an ``EPOCH_SHIFT`` write are ignored, and bits
+4:0 then clamp to 7 to 16, so a value below 7 stores 7 and one above 16 stores
+16. Bits 7:5 of ``LANE_CTRL[l]`` are ignored and read 0. The four statistics
+counters are 32 bits, wrap, and are cleared by a core reset or a BIST run.
 
 The bank registers are listed below, as byte offsets from the bank's base.
 
@@ -236,8 +239,9 @@ Case                                               Outcome
 =================================================  ==============================================
 One sketch word used by keys in consecutive        exact: each key sees the word as written by the
 cycles of a bank (two or three in a row)           key before it (one-cycle forward)
-One timestamp entry used in consecutive cycles     exact: age 1 for the second key when both are
-                                                   in consecutive accepted positions of the bank
+One timestamp entry used in consecutive cycles     exact: the age is T - T_last (block
+                                                   specification, section 2.8), so 1 for beats
+                                                   accepted in consecutive cycles
 Same timestamp word, other slot, consecutive       exact: the other slot is not affected
 One sketch word used twice in one beat (two        exact: applied in lane order
 lanes to one bank)
@@ -245,9 +249,12 @@ Two results for one lane queue in one cycle        order in the queue is free; t
 Reorder write and head read on one macro           cannot meet on one tag; a tag is reused only
                                                    after its beat has been read out
 Configuration write that changes results while     the first key that sees the new value is free,
-the block is not idle                              and every later key sees it
+the block is not idle                              and every beat accepted after the write's
+                                                   response sees it
 ``cfg_rst_n`` alone during traffic                 as a write of every default during traffic;
-                                                   counts and ages stay exact
+                                                   counts and ages stay exact, and every beat
+                                                   accepted eight or more core cycles after
+                                                   ``cfg_rst_n`` falls sees every default
 ``EPOCH_SHIFT`` or ``ROW_SEED`` write              no effect until the next core reset or BIST end
 Statistics read while counting                     the value of one cycle between the access's
                                                    address transfer and its data transfer

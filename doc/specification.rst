@@ -442,8 +442,12 @@ Cycle      Work
 flip-flop behind a clock mux that selects ``clk`` when ``test_mode`` is 1. The
 generated clock is defined on the mux output. Only the top holds ``cfg_clk``
 registers (the AXI4-Lite slave and the register file). The banks have one clock
-pin and see only ``clk``. Paths between ``clk`` and ``cfg_clk`` are synchronous
-and timed, with no exceptions.
+pin and see only ``clk``. Register paths between ``clk`` and ``cfg_clk`` are
+synchronous and timed, with no exceptions. The AXI4-Lite ports are timed on
+``clk``, and the paths from ``cfg_clk`` to the slave's outputs have two core
+cycles, since the master samples them only at the second ``clk`` edge after a
+``cfg_clk`` edge. An assertion in the top checks that they never change at
+the edge before.
 
 ``s_axil_aclken`` is high in the core cycle that ends at a rising ``cfg_clk``
 edge. It is the divided clock's phase at the boundary, and the AXI4-Lite
@@ -513,6 +517,11 @@ Reset                           Minimum low time at the pin
 both together (power-on)        4 core cycles
 ==============================  ===========================================
 
+``s_axis_tready`` and ``m_axis_tvalid`` are low from four core cycles after
+``rst_n`` falls, and a beat accepted before then is dropped with the flush.
+``s_axil_aclken`` is low from four core cycles after ``cfg_rst_n`` falls, and
+``s_axil_bvalid`` and ``s_axil_rvalid`` from seven, for as long as the
+configuration domain is in reset, whether ``rst_n`` is low as well or not.
 After ``rst_n`` rises, ``s_axis_tready`` rises within 6 core cycles. After
 ``cfg_rst_n`` rises, ``s_axil_aclken`` resumes within 10 core cycles.
 
@@ -557,8 +566,10 @@ event is registered at the edge of the port that drives its source and once
 more beside the counters, so a count follows its event by two cycles, and
 ``STATUS.idle`` also waits for the beats accepted in the last two cycles. The
 register map and the rules for concurrent accesses are in the
-interface specification. Registers that change results are written only while
-``STATUS.idle`` reads 1 (nothing accepted and not yet returned).
+interface specification. Registers that change results are written while
+``STATUS.idle`` reads 1 (nothing accepted and not yet returned) where the first
+key to see the new value must be known. A write at another time is allowed,
+with the outcome given in the interface specification, section 6.
 
 The bridge starts a bank access in the core cycle that ends at a rising
 ``cfg_clk`` edge, and the bank answers two cycles later. The access's write
