@@ -583,3 +583,70 @@ not part of CI. The preset run is not simulated on netlists. ``FORWARDS`` and th
 preset, because the model counts forwards exactly only for spaced beats. The
 epoch expiry window at shift 16 (2\ :sup:`22` cycles) is not crossed at the
 wrap, which would take 8.4 M cycles.
+
+9. Response valids in a reset of both domains
+=============================================
+
+9.1 Cause and fix
+-----------------
+
+While ``rst_n`` and ``cfg_rst_n`` are both asserted, the reset generator holds
+the divider, so ``cfg_clk`` has no edge. The slave cleared
+``s_axil_bvalid`` and ``s_axil_rvalid`` only by its synchronous reset on
+``cfg_clk``, so a pending response, or a power-up value, stayed on the port
+until the divider restarted. The AXI protocol requires both low during reset.
+The slave now gates both valids with ``response_enable``, a core-clock
+register loaded with the inverse of the configuration domain's reset. It
+falls four core cycles after ``cfg_rst_n`` falls and rises only after the
+slave has seen its reset on a ``cfg_clk`` edge.
+
+9.2 Test
+--------
+
+``test=resets`` gained four cases at its start. Each posts a write to
+``LANE_SALT_LO[0]`` (0x020) or a read of ``ID`` (0x000) with the ready held
+low, waits until the master sees the valid at a transfer edge, and then
+asserts both resets for 20 core cycles, together or with ``cfg_rst_n`` two
+cycles after ``rst_n``. The valid is counted in every cycle from seven cycles
+after ``cfg_rst_n`` fell to the release. The bench was built with Verilator
+from the working copy of the testbench, once against the RTL before the
+repair and once after it. The table below gives the lines that each case
+printed.
+
+===========================  =========  ==============  ==============
+Case                         Cycles     Before repair   After repair
+===========================  =========  ==============  ==============
+write, both pins together    13         13 high         0 high
+read, both pins together     13         13 high         0 high
+write, ``cfg_rst_n`` 2 late  11         11 high         0 high
+read, ``cfg_rst_n`` 2 late   11         11 high         0 high
+===========================  =========  ==============  ==============
+
+Before the repair ``test=resets`` ended with 4 checks failed and BENCH FAIL,
+and no other check of the test failed. After it the test passes with seed 1
+and seed 2, and so do ``test=power_on`` and ``test=config``. The signoff bench
+(``make bench-top``) then passed 14 of 14 items with 3.565 keys per cycle.
+In a trial build the valids fell in the fourth cycle after the pins with both
+together and in the sixth with ``cfg_rst_n`` late.
+
+9.3 Output assertion
+--------------------
+
+The constraints give the paths from ``cfg_clk`` to the AXI4-Lite outputs two
+core cycles (integration notes, section 2.2). An assertion in ``hfe_top``
+checks that no output of the slave changes at a ``clk`` edge that starts a
+cycle with ``s_axil_aclken`` high. On a copy of the RTL whose
+``s_axil_aclken`` was computed from the inverted phase, ``test=config``
+stopped at 26 ns on that assertion (``hfe_top.sv:219``).
+
+9.4 Layout runs and not run
+---------------------------
+
+Ring 15's whole sign-off runs took the repaired RTL through ``bench``,
+``coverage`` (100% of lines and branches), ``mutants`` (28 of 30 and 18 of
+20, the same four survivors, numbers 6, 17, 90 and 91) and ``gatesim`` (22
+of 22), and the project's four-state reset simulation of the top's final
+netlist passed in its four orders with ``s_axil_bvalid`` and
+``s_axil_rvalid`` among the control outputs (runs/top_routing.rst section
+19). The equivalence proof of mutant 17 (section 8.1) was made on the slave
+before the change to its response valids and was not run again.

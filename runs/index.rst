@@ -118,6 +118,12 @@ top, ring 13, flag seeds    placement       -230.9    -3,902.7    +11.6      -- 
 top, ring 14, stat stage    placement       -96.3     -820.1      +11.6      --        --      --              top_routing.rst
 top, ring 14, stat stage    clock tree      -72.9     -2,087.5    -38.5      --        --      --              top_routing.rst
 top, ring 14, stat stage    global route    -53.0     -4,047.6    --         0         --      172 slews       top_routing.rst
+top, ring 15, AXI clk ref   placement       +0.4      0           +11.6      --        --      34,709 cells    top_routing.rst
+top, ring 15, AXI clk ref   clock tree      -17.9     -1,810.7    -22.7      --        --      --              top_routing.rst
+top, ring 15, AXI clk ref   global route    -54.9     -10,716.7   -136.1     0         --      73 slews        top_routing.rst
+top, ring 15, AXI clk ref   detailed route  -82.6     -2,266.4    -44.6      --        0       2,410 s, 12 th  top_routing.rst
+top, ring 15, AXI clk ref   signoff         -82.5     -2,265      -44.9      --        0       SIGNOFF FAIL    top_routing.rst
+bank, ring 15 build         signoff         -1.5      --          +2.8       --        0       SIGNOFF OPEN    top_routing.rst
 bank, queue and row index   synthesis       --        --          --         --        --      39,628 cells    bank_closure.rst
 bank, queue and row index   placement       +0.9      0           +2.3       --        --      58.0% of core   bank_closure.rst
 bank, queue gates at mean   clock tree      -0.0      -0.0        +7.3       --        --      --              bank_closure.rst
