@@ -247,36 +247,30 @@ bank's clock pin takes at most 295 ps and the bank's own tree at most 300 ps.
 The measured figures are given below, all at SS.
 
 =========================  =============  ===========================  ===========  ====================================
-Sinks                      Limit (ps)     SS (ps)                      Floorplan    Run
+Sinks                      Limit (ps)     SS (ps)                      Layout       Run
 =========================  =============  ===========================  ===========  ====================================
-Bank clock pins            295            288.3 to 312.0               ring 6,      Top clock tree and routing 16.3,
-                                                                       routed       global routes
-Top registers on ``clk``   595            506.6 to 550.5 (5% to 95%),  ring 6,      Top clock tree and routing 16.3,
-                                          one at 646.7, mean 525.5     routed       global routes
-Bank registers and macros  300 from the   210.8 to 260.2               bank,        Bank setup and slew closure 4
+Top core-clock sinks       595, skew 100  437.2 to 528.6, skew 91.4    ring 15,     Top clock tree and routing 19.4,
+                                                                       extracted    flow's extraction
+Bank clock pins            295            222.7 to 271.8               ring 15,     Top clock tree and routing 19.4
+                                                                       extracted
+Divided clock              714            515.0                        ring 15,     Top clock tree and routing 19.4
+                                                                       extracted
+Bank registers and macros  300 from the   210.8 to 260.2               bank,        Top clock tree and routing 19.4
                            bank's pin                                  extracted
-Top core-clock sinks       595            103.6 to 600.2               first,       make signoff from a clean checkout
-                                                                       extracted    5.6
-Bank clock pins            295            297.0 to 488.8               first,       make signoff from a clean checkout
-                                                                       extracted    5.6
-Divided clock              714            562.8                        first,       make signoff from a clean checkout
-                                                                       extracted    5.6
-Core-clock sinks, flat     595, skew 100  103.6 to 806.3, skew 702.7   first,       make signoff from a clean checkout
-                                                                       extracted    5.6
+Core-clock sinks, flat     595, skew 100  411.7 to 528.6, skew 116.9   ring 15,     Top clock tree and routing 19.4,
+                                                                       extracted    sign-off's extraction
 =========================  =============  ===========================  ===========  ====================================
 
-No recorded run gives the insertion at TT or FF. On the ring, a bank's
-registers stand at the sum of its clock pin and its own tree, about 499 to
-572 ps at SS on ring 6, which adds figures of two runs and was not measured
-flat. The ring's figures rest on global-route parasitics. The top's
-registers are clocked by eight regional trees (block specification,
-section 7.2).
+No recorded run gives the insertion at TT or FF. The top's registers are
+clocked by eight regional trees (block specification, section 7.2). The flat
+skew misses its limit because the banks' registers reach down to 411.7 ps
+while the top's latest register stands at 528.6 ps.
 
 For the chip's tree a copy is one sink at its ``clk`` pin. The port budgets
 of section 2.2 assume that the neighbours' registers are clocked at the mean
 arrival of the block's own registers, so the chip's tree must reach each
 copy's ``clk`` pin earlier than the neighbours' registers by that mean. On
-ring 6's global routes the mean is 525.5 ps at SS.
+ring 15's extraction the mean over the port registers is 450.8 ps at SS.
 
 4.2 Divided clock and ``s_axil_aclken``
 ---------------------------------------
@@ -296,20 +290,15 @@ as ``s_axil_aclken`` is, since the master runs on ``clk``. The slave registers
 its inputs on ``clk`` at the edge after the master's, so they have one core
 period. Its outputs leave ``cfg_clk`` registers, whose mean arrival lies after
 that of the core clock's registers, and the master samples them two core
-cycles after their launch. The recorded means are given below. None was
-recorded on the ring.
+cycles after their launch. The recorded figures are given below.
 
 ================================  ==================  ===========  ====================================
-Figure                            SS (ps)             Floorplan    Run
+Figure                            SS (ps)             Layout       Run
 ================================  ==================  ===========  ====================================
-Means on ``cfg_clk`` and ``clk``  507.6 and 460.7     first, tree  make signoff from a clean checkout 3
-                                                      stage
-Same, with trunk repeaters        608.0 and 508.7     first, tree  Top clock tree and routing 10.4
-                                                      stage
-Divided-clock sinks               529.3 to 559.3      first,       Top clock tree and routing 10.6
+Means of the port registers on    466.5 and 450.8     ring 15,     Top clock tree and routing 19.3
+``cfg_clk`` and ``clk``                               extracted
+Divided-clock sinks               489.7 to 515.0      ring 15,     Top clock tree and routing 19.4
                                                       extracted
-``s_axil_aclken`` flip-flop       109.1 from the      first,       Top clock tree and routing 10.2
-                                  mean (limit 44.4)   sign-off
 ================================  ==================  ===========  ====================================
 
 5. Reset
@@ -424,35 +413,23 @@ the top and 0.6% in a bank. Sign-off's IR check solves the drop at the
 workload's power, fed at the bumps. The project's own check restates it at
 1.25 times the power with each macro at 2.5 mW, against 2.25% at the top,
 0.75% in a bank and 3% with a bank's own drop added. The drops are shares of
-the TT supply. The figures are given below. They are on the first
-floorplan's die or on the bank, and none is on the ring.
+the TT supply. The figures of ring 15 are given below.
 
-======================  ====  =====  ========================================  =========  =================================
-Check                   Rail  Limit  Figure                                    Floorplan  Run
-======================  ====  =====  ========================================  =========  =================================
-Sign-off, top           VDD   1.8%   within the limit                          first      make signoff from a clean
-                                                                                          checkout 5.4
-Sign-off, top           VSS   1.8%   2.15%, 15.0 mV at                         first      make signoff from a clean
-                                     ``u_dispatcher.req_hash[835]`` (392.5,               checkout 5.4
-                                     116.9 um)
-Sign-off, top, copy     VDD   1.8%   1.52%, 10.6 mV at ``u_bank2``, on a copy  first      Top power grid and static drop 4
-                                     of the first routed top with the present
-                                     grid
-Sign-off, top, copy     VSS   1.8%   2.03%, 14.2 mV at                         first      Top power grid and static drop 4
-                                     ``u_reorder_sram0.u_macro``, same copy
-Own, top                VDD   2.25%  1.868%                                    first      make signoff from a clean
-                                                                                          checkout 5.6
-Own, top                VSS   2.25%  2.441% at ``u_dispatcher.req_hash[835]``  first      make signoff from a clean
-                                                                                          checkout 5.6
-Own, bank and top       VDD   3%     2.065% at ``u_bank2``, the worst bank     first      make signoff from a clean
-                                                                                          checkout 5.6
-Own, bank and top       VSS   3%     2.335% at ``u_bank2``, the worst bank     first      make signoff from a clean
-                                                                                          checkout 5.6
-Sign-off, bank          VDD   0.6%   0.44%                                     bank       Bank clock tree and routing 8.2
-Sign-off, bank          VSS   0.6%   0.47%                                     bank       Bank clock tree and routing 8.2
-Own, bank               VDD   0.75%  0.580%                                    bank       Bank setup and slew closure 4
-Own, bank               VSS   0.75%  0.612%                                    bank       Bank setup and slew closure 4
-======================  ====  =====  ========================================  =========  =================================
+======================  ====  =====  ========================================  =================================
+Check                   Rail  Limit  Figure                                    Run
+======================  ====  =====  ========================================  =================================
+Sign-off, top           VDD   1.8%   1.663%, 11.6 mV at                        Top clock tree and routing 19.3
+                                     ``u_reorder_sram0``, 251.81 mW with each
+                                     bank at its own run's 48.59 mW
+Sign-off, top           VSS   1.8%   1.603%, 11.2 mV                           Top clock tree and routing 19.3
+Own, top                VDD   2.25%  1.911% at ``u_reorder_sram0``             Top clock tree and routing 19.4
+Own, top                VSS   2.25%  1.935%                                    Top clock tree and routing 19.4
+Own, bank and top       VDD   3%     1.563% at ``u_bank2``, the worst bank     Top clock tree and routing 19.4
+Own, bank and top       VSS   3%     1.553% at ``u_bank3``, the worst bank     Top clock tree and routing 19.4
+Sign-off, bank          both  0.6%   0.49%                                     Top clock tree and routing 19.3
+Own, bank               VDD   0.75%  0.580%                                    Top clock tree and routing 19.4
+Own, bank               VSS   0.75%  0.612%                                    Top clock tree and routing 19.4
+======================  ====  =====  ========================================  =================================
 
 The own check's rows are at 1.25 times the workload's power.
 
@@ -562,69 +539,30 @@ signoff from a clean checkout, section 5.6).
 9. Open items
 =============
 
-The block is not signed off. Sign-off has run on the first floorplan's
-routed top. The ring has been placed, given its clock tree and routed
-globally, and one detailed-route iteration has run on it, but it has not been
-routed to the end, extracted or taken through sign-off or the project's own
-checks. The bank misses setup by 1.5 ps on one endpoint. The items of the
-project's pending list and status are given below, the sign-off misses
-first.
+The block is not signed off. Ring 15, the latest layout, was taken through
+the whole sign-off run of each level and the project's own checks
+(Top clock tree and routing, section 19). The bank's run ends OPEN on one
+endpoint, and the top's ends FAIL. The misses are given below, the sign-off
+misses first.
 
-====================  =============  ==============================================  =========  ====================================
-Item                  Limit          Figure                                          Floorplan  Run
-====================  =============  ==============================================  =========  ====================================
-Bank setup at SS      0 ps           -1.5 ps on 1 of 14,092 endpoints                bank       Bank setup and slew closure 4
+====================  =============  ==============================================  ====================================
+Item                  Limit          Figure                                          Run
+====================  =============  ==============================================  ====================================
+Bank setup at SS      0 ps           -1.5 ps on 1 of 14,092 endpoints                Top clock tree and routing 19.3
                                      (``u_queue/count[3]``)
-Detailed route        no violation   11,153 router violations after two iterations,  first      make signoff from a clean checkout
-                                     read by sign-off as 10,042 and 1,741 shorts                5.3 and 5.4
-DRC                   the stock      15 of 18 rules, 1,481 markers, most under the   first      make signoff from a clean checkout
-                      block's        stream input's pins                                        5.4
-LVS                   clean          770 shorts                                      first      make signoff from a clean checkout
-                                                                                                5.4
-Setup, ``func``       0 ps           -218.1 ps at SS (354 endpoints, from            first      make signoff from a clean checkout
-                                     ``u_bank2``'s outputs), -60.9 ps at TT                     5.4
-Output setup          0 ps           -63.7 ps at ``scan_out[1]``                     first      make signoff from a clean checkout
-                                                                                                5.4
-Hold, ``func``        0 ps           -79.3 ps at SS on the AXI4-Lite inputs, -88.7   first      make signoff from a clean checkout
-                                     ps at TT and -128.9 ps at FF on requests into              5.4
-                                     ``u_bank2``
-Hold, ``shift``       0 ps           -120.5 ps at SS, -95.5 ps at TT, -128.9 ps at   first      make signoff from a clean checkout
-                                     FF                                                         5.4
-Port skew             44.4 ps        62.4 ps at SS, 52.4 ps at TT, 46.3 ps at FF     first      make signoff from a clean checkout
-                                                                                                5.4
-Clock-pin slew, TT    60 ps          221.0 ps on 24 pins                             first      make signoff from a clean checkout
-                                                                                                5.4
-Slew                  320 ps         892 pins at SS, 73 at TT, 62 at FF              first      make signoff from a clean checkout
-                                                                                                5.4
-IR drop, VSS          1.8%           2.15% (section 7.2)                             first      make signoff from a clean checkout
-                                                                                                5.4
-Insertion, own check  section 4.1    bank pins up to 488.8 ps, flat skew 702.7 ps    first      make signoff from a clean checkout
-                                                                                                5.6
-Flat timing           met            setup -302.8 ps at SS, hold -164.0 ps at FF     first      make signoff from a clean checkout
-                                                                                                5.6
-====================  =============  ==============================================  =========  ====================================
+Setup, ``func``       0 ps           -82.5 ps at SS (72 endpoints), -4.5 ps at TT,   Top clock tree and routing 19.3
+                                     worst on the AXI4-Lite inputs
+Hold, both modes      0 ps           -58.1 ps at SS, -44.9 ps at FF, worst on the    Top clock tree and routing 19.3
+                                     AXI4-Lite inputs
+Slew                  320 ps         89 pins at SS, 46 at TT, 41 at FF               Top clock tree and routing 19.3
+Levels                PASS of the    the bank's run is OPEN                          Top clock tree and routing 19.3
+                      bank's run
+Flat clock skew       100 ps         116.9 ps                                        Top clock tree and routing 19.4
+Flat timing           met            setup -67.6 ps at SS, hold to -80.3 ps          Top clock tree and routing 19.4
+====================  =============  ==============================================  ====================================
 
-The ring's figures so far are given below.
-
-====================  ================  ==============================================  =========  ====================================
-Item                  Limit             Figure                                          Floorplan  Run
-====================  ================  ==============================================  =========  ====================================
-Placed setup at SS    -44.4 ps          -70.1 ps, worst on the result side into the     ring 5     Top clock tree and routing 15.5
-                                        reorder buffer
-Register tree         595 ps, skew 100  198.1 to 647.7 ps, one tree over the whole      ring 5     Top clock tree and routing 15.5
-                                        ring
-Global route          no overflow       no overflow after 3 extra iterations, setup     ring 5     Top clock tree and routing 15.5
-                                        -135.8 ps at SS and -81.0 ps at FF, 22 slew
-                                        misses
-Detailed route        no violation      23,329 violations after the first iteration,    ring 4     Top clock tree and routing 15.6
-                                        13,935 of them in the east strip
-====================  ================  ==============================================  =========  ====================================
-
-The work that follows is a root of the register tree in each band and strip,
-a register stage on the result side, a wider east strip within the outline,
-and a detailed route to no violation before the ring's sign-off (Top clock
-tree and routing, section 15.7). The bump feed points in the top's sign-off
-configuration were written for the first floorplan's die and cover the
-columns at x = 50 to 350 um. The ring's die adds the column at x = 400 um, so
-the feed points must be written again from the ring's bump list before its IR
-check.
+The AXI4-Lite inputs are registered one core cycle after the master's edge,
+so with 710 ps outside the block 178.9 ps remain, which the clock's
+variation between the reference and capture registers exceeds for setup and
+hold together. Registering them at the ``cfg_clk`` edge that ends the
+transfer would give them two core cycles.

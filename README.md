@@ -8,54 +8,41 @@ counts them in four hardened count-min sketch banks (`hfe_bank`, instances
 count and age per key in beat order. Configuration uses AXI4-Lite on a divided
 clock, and all 24 SRAM macros have memory BIST behind a TAP.
 
-![hfe_top routed](runs/hfe_top_ring8_routed.png)
+![hfe_top routed](runs/hfe_top_ring15_routed.png)
 
-The routed top of the ring floorplan (ring 8, runs/top_routing.rst section
-17): the bank array with its channels and the two trunk islands, the west
+The routed top of the ring floorplan (ring 15, runs/top_routing.rst section
+19): the bank array with its channels and the two trunk islands, the west
 strip with the front end and the dispatcher, the north and south bands with
 each bank's request copies and captures beside its pins, and the east strip
 with the lane merge and the four reorder macros. The placed top is
-runs/hfe_top_placed.png; the routed top of the first floorplan is
-runs/hfe_top_routed.png.
+runs/hfe_top_placed.png.
 
 ## Status
 
-The design is not signed off. The sign-off figures below come from ring 8's
-route (commit c294c4c) and the records that they name; the changes since
-(commits 274a533 to ee889f1 and later) were judged on rings 10, 12 and 14
-at placement, clock tree and global route, and on ring 12's detailed route
-with the project's own timing session (runs/top_routing.rst section 18).
+The design is not signed off. The figures below come from ring 15, the
+first layout of commit a510221, built from synthesis at both levels
+(runs/top_routing.rst section 19), and from the whole `signoff` run of each
+level on it.
 
 - `hfe_bank` is routed to no router violation. Its whole `signoff` run
-  misses only setup at SS, by 1.5 ps on one endpoint (`u_queue/count[3]`),
-  and its own checks pass (runs/bank_closure.rst).
-- `hfe_top` has the ring floorplan (specification, section 7.1) and eight
-  regional register trees fed by repeater chains from the trunk
-  (specification, section 7.2). Ring 8 reads in sign-off's partial run:
-  setup -77.6 ps at SS, hold -23.0 ps at FF and -47.4 ps in shift, 71 slew
-  misses, port skew 51.5 ps at SS, the router's 2 M7 spacing violations
-  and no short; grid, LVS (traced, no short), power and IR (1.79% on VDD,
-  1.64% on VSS, against 1.8%) pass (runs/top_routing.rst section 17.5);
-  DRC on 222 of 1,107 windows misses one rule, M7.S.1, with 2 markers by
-  a north-edge pin (section 18.4).
-- Since then: the register port and the epoch shift reach the banks over
-  two-cycle paths with an assertion each, the banks' BIST results and the
-  statistics' events take a register stage, the clock stage balances the
-  port registers, the hold stages take the shift mode's hold on the
-  asynchronous inputs, and the global route keeps signals out of the M7
-  strap gaps over the banks. Ring 12's detailed route ended at 0
-  violations in 11 iterations (4,783 s on 12 threads); its extraction reads
-  setup -104.1 ps at SS on 150 endpoints (the core reset into the east
-  strip) and hold -42.6 ps at FF (section 18.4). The ring has had no whole
-  `signoff` run; the last one, on the first floorplan, ended SIGNOFF FAIL
-  (runs/clean_build.rst section 5).
-- Open: the core reset's and the banks' merged reset copies' fan-out
-  across the die, the dispatcher's tag return, hold at FF after the route,
-  the AXI4-Lite inputs (setup in function against hold in shift), the M7
-  pin spacing, and the whole sign-off. `signoff/pending` holds every miss
-  of the last sign-off runs.
+  ends SIGNOFF OPEN, missing only setup at SS by 1.5 ps on one endpoint
+  (`u_queue/count[3]`), and its own checks pass.
+- `hfe_top` ends SIGNOFF FAIL with 23 checks passing. Routing, DRC (222 of
+  1,107 windows), LVS (traced), grid, power (251.81 mW with each bank at its
+  own run's 48.59 mW) and IR (1.663% on VDD and 1.603% on VSS, against
+  1.8%) pass, and so does port skew. Timing misses setup by 82.5 ps at SS
+  and hold by 58.1 ps at SS, almost all on the AXI4-Lite inputs, which are
+  registered one core cycle after the master's edge and have too narrow a
+  window for both checks; the other misses are within 34 ps. 89 pins miss
+  the slew limit at SS, and `levels` stays OPEN on the bank's run.
+- The project's own checks pass at the top (scan, reset, MBIST, SLVT, the
+  top's clock tree with 91.4 ps of skew, IR at 1.25 times power at 1.911%
+  and 1.935%), except flat clock skew (116.9 ps) and flat timing.
+- `signoff/pending` holds every miss of these runs.
 
 ## Targets and measured results
+
+The table below gives ring 15's figures unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,29 +51,27 @@ with the project's own timing session (runs/top_routing.rst section 18).
 | Conflict-free latency | at most 20 cycles | 17 | same, `test=peak` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` in CI, runs/bench.rst |
 | Line and branch coverage | at least 90% | 100% at both levels | `make coverage` in CI, runs/bench.rst |
-| `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,628 (35,943) | `make bank-synth`, runs/bank_closure.rst |
-| `hfe_top` own synthesized cells (logic) | 33,000 planned, size bar 1.5 times the limits' 44,000 | 34,351 (31,261), 8,869 flip-flops | `make top-synth`, runs/bench.rst section 7 (size check not run, no bank Liberty in that build) |
-| `hfe_bank` placed setup WNS at SS | no worse than -45 ps | +0.9 ps | `make bank-place`, runs/bank_closure.rst |
-| `hfe_bank` clock tree, global route | per the specification | 197 to 281 ps, 84 ps skew, WNS +1.4 ps at global route, no overflow | `make bank-final` stages on 6 threads, runs/bank_closure.rst |
-| `hfe_bank` detailed route, extracted | no violation; setup and hold met | 0 router violations (6,939 s, 6 threads); setup -1.7 ps at SS, hold +2.8 ps at FF, no slew miss | `make bank-final` on 6 threads, runs/bank_closure.rst |
-| `hfe_bank` final database after the ECO stage (set aside since), extracted | setup and hold met; 300 ps tree; 35% SLVT | setup -50.8 ps at SS, hold +6.8 ps at FF, no slew miss; tree 234 to 287 ps, 52.9 ps skew; SLVT 24.5%; core 62.4% | same, `make checks-final-bank`, runs/bank_routing.rst section 8 |
-| `hfe_top` clock tree (ring) | bank pins at most 295 ps; 595 ps to a core-clock flop; 100 ps skew flat | ring 8 final database (flow's extraction, SS): core-clock sinks 416.4 to 549.8 ps, bank pins 233.0 to 276.3 ps, through the divider 547.9 ps; the project's clock-tree check passes at the top (flat skew not run) | `make check-clock-top CHECK_TOP_CLOCK_STAGE=final`, runs/top_routing.rst section 17.5 (first floorplan, clean run: bank pins 306.1 to 320.8 ps, runs/clean_build.rst section 5.3) |
-| `hfe_top` placed setup WNS at SS (ring) | no worse than -45 ps | -96.3 ps, TNS -0.82 ns on 20 endpoints (ring 14, the reorder's head into the dispatcher's tag count); -15.1 ps (ring 6, an older netlist, density 0.45, 4 threads) | `make top-place`, runs/top_routing.rst sections 18.4 and 16.3 |
-| `hfe_top` global route (ring) | no overflow | ring 14: 0, 15.3% of the routing resources; setup -53.0 ps at SS (TNS -4.05 ns; the reorder's head into the dispatcher's tag count), 172 slew misses. Ring 12: 0, 15.1%; setup -135.1 ps at SS (TNS -1.45 ns; a merged bank BIST-run register into `u_bank3`), 58 slew misses; hold at FF alone -38.9 ps after the hold stage (guarded AXI4-Lite inputs). Ring 8: 0; -43.0 ps (TNS -2.46 ns), 36 slew misses, hold -28.0 ps | rings 14, 12 and 8 on 6 threads, runs/top_routing.rst sections 18.4 and 17.4 (ring 6: -40.7 ps, section 16.3; first floorplan, clean run: 0 after 23 extra iterations, runs/clean_build.rst section 5.3) |
-| `hfe_top` detailed route (ring 12) | no violation | 0 router violations after 11 iterations, 4,783 s on 12 threads; flow's extraction: setup -104.1 ps at SS on 150 endpoints, hold -42.6 ps at FF (project's own timing session, not sign-off) | ring 12, runs/top_routing.rst section 18.4 |
-| `hfe_top` detailed route and sign-off's partial run (ring 8) | no violation; setup and hold met | 2 router violations (M7 spacing over `u_bank2`), 5,936 s on 12 threads; setup -77.6 ps at SS, hold -23.0 ps at FF (function) and -47.4 ps (shift), 71 slew misses, port skew 51.5 ps; grid, LVS, power and IR (1.79% VDD, 1.64% VSS) pass | ring 8, `signoff run --only routing,antenna,grid,slack,clocks,electrical,power,ir,lvs`, runs/top_routing.rst section 17.5 |
-| `hfe_bank` whole `signoff` | SIGNOFF PASS | FAIL: setup -1.5 ps at SS on 1 endpoint, and the two slew rows of `signoff/pending` with nothing under them (removed since); no slew miss; IR, DRC, LVS, routing, gatesim pass; power 48.62 mW | `signoff run signoff/hfe_bank.toml -j 4 --record` on the final database of `make bank-final`, runs/bank_closure.rst |
-| `hfe_top` global route with trunk repeaters and repair | no overflow | 0; setup -52.4 ps at SS, 76 slew misses; bank pins 279.8 to 287.2 ps at the tree stage | second chain, runs/top_routing.rst section 10.4 |
-| `hfe_top` detailed route | no violation | 11,153 after two iterations (6,170 s, 14 threads); final database setup -218.1 ps at SS on the flow's extraction | `make signoff` from a clean checkout, runs/clean_build.rst section 5.3 |
-| `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -218.1 ps at SS, hold -128.9 ps at FF, 892 slew misses, IR VDD pass / VSS 2.15% against 1.8%, 770 LVS shorts, 15 DRC rules; power 254.5 mW | `make signoff` from a clean checkout (`signoff run signoff/hfe_top.toml --record`), runs/clean_build.rst section 5.4 |
-| `hfe_top` insertion and skew (own script, final database, extracted) | 595 ps to core-clock sinks, 295 ps to bank pins, 714 ps through the divider, 100 ps skew flat | 103.6 to 600.2 ps; bank pins 297.0 to 488.8 ps (`u_bank2`'s clock routed through the channels); divider 562.8 ps; flat 103.6 to 806.3 ps, skew 702.7 ps | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
-| `hfe_top` flat timing (both levels' final databases) | setup and hold met, both modes, SS and FF | setup -302.8 ps (SS func), -9.6 ps (FF func); hold -103.0 ps (SS), -164.0 ps (FF) | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
-| `hfe_top` SLVT share, utilization | at most 35% | 6.4% of cells | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
-| `hfe_top` MBIST through the TAP, reset (final netlist) | pass | both pass (done read 944 cycles after the start; planted stuck bits found) | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6 |
-| `hfe_top` scan shift (final netlist) | every chain flushes | PASS: 8 chains, 34,328 scan flops with the banks' segments, in Verilator (Icarus ran past its 1,800 s time-out on an earlier top) | `make signoff` from a clean checkout (`checks-final-top`), runs/clean_build.rst section 5.6; runs/top_routing.rst section 10.5 |
+| `hfe_bank` synthesized cells (logic) | about 24,000 planned, ceiling 48,000 | 39,623 (35,943) | whole `signoff` run of the bank, runs/top_routing.rst section 19.3 |
+| `hfe_top` own synthesized cells (logic) | 33,000 planned, size bar 1.5 times the limits' 44,000 | 34,709 (31,564), 8,895 flip-flops | whole `signoff` run of the top (size passes) |
+| `hfe_bank` detailed route | no violation | 0 after 8 iterations, 3,136 s on 8 threads | `make bank-final`, runs/top_routing.rst section 19.2 |
+| `hfe_top` placed setup WNS at SS | no worse than -45 ps | +0.4 ps, TNS 0 | `make top-place`, runs/top_routing.rst section 19.2 |
+| `hfe_top` global route | no overflow | 0 (15.29% of the resources); setup -54.9 ps at SS | `make top-final`, runs/top_routing.rst section 19.2 |
+| `hfe_top` detailed route | no violation | 0 after 8 iterations, 2,410 s on 12 threads | `make top-final TOP_DETAIL_ROUTE_THREADS=12`, runs/top_routing.rst section 19.2 |
+| `hfe_bank` whole `signoff` | SIGNOFF PASS | OPEN: setup -1.5 ps at SS on 1 endpoint; 27 checks pass; power 48.59 mW, IR 0.49% | `signoff run signoff/hfe_bank.toml --record`, runs/hfe_bank_signoff.txt |
+| `hfe_top` whole `signoff` | SIGNOFF PASS | FAIL: setup -82.5 ps at SS (72 endpoints), -4.5 ps at TT; hold -58.1 ps at SS, -44.9 ps at FF, -56.8 ps in shift; 89 slew misses at SS; 23 checks pass | `signoff run signoff/hfe_top.toml --record`, runs/hfe_top_signoff.txt |
+| IR drop at the workload's power, with the banks | 1.8% at the top | 1.663% VDD, 1.603% VSS at 251.81 mW | sign-off's `ir` and `power` in the whole run |
+| IR drop at 1.25 times power | 3% per rail, 2.25% at the top, 0.75% in a bank | top 1.911% VDD, 1.935% VSS; worst bank with its own drop 1.563%; bank alone 0.580% and 0.612% | `make bump-report` on sign-off's outputs, runs/ring15_checks.txt |
+| `hfe_top` clock tree, mode `top` | 595 ps to the top's core-clock sinks with 100 ps skew, 295 ps to bank pins, 714 ps through the divider | 437.2 to 528.6 ps (skew 91.4 ps), bank pins 222.7 to 271.8 ps, divider 515.0 ps | `make check-clock-top CHECK_TOP_CLOCK_STAGE=final` (flow's extraction) |
+| Clock tree, flat | 595 ps, 100 ps skew over all core-clock sinks | 411.7 to 528.6 ps, skew 116.9 ps | `make check-clock-flat` (sign-off's extraction of both levels) |
+| `hfe_bank` clock tree | 300 ps from the bank's pin | 210.8 to 260.2 ps | `make checks-final-bank` |
+| Flat timing (both levels) | setup and hold met, both modes, SS and FF | setup -67.6 ps (SS func); hold -71.6 ps (SS func), -80.3 ps (SS shift), -56.2 ps (FF func), -61.4 ps (FF shift) | `make check-flat-timing` |
+| SLVT share | at most 35% | bank 20.8%, top 7.5% of cells | `make checks-final-bank`, `make check-vt-top` |
+| MBIST, reset, scan shift (final netlists) | pass | pass at both levels (top: 8 chains of 35,755 flops; MBIST done 944 cycles after the start) | `make checks-final-bank`, `make check-scan-top check-reset-top check-mbist-top` |
 
 Figures that rest on the typical-only SRAM Liberty or on a bank abstract are
-estimates. Placed timing uses ideal clocks.
+estimates. Placed timing uses ideal clocks. Earlier rings and the first
+floorplan are recorded in runs/top_routing.rst, runs/clean_build.rst and
+runs/history.rst.
 
 ## Test command
 
@@ -139,8 +124,15 @@ The Murphi models need the Debian package `rumur`.
 | `scripts/` | own checks (scan shift, four-state reset, memory BIST through the TAP, Vt share, clock tree, IR at 1.25 times with the bump report), netlist, fan-out cone and congestion report tools, hand-off manifest |
 | `runs/` | run table and records |
 
+The ECO stages stay in the Makefile outside the final database's path and
+outside CI. The top's (`flow/top/eco_repair.tcl` with `flow/common/eco.tcl`,
+targets `eco_setup_changes.txt` to `eco.odb`) last ran on ring 8's route at
+commit 4ea9afa. The bank's (`flow/common/eco_repair.tcl`, `eco.tcl` and
+`eco_round.tcl`, with `BANK_FINAL_FROM = eco`) last ran for runs/bank_eco2.rst,
+before commit 108c946 took them out of the final database's path.
+
 ## Open items
 
-The open items are the rows of `signoff/pending`, the next steps at the end
-of runs/top_routing.rst section 18, and the survivors of runs/bench.rst
+The open items are the rows of `signoff/pending`, the list at the end of
+runs/top_routing.rst section 19, and the survivors of runs/bench.rst
 section 8. Earlier status and open items are in runs/history.rst.
