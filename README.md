@@ -27,7 +27,9 @@ level on it.
 - `hfe_bank` is routed to no router violation. Its whole `signoff` run
   ends SIGNOFF OPEN, missing only setup at SS by 1.5 ps on one endpoint
   (`u_queue/count[3]`), and its own checks pass.
-- `hfe_top` ends SIGNOFF FAIL with 23 checks passing. Routing, DRC (222 of
+- `hfe_top` ends SIGNOFF FAIL with 23 checks passing, and `routing`, `drc`
+  and `clocks` failed only on pending rows with nothing under them, which
+  are removed. Routing, DRC (222 of
   1,107 windows), LVS (traced), grid, power (251.81 mW with each bank at its
   own run's 48.59 mW) and IR (1.663% on VDD and 1.603% on VSS, against
   1.8%) pass, and so does port skew. Timing misses setup by 82.5 ps at SS
